@@ -1,0 +1,194 @@
+=============
+Design review
+=============
+
+These are the faults found by working concrete cases through the plan, before
+design work (R1 to R10) and again after the changes they caused (S1 to S6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Bank 0 answers slot 3 and bank 1 answers slot 9 of one slice in the same
+       cycle. Both need a write into the same single-port node-buffer macros.
+       A long miss followed by a burst of in-order responses to one slice
+       breaks it too.
+     - high
+     - A slice takes two responses per cycle into two port registers, writes
+       one per cycle ahead of visit reads, and keeps a one-entry backlog.
+       ``btu_node_ret`` mirrors each backlog and holds a bank only when the
+       slice's backlog is full, and the banks then take turns.
+     - cache_late run, and an assertion in the slice that the backlog never
+       overflows
+   * - R2
+     - A bank frees 16 queue entries while its lookups miss for 150 cycles,
+       and returns 16 credits. The arbiter grants 16 more, so 32 tags sit in a
+       16-deep FIFO and later responses go to the wrong slot.
+     - high
+     - A grant needs a credit and a free tag entry, and the tag FIFO is 64
+       deep.
+     - cache_late run, with the scoreboard checking slot and node of every
+       response
+   * - R3
+     - A core reset alone with 10 requests outstanding. The arbiter restarts
+       with 16 credits and an empty tag FIFO while the cache still answers the
+       old 10 and returns their credits. The count reaches 26, and stale nodes
+       land in new beams' slots.
+     - high
+     - The node cache shares ``rst_n`` and drops its queued requests and
+       undelivered responses. Every core port is closed during the reset,
+       ``nodeb_rsp_ready`` included. S5 settles how credits start.
+     - core_reset run, with a beam and a response offered in the first cycle
+       after the reset
+   * - R4
+     - A slot at 12 entries pushes five survivors. The fifth wraps onto entry
+       0, which must first be read out for hand-offs, so macro 0 needs three
+       accesses in its two-cycle window. From 16 entries, five pushes need 10
+       accesses of 8, and up to 320 hand-offs leave through the one west port.
+     - high
+     - Survivors that do not fit leave as hand-off jobs, farthest first,
+       instead of being pushed, so overflow needs no stack read. The
+       sequencer sends one ray per cycle from the job queue, outside the
+       visit loop.
+     - split run, which fills and overflows a slot's stack and checks leaf
+       records and hand-offs against the model
+   * - R5
+     - A beam with 15 visits and 17 leaf records (1.13 per visit). The east
+       port takes one record per cycle, so the block reaches 0.88 visits per
+       cycle instead of two. The visit loop also had no way to wait for a full
+       output queue.
+     - high
+     - Two visits per cycle needs at most 0.5 leaf records per visit, and the
+       throughput workload states its own figure. A visit starts only with
+       room reserved in the output queues (see S2).
+     - workload run, which prints visits per 1,000 cycles and records per
+       visit, and dense run
+   * - R6
+     - The nine macros' pin edges (left side, M4) add up to 570 um against
+       515 um of slice edge away from the pins. A macro turned R90 to face the
+       logic has vertical M4 rails, which the vertical M5 straps no longer
+       cross.
+     - high
+     - The beam table and node buffer stand along the back edge and one side,
+       and the stack macros stand in the interior as back-to-back pairs. Every
+       macro keeps R0, MX, MY or R180.
+     - floorplan check (orientations and keep-outs) and the slice's placed
+       layout picture
+   * - R7
+     - A 768-bit beam entry spans three 256-bit words from two 384-bit beats,
+       so the middle macro would take two partial writes. It has no write
+       mask, and the second write erases half of the first.
+     - medium
+     - Beat 0 waits in flops, and all three macros are written once after
+       beat 1.
+     - smoke and workload runs, with back-to-back beams and every record
+       compared with the model
+   * - R8
+     - At four or five lanes a visit still takes two passes, and at any lane
+       count the node buffer's write and read cap a slice at one visit every
+       two cycles. Lanes above three add cells and no throughput.
+     - medium
+     - The plan states ``ceil(6 / LANES)`` passes and the memory cap. The
+       planned size is corrected instead of adding lanes to reach a cell
+       count.
+     - trial synthesis, with the cell count at each lane count tried
+   * - R9
+     - Six slices at two visits per core cycle give 11.8 events per ``pclk``
+       cycle, and a synchronized toggle carries one event every two ``pclk``
+       cycles, so most counts are lost. A read handshake into a core in reset
+       would hang.
+     - medium
+     - Counters count in the core domain, and a held value crosses by request
+       and acknowledge. A core-side read during a core reset ends at once with
+       ``apb_pslverr``.
+     - apb run, comparing the counters with the model, and core_reset run with
+       an APB read during the reset
+   * - R10
+     - Output ports looked 290 to 370 ps short, with 600 ps of insertion
+       charged against the external delays.
+     - low
+     - Not a fault. Port budgets count from the mean clock arrival at the
+       block's registers, so the block's insertion is not charged to the
+       external delay.
+     - the top's timing sign-off and the flat timing run
+   * - S1
+     - Bank 0's next tags are slices 0 and 2, and bank 1's are slices 1 and 2.
+       Both responses are accepted in cycle 0. In cycle 1 stage 2 is only now
+       popping those tags, so ready, still derived from the heads, sees slices
+       0 and 1, and both responses for slice 2 are accepted together. The
+       slice's single port register keeps one, and the other slot's beam never
+       ends.
+     - high
+     - Ready is derived from the tag of the response that can be accepted in
+       the cycle. That is the entry behind the head whenever stage 1 holds a
+       response of that bank whose tag is not yet popped.
+     - cache_late run with both banks aimed at one slice, and the slice's
+       backlog assertion
+   * - S2
+     - The leaf queue has six free places and ``leaf_ready`` is low. Visits
+       start every two cycles, but their records appear about eight cycles
+       later, so four visits all see room and can produce 24 records for six
+       places. Hand-offs had no check at all. An overflow with a 64-ray mask,
+       and another in a second slot two cycles later, lose rays.
+     - high
+     - At visit start a visit reserves ``max(1, leaf children)`` leaf places
+       and its worst case of hand-off jobs in an 8-job queue, both counted
+       against the visits in flight. The counts are decoded from the node when
+       it is written, and what a visit does not use is released when it
+       retires.
+     - backpressure run with long output stalls and many visits in flight,
+       dense and split runs, and assertions that the leaf and job queues never
+       overflow
+   * - S3
+     - In slot 5 the overflow rule trims the survivors so that the stack holds
+       exactly 16 entries, and then a quadrant split pushes three more.
+       Entries 16 to 18 map to address ``4 * 5 + 4 = 24``, which holds slot 6's
+       entries 0 to 2, so slot 6 loses those subtrees. A start slot withheld
+       for the split also reaches the stack about eight cycles late.
+     - high
+     - Quadrant entries count in the 16-entry limit, and no split happens
+       without room for them. The split is decided at visit start, so its
+       pushes share the visit's stack window.
+     - split run with quadrant splits on a nearly full stack, and an
+       assertion that no slot's depth exceeds 16
+   * - S4
+     - A slice starts at most one visit every two cycles and has one request
+       register per bank, so the two banks' tag orders are irregular. With
+       independent orders over six equally loaded slices, both heads name one
+       slice in one cycle out of six and a bank is held. The block then
+       reaches ``2 - 1/6 = 1.83`` visits per cycle, below 1,950 per 1,000.
+     - medium
+     - A slice registers both responses and writes the second a cycle later.
+       ``btu_node_ret`` tracks that one-entry backlog and holds a bank only
+       when it is full. Under the same assumption a bank is held in one cycle
+       out of 156.
+     - workload run, which must reach 1,950 visits per 1,000 cycles, and
+       cache_late run
+   * - S5
+     - The start of credits after reset was ambiguous. If the counter starts
+       at 16 and the cache leaves reset later, an early request is dropped and
+       every later response of that bank goes to the wrong slot. If the cache
+       sends pulses while the block is still in reset, they are lost and the
+       bank is never used. If each side reads it differently, the block holds
+       32 credits.
+     - high
+     - The block's counter starts at 0. After its own reset the cache sends
+       16 pulses, only while ``nodeb_rsp_ready`` is high, and the block holds
+       that ready high when it is out of reset with its tag FIFOs empty.
+     - core_reset run, with the cache model leaving reset both before and
+       after the block
+   * - S6
+     - The block holds beat 0 of beam A, and the sender holds beat 1 valid,
+       when the core alone is reset. After the reset A's beat 1 is taken as a
+       first beat and B's beat 0 as a second, and every later beam is built
+       from halves of two beams.
+     - high
+     - When no first beat is held, a beat with ``beam_last`` set is accepted
+       and discarded. A beat with ``beam_last`` clear always starts a beam.
+     - core_reset run, with the beam driver kept running through the reset

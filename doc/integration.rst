@@ -1,0 +1,157 @@
+=======================
+Integrating toccoa-btu
+=======================
+
+toccoa-btu is a hard block of about 605 um by 376 um (planned, fixed at RTL
+freeze), long east-west, with six hardened ``btu_slice`` partitions inside. The
+GPU places one per shader cluster. Its ports, records and registers are
+specified in *toccoa-btu interface*.
+
+
+Pins and edges
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Ports
+     - Clock
+     - External delay
+   * - west
+     - beams in, hand-offs out, toward the shader cores
+     - ``beam_*``, ``handoff_*``
+     - ``clk``
+     - 340 ps beams, 465 ps hand-offs
+   * - north
+     - node cache banks 0 and 1
+     - ``node0_*``, ``node1_*``
+     - ``clk``
+     - 425 ps
+   * - east
+     - leaf records, toward the triangle units
+     - ``leaf_*``
+     - ``clk``
+     - 380 ps
+   * - south
+     - APB, resets, scan
+     - ``apb_*``, ``rst_n``, ``pclk``, ``presetn``, ``scan_*``
+     - ``pclk`` for APB
+     - 2.0 ns for APB
+   * - south-west corner
+     - core clock
+     - ``clk``
+     -
+     -
+
+External delays count from the mean clock arrival at the block's registers,
+so the chip's tree must bring the neighbouring blocks' registers to that same
+point. Every input goes into a register after one buffer, and every output
+comes from a register, or from registers through a few gates, through one
+buffer. The block is characterized with a BUFx4 (LVT) driver and a 10 fF load
+at every port.
+
+The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh,
+which leaves no layer for chip signals over it.
+
+
+Clocks and resets
+=================
+
+``clk`` runs at 847 ps in functional mode and 5 ns in scan shift. ``pclk`` runs
+at 5 ns in both and is asynchronous to ``clk``. The block's insertion delay
+from the ``clk`` pin is at most 650 ps (planned 600), with at most 120 ps of
+skew across its registers.
+
+``rst_n`` and ``presetn`` are active low and may be asserted asynchronously.
+The block synchronizes both, so the clocks must run during a reset. ``rst_n``
+must stay low for at least 16 ``clk`` cycles and ``presetn`` for at least 4
+``pclk`` cycles. Each can be used alone. A core reset leaves APB usable, and an
+APB reset leaves the traffic running with the default configuration. The
+node cache must take ``rst_n`` as its own reset.
+
+
+Node cache
+==========
+
+Each bank takes 48-bit requests without a ready, against credits, and returns
+512-bit nodes in request order on a valid/ready port. The block's credit count
+is 0 after a core reset, and after its own reset the cache sends 16 credit
+pulses per bank, only while ``nodeb_rsp_ready`` is high. The cache then returns
+a credit for every queue entry it frees, holds a response while ready is low,
+and drops its queue on ``rst_n``. The block keeps at most 64 requests
+outstanding per bank, and it reaches two visits per cycle only when each bank
+answers within about 62 cycles. *toccoa-btu interface*, section Node cache,
+gives the full contract.
+
+
+Power
+=====
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps, over an M8 and M9 mesh
+that covers the whole block. The chip's grid lands on them. The static IR drop
+limit of 3% per rail counts from these pins, 1.0% within the slices and 2.0%
+in the top, so any drop in the chip's grid above them must be budgeted
+separately. The SRAMs count 3 mW for each of the 30 ``fakeram7_64x256`` and
+5 mW for each of the 24 ``fakeram_256x128``, 210 mW in all. Cell power comes
+from the throughput workload.
+
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Use
+   * - ``scan_en``
+     - 0 in functional mode, 1 to shift
+   * - ``scan_in[119:0]``, ``scan_out[119:0]``
+     - 20 chains per slice, bits ``20s`` to ``20s + 19`` for ``u_slice<s>``
+   * - ``scan_in[142:120]``, ``scan_out[142:120]``
+     - the top's 23 chains on ``clk``
+   * - ``scan_in[143]``, ``scan_out[143]``
+     - the top's chain on ``pclk``
+
+Every flop is scanned, and a chain holds at most about 1,000 flops of one
+clock domain and one level. In shift mode both clocks run at 5 ns. Clock gates
+take their test enable from ``scan_en``, so every gated clock runs during
+shift. The scan outputs are low until the chains are stitched.
+
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the block with its six slices merged
+   * - LEF
+     - the block's abstract, and the slice abstract
+   * - Liberty
+     - the block at the slow, typical and fast corners
+   * - netlist
+     - the routed block and slice netlists
+   * - SPEF
+     - extracted parasitics of the top and of the slice
+   * - SDC
+     - the block's functional and shift constraints, and the slice
+       constraint set with its budget table
+   * - timing reports
+     - flat timing across both levels with extracted parasitics
+
+The SRAM views are typical only, so every timing figure through an SRAM is an
+estimate.
+
+
+Status
+======
+
+Nothing is signed off yet. The outline, the pin positions and the slice
+budgets are planned figures. The outline is fixed at RTL freeze from the
+measured areas, and the slice budgets are set once from flat timing.

@@ -1,0 +1,919 @@
+==========
+toccoa-btu
+==========
+
+toccoa-btu is the beam frustum traversal unit of a mobile ray-tracing GPU. It
+walks a six-wide compressed BVH for beams. A beam is an 8x8 tile of primary or
+shadow rays that share an apex and are bounded by four side planes. The GPU
+holds two of these blocks, one per shader cluster.
+
+A beam enters on the west edge as two 384-bit beats. The dispatcher places it
+in a free slot of one of six identical slices, and from then on that slice
+visits one BVH node at a time for the slot. Each visit fetches a 512-bit node
+from the node cache, which has two banks behind a credited arbiter on the north
+edge. The slice tests the node's six children against the beam's planes, then
+descends into the nearest survivor, pops its stack or ends the beam. Leaf
+children leave on the east edge as 160-bit leaf records toward the triangle
+units. Rays that we stop tracing as a beam leave on the west edge, one 128-bit
+hand-off per ray, toward the shader cores. Configuration and event counters
+sit behind an APB port on the south edge.
+
+The block is built in ASAP7. The core clock is 847 ps (1.18 GHz) at SS, 0.63 V
+and 100 C with 5% OCV, and hold is also met at FF. The APB clock is 5 ns and
+asynchronous to the core clock. Ports, record formats and registers are
+specified in *toccoa-btu interface*, and this document refers to its sections
+by name.
+
+
+Levels and names
+================
+
+The slice is hardened once and placed six times. Its RTL stays in the top's
+file list and is instantiated with no parameter override. Sizes and layouts
+live in the package ``btu_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module and sign-off name
+     - Instances
+     - Planned synthesized cells
+   * - top
+     - ``toccoa_btu``
+     - 1
+     - 35,000 of its own
+   * - slice
+     - ``btu_slice``
+     - ``u_slice0`` to ``u_slice5``
+     - 50,000 each
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Names and values
+   * - modes
+     - ``func`` and ``shift``
+   * - clocks
+     - ``clk`` (847 ps in ``func``, 5 ns in ``shift``) and ``pclk`` (5 ns in
+       both)
+   * - resets
+     - ``rst_n`` for the core and ``presetn`` for APB, both active low
+   * - scan
+     - ``scan_en``, ``scan_in`` and ``scan_out`` at both levels, declared in
+       the RTL
+   * - sizing parameter
+     - ``LANES``, child-test lanes per slice, 3 (accepted range 1 to 6)
+   * - derived
+     - ``PASSES = ceil(6 / LANES)`` and ``VISIT_GAP = max(2, PASSES)``
+
+Slices ``u_slice0`` to ``u_slice2`` form the south row from west to east, and
+``u_slice3`` to ``u_slice5`` the north row in the same order.
+
+
+Traversal
+=========
+
+Each slot holds a current entry ``E`` (node, ray mask, sub-tile and near
+distance, laid out like a stack entry) and a stack of up to 16 entries with
+depth ``D``. When a beam is admitted, ``E`` is the root node with the beam's
+ray mask, the whole tile and a near distance of 0, and ``D`` is 0. Beam, node
+and entry formats are given in *toccoa-btu interface*, section Record formats.
+
+The arithmetic below is bit exact. The reference model, the RTL and the
+testbench all follow it. Values are two's complement integers and ``>>>`` is an
+arithmetic shift right, which rounds toward minus infinity.
+
+Sub-tile planes
+---------------
+
+A sub-tile covers columns ``x0`` to ``x1`` and rows ``y0`` to ``y1`` of the
+tile, counted in ray boundaries from 0 to 8. The whole tile (level 0) is
+``[0, 8]`` by ``[0, 8]``. Quadrant ``q`` (level 1) has ``x0 = 4 * (q & 1)``,
+``x1 = x0 + 4``, ``y0 = 4 * (q >> 1)`` and ``y1 = y0 + 4``. With ``L``, ``R``,
+``T`` and ``B`` the beam's left, right, top and bottom planes as 4-vectors
+``(nx, ny, nz, d)``, the visit's planes are::
+
+    P0 = (8 - x0) * L - x0 * R
+    P1 = x1 * R - (8 - x1) * L
+    P2 = (8 - y0) * T - y0 * B
+    P3 = y1 * B - (8 - y1) * T
+
+We scale by 8 so that quadrant planes stay integers. Normal components are
+s20 and offsets s52. The whole tile gives ``8L``, ``8R``, ``8T`` and ``8B``, and
+quadrant 1 (columns 4 to 8, rows 0 to 4) gives ``4L - 4R``, ``8R``, ``8T`` and
+``4B - 4T``.
+
+Node transform
+--------------
+
+Each plane is moved into the node's quantized grid, with origin ``o`` and
+exponent ``e``::
+
+    T  = D + Nx * ox + Ny * oy + Nz * oz          exact, s54 suffices
+    D' = T >>> e, saturated to [-2^30, 2^30 - 1]  s31
+    A_i = (a_i - o_i) >>> e, saturated to [-2048, 2047]
+
+``N`` and ``D`` are the normal and offset of ``P_p``, ``a`` is the beam apex,
+and ``a_i - o_i`` is computed in s33. ``A`` is the apex in grid units.
+
+Child test
+----------
+
+For each valid child ``c`` and plane ``p`` the test takes the box corner that
+lies furthest along the normal::
+
+    q_i = (N_i >= 0) ? hi_i : lo_i
+    v   = D' + Nx * qx + Ny * qy + Nz * qz        s32 suffices
+
+The child fails plane ``p`` when ``v < 0``. This is exact, because
+``floor(T / 2^e) + S >= 0`` holds exactly when ``T + S * 2^e >= 0`` for an
+integer ``S``.
+
+Slab test
+---------
+
+The slab test uses the beam's direction class ``k_i`` for each axis and culls
+boxes that lie behind the apex. The plane tests already cull such boxes far from
+the apex, so the slab test only matters close to it::
+
+    class 01 (every ray has d > 0):  culled if hi_i < A_i,  dist_i = max(0, lo_i - A_i - 1)
+    class 10 (every ray has d < 0):  culled if lo_i > A_i,  dist_i = max(0, A_i - hi_i)
+    class 00 or 11 (mixed):          never culled,          dist_i = 0
+
+    near_grid = max(dist_x, dist_y, dist_z)                 0 to 2302
+    near      = min(65535, (near_grid << e) >> 8)           u16, 44-bit intermediate
+
+``near`` is a lower bound on the distance from the apex to the box, in units of
+256 world units. The ``- 1`` in the
+first class keeps the bound safe against the rounding of ``A``.
+
+A child survives when its meta valid bit is set, the visit's ray mask is not
+zero, it passes all four planes, the slab test does not cull it, and
+``near <= tmax``. Survivors are ordered by near distance and then by child
+index, both ascending. Leaf and internal survivors keep this order separately.
+
+Example
+-------
+
+Take a left plane ``L = (1, 0, 0, -102000)``, which holds ``x >= 102000``. At
+level 0 the visit uses ``P0 = 8L = (8, 0, 0, -816000)``. The node has origin
+``ox = 65536`` and ``e = 10``, so ``T = -816000 + 8 * 65536 = -291712`` and
+``D' = floor(-291712 / 1024) = -285``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Child ``hi_x``
+     - ``v = D' + 8 * hi_x``
+     - World ``hi_x``
+     - ``8 * x - 816000``
+     - Result
+   * - 40
+     - 35
+     - 106496
+     - 35968
+     - passes
+   * - 36
+     - 3
+     - 102400
+     - 3200
+     - passes
+   * - 35
+     - -5
+     - 101376
+     - -4992
+     - fails
+   * - 30
+     - -45
+     - 96256
+     - -45952
+     - fails
+
+The grid result has the same sign as the exact world test in every row. With
+the apex at ``ax = 20480`` and direction class 01 on x, ``A_x = (20480 - 65536)
+>>> 10 = -44``. A child with ``lo_x = 10`` gets ``dist_x = 10 + 44 - 1 = 53``
+and ``near = (53 << 10) >> 8 = 212``, below the true separation of
+``(75776 - 20480) / 256 = 216``.
+
+Visits
+------
+
+A visit of ``E`` runs these steps:
+
+1. Quadrant split, decided at visit start without node data. When ``E`` is the
+   whole tile, ``E.mask`` is not zero and ``popcount(E.mask) <= quad_limit``,
+   let ``Q`` be the quadrants that hold set rays in ascending order, and
+   ``nq`` their count. If
+   ``16 - D >= nq - 1`` the split happens. The visit then uses quadrant ``Q[0]``
+   and the mask ``E.mask & QMASK(Q[0])``, and the other ``nq - 1`` quadrants
+   start the push list as entries ``{E.node, E.mask & QMASK(q), (1, q),
+   E.near}`` in descending ``q``. Otherwise the visit uses ``E`` unchanged. Each
+   split is counted once, including ``nq = 1``. We call the visit's mask ``M``
+   and its sub-tile ``S``.
+2. Child tests with the planes of ``S``, as above.
+3. Each leaf survivor, in order, gives a leaf record with index ``base + c``,
+   its triangle count, ``M``, its near distance, the beam id and ``S``.
+4. For the internal survivors ``s_0`` (nearest) to ``s_(k-1)``:
+
+   * If ``popcount(M) <= ray_limit`` the beam splits into rays. Every internal
+     survivor, in order, becomes a hand-off job ``{base + c, M, near, cause 0}``,
+     and none is pushed or visited next.
+   * Otherwise ``s_0`` is visited next as ``{base + c0, M, S, near0}``. The
+     others are to be pushed farthest first, so that ``s_1`` ends on top. With
+     ``F = 16 - D - (push list length so far)`` free entries, when ``k - 1 > F``
+     the ``k - 1 - F`` farthest survivors become hand-off jobs with cause 1,
+     farthest first, each counted as one overflow. Only the ``F`` nearest of
+     ``s_1`` to ``s_(k-1)`` are pushed.
+
+5. The next entry is the nearest survivor if step 4 chose one. Otherwise it is
+   the last element of the push list, which is then taken off the list and not
+   written. Otherwise, if ``D > 0``, the stack top is popped. Otherwise the beam
+   ends.
+6. The push list is written at entries ``D``, ``D + 1`` and onward, and ``D``
+   grows by its length. A visit either pushes or pops, never both.
+7. When the beam ends, the visit's last leaf record carries the last flag. A
+   visit that produced no leaf record adds one empty record with the last flag
+   instead. The slot is then freed. Otherwise the slot requests the next node.
+8. The hand-off sequencer expands each job, in job order, into one hand-off per
+   set ray of the job's mask, in ascending ray index.
+
+``QMASK(q)`` selects the rays of quadrant ``q``. The configuration values
+``quad_limit`` (default 16) and ``ray_limit`` (default 2) come from the CONFIG
+register. A new configuration takes effect at a visit start, and a visit uses
+one configuration throughout.
+
+Example of a split that meets a nearly full stack
+-------------------------------------------------
+
+A slot has ``D = 15`` and ``E`` is node 100 with the whole tile and a mask of
+six rays, 0, 1, 8 and 9 in quadrant 0 and 56 and 57 in quadrant 2. With the
+default limits the mask is sparse enough for a quadrant split. ``Q`` is
+``[0, 2]``, and one free entry is enough for the single extra quadrant, so the
+split happens. The visit uses quadrant 0 with rays 0, 1, 8 and 9, and the push
+list starts with the quadrant 2 entry of node 100.
+
+Say three internal children survive. Four rays are more than ``ray_limit``, so
+``s_0`` is next. Now ``F = 16 - 15 - 1 = 0``, so ``s_2`` and then ``s_1`` become
+overflow jobs and nothing more is pushed. The quadrant 2 entry is written at
+entry 15, ``D`` becomes 16, and the sequencer sends eight hand-offs (rays 0, 1,
+8 and 9 for ``s_2``, then the same rays for ``s_1``). The quadrant entry is
+counted in the 16-entry limit, so the stack can never grow past it.
+
+A beam whose ray mask is zero still fetches its root. No child survives, the
+stack is empty, and the beam ends with one empty record.
+
+
+Top units
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - ``btu_dispatch``
+     - Holds 64 slot credits per slice, picks a slice round-robin among those
+       with a credit, and forwards both beats on consecutive cycles. It applies
+       the beam_last rules of *toccoa-btu interface*.
+   * - ``btu_node_arb``
+     - For each bank, a credit counter, a round-robin pick among the six
+       slices' request queues, one grant per cycle, and an in-order FIFO of
+       64 (slice, slot) tags. A grant needs a credit and a free tag entry.
+   * - ``btu_node_ret``
+     - The fixed five-stage response path of each bank, ``nodeb_rsp_ready``, and
+       the mirror of each slice's response backlog.
+   * - ``btu_collect``
+     - Round-robin merge of the six leaf streams to the east port and of the
+       six hand-off streams to the west port.
+   * - ``btu_apb_regs``
+     - APB registers on ``pclk``. Configuration crosses to the core by a
+       request and acknowledge handshake, and so do counter reads.
+   * - ``btu_reset``
+     - One reset synchronizer per domain, and the registered core reset for
+       the slices.
+
+Every signal that crosses a slice boundary is registered on both sides, so
+handshakes across it use credits and never a combinational ready. The top
+places these boundary registers in the spine next to each slice's pin edge. We
+add repeater registers on the long top paths where the floorplan needs them,
+and only the node response path has a fixed cycle count.
+
+
+Slice units and the visit loop
+==============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - ``btu_slot_ctrl``
+     - Slot state for 64 beams, the free-slot list, reservations and the pick
+       of the next visit
+   * - ``btu_beam_table``
+     - Three ``fakeram7_64x256``, one 768-bit entry per slot. Beat 0 waits in
+       flops, and all three macros are written once after beat 1 because the
+       macros have no write mask.
+   * - ``btu_node_buf``
+     - Two ``fakeram7_64x256`` (low and high halves of the node), one entry per
+       slot. It writes from the two response port registers and keeps a
+       one-entry backlog.
+   * - ``btu_node_xform``
+     - Moves the four planes and the apex into the node's grid
+   * - ``btu_child_test``
+     - ``LANES`` lanes, each testing one child against all four planes per
+       cycle, with ``btu_slab_test`` beside each lane
+   * - ``btu_survivor_sort``
+     - Orders the survivors by near distance and index
+   * - ``btu_split_descend``
+     - Quadrant and ray splits, push, pop, overflow and the next entry
+   * - ``btu_stack``
+     - Four ``fakeram_256x128``. Entry ``i`` of slot ``s`` is in macro
+       ``i mod 4`` at address ``4s + i/4``.
+   * - ``btu_req_issue``
+     - One request register per bank, with round-robin over waiting slots
+   * - ``btu_out_queue``
+     - The 16-record leaf queue, the 8-job hand-off queue and the sequencer
+       that sends one ray per cycle
+
+Each slot has at most one request outstanding, so its node buffer entry is
+always free when its response arrives.
+
+The visit loop runs from a response in the slice's port register to that
+slot's next request at the slice's request port. Its bound is ``12 + PASSES``
+cycles (14 at three lanes), which holds when the child-test array and the
+request port are free and no other response delays the node buffer write. The
+loop has a fixed cycle count, so extra pipelining cannot absorb it. Our
+allocation uses ``11 + PASSES`` cycles and keeps one spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - node buffer write
+     - 1
+   * - beam-table read and node decode
+     - 2
+   * - node transform (``XFORM_LAT``)
+     - 2
+   * - child tests with the slab test (``TEST_LAT``)
+     - ``PASSES``
+   * - survivor ordering (``SORT_LAT``)
+     - 2
+   * - push or pop
+     - 2
+   * - next entry
+     - 1
+   * - request register
+     - 1
+   * - spare
+     - 1
+
+The transform, tests and ordering together must fit ``5 + PASSES`` cycles. The
+quadrant split and the ray-split choice need no node data, so we decide them at
+visit start, and the quadrant pushes share the visit's stack window.
+
+A visit starts when all of these hold:
+
+* The slot is ready, with its response written.
+* Neither the node buffer nor the beam table is written in that cycle.
+* At least ``VISIT_GAP`` cycles have passed since the slice's last start.
+* The leaf queue has room for ``max(1, leaf children)`` records.
+* The job queue has room for ``internal children`` jobs when a ray split is
+  predicted, and otherwise for ``max(0, internal children - 1 - F0)`` jobs,
+  where ``F0`` is the free stack entries left after the quadrant pushes.
+
+Room counts what the visits already in flight have reserved. The node's leaf
+and internal child counts are decoded when its response is written and kept
+per slot. A visit releases what it did not use when it retires. In the stack
+example above the node has three internal children and ``F0 = 0``, so the visit
+reserves two jobs, which are exactly the two overflows it produces.
+
+The sequencer drains the job queue one ray per cycle into the hand-off port. A
+slot never waits for its own hand-offs, because its jobs were reserved before
+the visit started.
+
+
+Node response path
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Place
+     - Work
+   * - 1
+     - north port strip
+     - port register for ``nodeb_rsp_*``
+   * - 2
+     - north port strip
+     - tag pop, slice and slot decode
+   * - 3
+     - spine centre
+     - repeater register after the crossing over the north row
+   * - 4
+     - spine, one per slice column
+     - repeater register feeding both slices of the column
+   * - 5
+     - slice
+     - slice port register
+
+Both banks are broadcast along the spine, and each slice sees both as
+``nrsp0_*`` and ``nrsp1_*``. The path has no queue and no stall, so every
+accepted response reaches its slice port register five cycles after it was at
+the block port.
+
+A slice can take a response from each bank in the same cycle. It writes one
+response per cycle into its node buffer and keeps the other in a one-entry
+backlog, which it writes in the next cycle. ``btu_node_ret`` keeps an exact
+mirror ``b_s`` of each slice's backlog, updated as
+``b_s' = max(0, b_s + a_s - 1)`` where ``a_s`` is the number of responses
+accepted for slice ``s`` in the cycle. It accepts at most ``2 - b_s`` responses
+for slice ``s`` per cycle. When both banks' next responses name a slice that
+can take only one, one bank is held for that cycle and the banks take turns.
+
+``nodeb_rsp_ready`` comes from registers through a few gates. It is derived
+from the tag of the response that can be accepted in the cycle. That is the
+FIFO head when stage 1 holds no unpopped response of that bank, and the entry
+behind the head when it does.
+
+For example, let bank 0's next tags be slices 0 and 2 and bank 1's be slices 1
+and 2. In cycle 0 both heads differ and both responses are accepted. In cycle 1
+stage 1 still holds them with their tags unpopped, so ready is taken from the
+entries behind the heads, which both name slice 2. Its backlog is empty, so
+both are accepted, and slice 2 writes one and keeps one. If both banks name
+slice 2 again in cycle 2, its backlog is full and one bank waits one cycle.
+
+
+Memories
+========
+
+Every macro is single ported and takes one access per cycle. The wrappers are
+``btu_sram_64x256`` and ``btu_sram_256x128``. Read data appears one cycle after
+the access and is registered at once. The macro views are typical only
+(218 ps clock to output, 50 ps setup and hold), so timing through them is an
+estimate.
+
+The table gives each macro's port cycles per visit at the peak of one visit
+every two cycles, which offers two port cycles per macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Accesses per visit
+     - Port cycles used of 2
+   * - beam table
+     - 3 of 64x256
+     - 1 read per macro, plus 1 write per admitted beam
+     - 1, and the other cycle serves admission
+   * - node buffer
+     - 2 of 64x256
+     - 1 write and 1 read per macro
+     - 2
+   * - stack
+     - 4 of 256x128
+     - up to 8 writes over the four macros, or 1 read
+     - at most 2 per macro
+
+The node buffer is busy every cycle at a slice's peak. At the block's rate of
+two visits per cycle each slice averages one visit every three cycles, so the
+buffer is two thirds busy. Writes of arriving responses go first, and a visit
+read takes the next free cycle. A beam-table write also goes first, and the
+visit start waits for it.
+
+A visit's stack accesses fall in a fixed two-cycle window after its ordering,
+so the windows of visits that start ``VISIT_GAP`` apart never overlap. A push
+list of at most 8 entries (3 quadrants and 5 survivors) is written at
+consecutive entries, which visit each macro at most twice. With ``D = 5`` and 8
+pushes, entries 5 to 12 land in macros 1, 2, 3, 0, 1, 2, 3 and 0. A pop is one
+read. Overflow needs no stack read, because survivors that don't fit leave as
+hand-offs instead of displacing older entries.
+
+
+Throughput
+==========
+
+A slice starts at most one visit every ``VISIT_GAP`` cycles. The node cache
+answers at most one response per bank per cycle, so the block serves at most
+two visits per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``PASSES``
+     - ``VISIT_GAP``
+     - Visits per cycle offered by six slices
+   * - 1
+     - 6
+     - 6
+     - 1.0
+   * - 2
+     - 3
+     - 3
+     - 2.0
+   * - 3
+     - 2
+     - 2
+     - 3.0
+   * - 4 or 5
+     - 2
+     - 2
+     - 3.0
+   * - 6
+     - 1
+     - 2
+     - 3.0
+
+Three lanes is the smallest count that leaves the slices spare capacity over
+the cache's two visits per cycle. Lanes above three add cells and no
+throughput, because the node buffer's write and read already cap a slice at one
+visit every two cycles. If three lanes come out well under the planned 50,000
+cells, we correct the planned size rather than add lanes.
+
+The target is 1,950 visits per 1,000 cycles in the workload's steady window,
+97.5% of the 2,000 ceiling. With one bank held on every same-slice conflict,
+and the two tag orders independent over six equally loaded slices, both heads
+name one slice in one cycle out of six and the block would reach only
+``2 - 1/6 = 1.83`` visits per cycle. With the one-entry backlog a bank is held
+only when the named slice's backlog is already full. Under the same assumption
+the backlog of a slice is full in one cycle out of 26, and a bank is held
+somewhere in the block in one cycle out of 156. That gives an estimate of 1,994 visits per 1,000 cycles.
+The workload run measures the real figure.
+
+The other limits at full rate are these:
+
+* The east port carries one leaf record per cycle, so two visits per cycle
+  needs at most 0.5 leaf records per visit. The workload states its own figure,
+  and the dense run shows the east port as the limit.
+* The west port carries one hand-off per cycle for all six slices, so the
+  workload needs few hand-offs.
+* Each bank holds 64 tags, and two of them are taken by responses in stages 1
+  and 2. One response per cycle per bank therefore needs the cache to answer
+  within about 62 cycles of the request.
+* The 384 slots cover a round trip of up to 192 cycles at two visits per cycle.
+  The tags bind first.
+* A node's children sit at ``base + c``, and the bank is bit 0 of the index,
+  so the children of an even base split three and three between the banks.
+
+
+Floorplan
+=========
+
+Slice size
+----------
+
+The slice's cell area is planned from 50,000 cells of about 0.12 um2, which is
+6,000 um2. Trial synthesis will measure it. The macros add a fixed area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 5
+     - 7,780.5
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 4
+     - 5,617.9
+   * - total
+     -
+     - 9
+     - 13,398.4
+
+Cells and macros together are 19,398 um2, and at 62% utilization the slice
+core needs 31,288 um2. We plan it as 195 um by 160 um (31,200 um2), with the
+195 um edge facing the spine. The outline is fixed at RTL freeze from measured
+areas.
+
+Block outline
+-------------
+
+The slices stand in two rows of three, with a logic spine running east-west
+between the rows and a narrow port strip along the north edge. The south row
+is placed R0 and the north row MX, so every slice's pin edge faces the spine.
+Channels between the slices of a row are plain (routing and repeaters only),
+10 um wide against the limit of 12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - Size (um)
+   * - east-west
+     - 3 slices of 195 and 2 channels of 10
+     - 605
+   * - north-south
+     - 2 slices of 160, the spine of 45 and the port strip of 11
+     - 376
+
+The block is about 605 um by 376 um, a ratio of 1.61, long east-west. Its area
+is 227,480 um2, of which the slices take 187,200.
+
+The spine's height is set by its east-west wiring, not by its cells. The
+densest cut lies between the west and middle columns. It carries both response
+buses to the west column's stage 4 (about 1,040 wires), the beam beats to the
+four eastern slices (about 390), the hand-off streams of those four slices
+(about 520), the leaf streams of the two western slices (about 320), and those
+slices' requests (about 200), about 2,500 wires in all. M4 and M6 in a 45 um
+spine give about 1,650 tracks, so roughly a third of these wires run on M6 over
+the front of the slices, which route only up to M5. The top's 35,000 planned
+cells take about 4,200 um2, well inside the spine and strip.
+
+The node response buses climb from the north port strip to the spine centre
+over ``u_slice4`` on M7. With the requests going the other way that is about
+1,150 wires over 195 um, where M7 has about 3,050 tracks.
+
+Placement in the spine follows the data. The dispatcher and the hand-off merge
+sit at the west end next to their pins, the leaf merge at the east end, the
+arbiter and response stage 3 at the centre, each column's stage 4 at the
+column's centre, and the APB registers near the south-west.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Where
+   * - west
+     - beams in, hand-offs out
+     - 517
+     - within the spine's height, on M4 and M6
+   * - north
+     - node banks 0 and 1
+     - 1,128
+     - 240 um centred on the block, bank 0 west of the centre, on M3, M5 and M7
+   * - east
+     - leaf records
+     - 162
+     - within the spine's height
+   * - south
+     - APB, ``rst_n``, ``pclk``, ``presetn``, scan
+     - 373
+     - in the two channels between the south-row slices, where M3, M5 and M7
+       are free
+   * - south-west corner
+     - ``clk``
+     - 1
+     - on M7
+
+We count pin places at twice the track pitch. The west pins use 517 of about
+830 places in the spine's 45 um, and the north pins 1,128 of about 7,700 in
+their 240 um span. The south pins fit the two 8 um usable channel widths, which
+hold about 510.
+
+Each slice has all of its pins on its 195 um spine edge, with its clock pin in
+the middle of that edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 43
+   * - ``cfg_quad_limit``, ``cfg_ray_limit``
+     - 14
+   * - ``bm_valid``, ``bm_last``, ``bm_data``, ``bm_credit``
+     - 387
+   * - two request ports with credits
+     - 100
+   * - two response ports
+     - 1,038
+   * - leaf port with credit
+     - 162
+   * - hand-off port with credit
+     - 130
+   * - ``ev_split``, ``ev_overflow``
+     - 2
+   * - total
+     - 1,876
+
+The edge is horizontal, so its pins go on the vertical layers M3 and M5. At
+twice the track pitch these give 2,708 and 2,031 places, 4,739 in all, and the
+slice uses 40% of them.
+
+Macros in the slice
+-------------------
+
+The nine macros have all their pins on one side edge, on M4. Their pin edges
+add up to ``5 * 46.8 + 4 * 84 = 570`` um, more than the 515 um of slice edge
+away from the pins (195 + 160 + 160), so they cannot simply line the outline
+facing inward. The beam table's three macros stand along the back edge and the
+node buffer's two along one side, each turned so that its pin edge faces
+standard cells. The four stack macros stand in the interior next to
+``btu_split_descend`` as two back-to-back pairs, R0 beside MY, with their pin
+edges facing the logic on both sides. At 84 um tall they cannot stand two high
+in a 160 um slice, so the four form one row.
+
+Every macro keeps R0, MX, MY or R180. An R90 macro would turn its M4 supply
+rails vertical, and the vertical M5 straps would no longer cross them.
+
+
+Clocking
+========
+
+The clock enters at the south-west corner. Its trunk runs north on M7 over
+``u_slice0`` to the spine, east to the spine centre, and then branches to the
+six slice clock pins. That is at most about 700 um of trunk. The top's own
+registers are balanced to the slices' mean flop arrival, using the latency that
+the slice constraint set assumes at the slice pin. SRAM clock pins hang on the
+register tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan (ps)
+     - Limit (ps)
+     - Margin (ps)
+   * - insertion, block pin to slice pin
+     - 300
+     -
+     -
+   * - insertion, slice pin to any flop or SRAM
+     - 300
+     -
+     -
+   * - insertion, block pin to any flop or SRAM
+     - 600
+     - 650
+     - 50
+   * - skew within a slice
+     - 50
+     - 60
+     - 10
+   * - spread of the six slice pins
+     - 50
+     -
+     -
+   * - skew across the hierarchy
+     - 100
+     - 120
+     - 20
+
+Skew across the hierarchy is the spread of the slice pins plus the skew within
+a slice, ``50 + 50 = 100`` ps. Setup uncertainty is 25 ps and hold uncertainty
+8 ps.
+
+``pclk`` has its own small tree near the APB registers in the south-west.
+Every signal that crosses between the clocks goes through ``btu_sync``.
+
+
+Power
+=====
+
+Each slice has M1 and M2 rails, M5 straps that also cross the macros' M4 supply
+rails, and M6 straps that are its supply pins. The top adds M8 and M9 meshes
+over the whole block and drops through M7 onto the slices' M6 pins. The block's
+own supply pins are on M9.
+
+The specification allows 3% static IR drop per rail. The drops of the two
+levels add, so we split it as 1.0% within a slice and 2.0% at the top, which
+sums to the limit. The top takes the larger share because its mesh carries the
+current of all six slices from the block's pins. For the drop analysis each
+64x256 macro counts 3 mW and each 256x128 macro 5 mW, which is
+``5 * 3 + 4 * 5 = 35`` mW of macro power per slice and 210 mW for the block.
+Cell power comes from the workload's activity.
+
+
+Test and clock gating
+=====================
+
+Every flop is scanned. Chains of at most about 1,000 flops each stay within one
+clock domain and one level, and no chain ends on a synchronizer's first stage.
+A slice has 20 chains, which end at its own ``scan_in`` and ``scan_out``. The
+top has 24 chains of its own, 23 on ``clk`` and one on ``pclk``. The block's
+144 scan ports carry slice ``s``'s chains at bits ``20s`` to ``20s + 19`` and
+the top's at bits 120 to 143 (bit 143 on ``pclk``). In ``shift`` mode both
+clocks run at 5 ns with ``scan_en`` high.
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``btu_clock_gate``
+wrapper, with their test enable on ``scan_en``, so every gated clock runs during
+shift. LVT gives the flops and clock buffers. SLVT is used only where repair
+needs it and stays under 28% of cells.
+
+Resets are synchronized inside ``btu_reset`` and used synchronously, because
+ASAP7's scan flops have no asynchronous reset.
+
+
+Resets
+======
+
+Each domain can be reset alone. A core reset empties every slot, queue and tag
+FIFO, closes the core ports, and leaves APB usable. Reads of core-side
+registers then end at once with ``apb_pslverr``. All core logic, slices
+included, enters and leaves reset in the same cycle, because the top matches
+the slices' reset register stages. The node cache shares ``rst_n`` and drops its
+queued requests and undelivered responses with it.
+
+An APB reset returns the configuration to its defaults. They reach the core
+through the handshake and take effect at the next visit start, and the APB port
+accepts no transfer while ``presetn`` is low. After either reset ends, the APB
+side sends its current configuration to the core again.
+
+*toccoa-btu interface*, section Resets, gives what each port does.
+
+
+Hierarchical timing
+===================
+
+One slice constraint set holds in all six placed contexts. It states the clock
+latency assumed at the slice's clock pin (planned at 300 ps, the top tree's
+insertion target) and an input or output budget for every slice port. Budgets
+count from the mean clock arrival at the slice's registers, and the top's
+registers are balanced to that same mean.
+
+The top registers every slice port in the spine next to the slice's pin edge,
+so each boundary wire is at most about 40 um long. The first budgets come from
+that floorplan distance, a clock-to-output, a buffer and the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Top side
+     - First budget (ps)
+   * - inputs except the responses
+     - top register, buffer, about 40 um
+     - 110 (input delay)
+   * - ``nrsp0_*``, ``nrsp1_*``
+     - one stage-4 register driving both slices of a column
+     - 130 (input delay)
+   * - outputs
+     - wire, input buffer and setup of the top register
+     - 70 (output delay)
+
+We rebudget once from flat timing with extracted parasitics across both levels.
+Each port group's budget moves to its worst context in the flat run plus a
+small margin. After the rebudget these three conditions must hold:
+
+* Every slice port's worst context lies inside its budget.
+* No budget is more than 85 ps looser than that worst context.
+* Flat timing is clean.
+
+The block's own ports count from the mean clock arrival at the block's
+registers, as the chip's tree brings the neighbouring blocks' registers to the
+same point. Their external delays are 340 ps for beams, 465 ps for hand-offs,
+425 ps for node traffic, 380 ps for leaf records and 2.0 ns for APB, with a
+BUFx4 (LVT) driver and a 10 fF load.
+
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Plan
+   * - core period at SS with 5% OCV
+     - 847 ps
+     - uncertainty 25 ps setup, 8 ps hold
+   * - insertion, pin to any flop or SRAM
+     - 650 ps
+     - 300 top plus 300 slice
+   * - skew within a slice and across the hierarchy
+     - 60 and 120 ps
+     - 50 and 100 ps
+   * - static IR drop per rail
+     - 3%
+     - 1.0% slice, 2.0% top
+   * - slice utilization (cells and macros over the core)
+     - 62%
+     - 62%
+   * - channels between slices
+     - 12 um
+     - 10 um
+   * - SLVT share
+     - 28% of cells
+     - repair only
+   * - node response, block port to slice port register
+     - 5 cycles
+     - 5 fixed stages
+   * - visit loop
+     - ``12 + PASSES`` cycles
+     - ``11 + PASSES`` allocated
+   * - visits per 1,000 cycles in the workload
+     - at least 1,950
+     - 2,000 ceiling, about 1,994 estimated
+   * - slice budget looser than its worst context
+     - 85 ps
+     - rebudgeted once from flat timing
