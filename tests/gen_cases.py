@@ -1,0 +1,749 @@
+#!/usr/bin/env python3
+"""Build the traversal case sets in tests/cases/ from seeded synthetic scenes."""
+
+import argparse
+import math
+import random
+import sys
+import textwrap
+from collections import deque
+from dataclasses import dataclass
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model.btu_model import (  # noqa: E402
+    Beam, Child, Config, FULL_MASK, Node, QUADRANT_MASKS, run,
+)
+
+COMMAND = "python3 tests/gen_cases.py"
+LEAF_RANGE = 1 << 40
+WORLD_LIMIT = 1 << 23
+
+
+# Vectors
+
+def add(a, b):
+    return (a[0] + b[0], a[1] + b[1], a[2] + b[2])
+
+
+def sub(a, b):
+    return (a[0] - b[0], a[1] - b[1], a[2] - b[2])
+
+
+def scale(a, s):
+    return (a[0] * s, a[1] * s, a[2] * s)
+
+
+def dot(a, b):
+    return a[0] * b[0] + a[1] * b[1] + a[2] * b[2]
+
+
+def cross(a, b):
+    return (a[1] * b[2] - a[2] * b[1], a[2] * b[0] - a[0] * b[2], a[0] * b[1] - a[1] * b[0])
+
+
+def normalize(a):
+    return scale(a, 1.0 / math.sqrt(dot(a, a)))
+
+
+# Scenes
+#
+# A primitive is the integer bounding box of one triangle, (lo x, y, z, hi x, y, z).
+
+def box_of(points):
+    lo = [math.floor(min(p[i] for p in points)) for i in range(3)]
+    hi = [math.ceil(max(p[i] for p in points)) for i in range(3)]
+    return tuple(lo + hi)
+
+
+def height_field(rng, amplitude, size):
+    turn = 2 * math.pi / size
+    waves = [(rng.uniform(0.5, 3.0) * turn, rng.uniform(0.5, 3.0) * turn,
+              rng.uniform(0, 2 * math.pi), amplitude * rng.uniform(0.2, 1.0)) for _ in range(4)]
+
+    def height(x, y):
+        return sum(a * math.sin(kx * x + ky * y + phase) for kx, ky, phase, a in waves)
+    return height
+
+
+def terrain(rng, centre, size, cells, amplitude):
+    height = height_field(rng, amplitude, size)
+    step = size / cells
+    x0 = centre[0] - size / 2
+    y0 = centre[1] - size / 2
+    prims = []
+    for row in range(cells):
+        for col in range(cells):
+            corners = []
+            for dy in (0, 1):
+                for dx in (0, 1):
+                    x = x0 + (col + dx) * step
+                    y = y0 + (row + dy) * step
+                    corners.append((x, y, centre[2] + height(x, y)))
+            prims.append(box_of([corners[0], corners[1], corners[2]]))
+            prims.append(box_of([corners[1], corners[2], corners[3]]))
+    return prims, height
+
+
+def sphere(centre, radius, rings, segments):
+    prims = []
+
+    def point(ring, segment):
+        theta = math.pi * ring / rings
+        phi = 2 * math.pi * segment / segments
+        return (centre[0] + radius * math.sin(theta) * math.cos(phi),
+                centre[1] + radius * math.sin(theta) * math.sin(phi),
+                centre[2] + radius * math.cos(theta))
+    for ring in range(rings):
+        for segment in range(segments):
+            a = point(ring, segment)
+            b = point(ring, segment + 1)
+            c = point(ring + 1, segment)
+            d = point(ring + 1, segment + 1)
+            if ring > 0:
+                prims.append(box_of([a, b, c]))
+            if ring < rings - 1:
+                prims.append(box_of([b, c, d]))
+    return prims
+
+
+def building(lo, hi, divisions):
+    """Triangles of the four walls and the roof of an axis-aligned block."""
+    prims = []
+    for axis in (0, 1):
+        other = 1 - axis
+        for side in (lo[axis], hi[axis]):
+            for k in range(divisions):
+                for level in range(divisions):
+                    a = [0, 0, 0]
+                    b = [0, 0, 0]
+                    a[axis] = b[axis] = side
+                    a[other] = lo[other] + (hi[other] - lo[other]) * k / divisions
+                    b[other] = lo[other] + (hi[other] - lo[other]) * (k + 1) / divisions
+                    a[2] = lo[2] + (hi[2] - lo[2]) * level / divisions
+                    b[2] = lo[2] + (hi[2] - lo[2]) * (level + 1) / divisions
+                    prims.append(box_of([a, b]))
+                    prims.append(box_of([a, b]))
+    for k in range(divisions):
+        x = lo[0] + (hi[0] - lo[0]) * k / divisions
+        x1 = lo[0] + (hi[0] - lo[0]) * (k + 1) / divisions
+        prims.append(box_of([(x, lo[1], hi[2]), (x1, hi[1], hi[2])]))
+        prims.append(box_of([(x, lo[1], hi[2]), (x1, hi[1], hi[2])]))
+    return prims
+
+
+def rod(start, end, radius, segments):
+    prims = []
+    for k in range(segments):
+        a = [start[i] + (end[i] - start[i]) * k / segments for i in range(3)]
+        b = [start[i] + (end[i] - start[i]) * (k + 1) / segments for i in range(3)]
+        lo = [min(a[i], b[i]) - radius for i in range(3)]
+        hi = [max(a[i], b[i]) + radius for i in range(3)]
+        prims.append(box_of([lo, hi]))
+        prims.append(box_of([lo, hi]))
+    return prims
+
+
+def grain(rng, centre, size, count, prim_size):
+    prims = []
+    for _ in range(count):
+        p = [centre[i] + rng.uniform(-size / 2, size / 2) for i in range(3)]
+        q = [p[i] + rng.uniform(0.3, 1.0) * prim_size for i in range(3)]
+        prims.append(box_of([p, q]))
+    return prims
+
+
+def lattice(rng, centre, count, spacing, grain_size, prim_size):
+    """count^3 grains of six triangles on a jittered cubic lattice."""
+    prims = []
+    for ix in range(count):
+        for iy in range(count):
+            for iz in range(count):
+                point = [centre[0] + (ix - count / 2) * spacing,
+                         centre[1] + (iy - count / 2) * spacing,
+                         centre[2] + (iz - count / 2) * spacing]
+                point = [v + rng.uniform(-0.2, 0.2) * spacing for v in point]
+                prims += grain(rng, point, grain_size, 6, prim_size)
+    return prims
+
+
+AXES = ((1, 0, 0), (-1, 0, 0), (0, 1, 0), (0, -1, 0), (0, 0, 1), (0, 0, -1))
+
+
+def fractal(rng, centre, size, levels, count, prim_size):
+    """Six copies of a smaller fractal along the axes, down to grains of count triangles."""
+    if levels == 0:
+        return grain(rng, centre, size, count, prim_size)
+    prims = []
+    for axis in AXES:
+        point = [centre[i] + axis[i] * size * 0.35 + rng.uniform(-0.03, 0.03) * size
+                 for i in range(3)]
+        prims += fractal(rng, point, size * 0.28, levels - 1, count, prim_size)
+    return prims
+
+
+def spine(rng, centre, size, levels, count, prim_size):
+    """Five grains around a smaller copy of itself, which sits on the -y side."""
+    prims = []
+    for axis in ((1, 0, 0), (-1, 0, 0), (0, 0, 1), (0, 0, -1), (0, 1, 0)):
+        point = [centre[i] + axis[i] * size * 0.35 for i in range(3)]
+        prims += grain(rng, point, size * 0.1, count, prim_size * size / 400_000)
+    if levels > 0:
+        point = (centre[0], centre[1] - size * 0.3, centre[2])
+        prims += spine(rng, point, size * 0.35, levels - 1, count, prim_size)
+    return prims
+
+
+# BVH build
+
+@dataclass(eq=False)
+class TreeLeaf:
+    lo: tuple
+    hi: tuple
+    count: int
+
+
+@dataclass(eq=False)
+class TreeNode:
+    lo: tuple
+    hi: tuple
+    children: list
+
+
+def bounds(prims):
+    lo = tuple(min(p[i] for p in prims) for i in range(3))
+    hi = tuple(max(p[i + 3] for p in prims) for i in range(3))
+    return lo, hi
+
+
+def box_area(lo, hi):
+    dx, dy, dz = (hi[i] - lo[i] for i in range(3))
+    return dx * dy + dy * dz + dz * dx
+
+
+def area(prims):
+    return box_area(*bounds(prims))
+
+
+def split_group(prims):
+    centres = [[p[i] + p[i + 3] for p in prims] for i in range(3)]
+    spans = [max(c) - min(c) for c in centres]
+    axis = spans.index(max(spans))
+    middle = (max(centres[axis]) + min(centres[axis])) / 2
+    left = [p for p in prims if p[axis] + p[axis + 3] < middle]
+    right = [p for p in prims if p[axis] + p[axis + 3] >= middle]
+    if not left or not right:
+        ordered = sorted(prims, key=lambda p: p[axis] + p[axis + 3])
+        half = len(ordered) // 2
+        left, right = ordered[:half], ordered[half:]
+    return left, right
+
+
+def build_tree(prims, leaf_size):
+    # A node small enough for six leaves is split down to leaves, so that a compact
+    # cluster becomes one node of leaf children. A larger one is cut into groups that
+    # are still too large for that, largest area first.
+    limit = leaf_size if len(prims) <= 6 * leaf_size else 6 * leaf_size
+    groups = [prims]
+    while len(groups) < 6:
+        large = [g for g in groups if len(g) > limit]
+        if not large:
+            break
+        group = max(large, key=area)
+        groups.remove(group)
+        groups.extend(split_group(group))
+    children = []
+    for group in groups:
+        lo, hi = bounds(group)
+        if len(group) <= leaf_size:
+            children.append(TreeLeaf(lo, hi, len(group)))
+        else:
+            children.append(build_tree(group, leaf_size))
+
+    # Pull up the children of a small internal child while they fit
+    while True:
+        fits = [c for c in children
+                if isinstance(c, TreeNode) and len(children) + len(c.children) <= 7]
+        if not fits:
+            break
+        child = max(fits, key=lambda c: box_area(c.lo, c.hi))
+        children.remove(child)
+        children.extend(child.children)
+    lo, hi = bounds(prims)
+    return TreeNode(lo, hi, children)
+
+
+# Quantization and layout
+
+def quantize(tree, slots, base):
+    origin = tree.lo
+    exponent = 0
+    while any(-((origin[i] - tree.hi[i]) >> exponent) > 255 for i in range(3)):
+        exponent += 1
+    children = []
+    for child in slots:
+        if child is None:
+            children.append(Child())
+            continue
+        lo = tuple((child.lo[i] - origin[i]) >> exponent for i in range(3))
+        hi = tuple(-((origin[i] - child.hi[i]) >> exponent) for i in range(3))
+        leaf = isinstance(child, TreeLeaf)
+        children.append(Child(lo=lo, hi=hi, valid=True, leaf=leaf,
+                              tri_minus_one=child.count - 1 if leaf else 0))
+    return Node(children=children, origin=origin, exponent=exponent, base=base)
+
+
+def layout(root, seed, weights=None):
+    """Place the tree in a node image in breadth-first order.
+
+    Internal children take consecutive indices from the node's base. A node with
+    only leaf children gets its base in the leaf range, which is never fetched. A
+    mixed node keeps its leaf children in the slots above its internal ones, and
+    those indices stay empty entries of the image. With visit counts per tree node,
+    one empty entry can be put before a block so that both banks see about half
+    the visits.
+    """
+    rng = random.Random(seed)
+    index_of = {root: 0}
+    placed = {}
+    next_free = 1
+    next_leaf = LEAF_RANGE
+    bank_load = [weights.get(root, 0) if weights else 0, 0]
+    queue = deque([root])
+    while queue:
+        tree = queue.popleft()
+        inner = [c for c in tree.children if isinstance(c, TreeNode)]
+        leaves = [c for c in tree.children if isinstance(c, TreeLeaf)]
+        rng.shuffle(inner)
+        rng.shuffle(leaves)
+        slots = [None] * 6
+        if inner:
+            base = next_free
+            if weights:
+                inner_weights = [weights.get(child, 0) for child in inner]
+                imbalance = []
+                for start in (base, base + 1):
+                    load = list(bank_load)
+                    for j, weight in enumerate(inner_weights):
+                        load[(start + j) & 1] += weight
+                    imbalance.append(abs(load[0] - load[1]))
+                if imbalance[1] < imbalance[0]:
+                    base += 1
+                for j, weight in enumerate(inner_weights):
+                    bank_load[(base + j) & 1] += weight
+            for j, child in enumerate(inner):
+                slots[j] = child
+                index_of[child] = base + j
+                queue.append(child)
+            for j, child in enumerate(leaves):
+                slots[len(inner) + j] = child
+            next_free = base + len(inner) + len(leaves)
+        else:
+            base = next_leaf
+            next_leaf += 8
+            for slot, child in zip(sorted(rng.sample(range(6), len(leaves))), leaves):
+                slots[slot] = child
+        placed[index_of[tree]] = quantize(tree, slots, base)
+    image = [placed.get(index) for index in range(next_free)]
+    return image, index_of
+
+
+def empty_node():
+    return Node(children=[Child() for _ in range(6)], origin=(0, 0, 0), exponent=0, base=0)
+
+
+# Beams
+
+def camera_tiles(apex, target, up, fov, columns, rows):
+    """Corner ray and per-pixel steps of each 8x8 tile, in row-major tile order."""
+    forward = normalize(sub(target, apex))
+    right = normalize(cross(forward, up))
+    down = cross(forward, right)
+    width = 8 * columns
+    height = 8 * rows
+    pixel = 2 * math.tan(math.radians(fov) / 2) / width
+    step_right = scale(right, pixel)
+    step_down = scale(down, pixel)
+    tiles = []
+    for row in range(rows):
+        for col in range(columns):
+            corner = add(forward, add(scale(step_right, 8 * col - width / 2),
+                                      scale(step_down, 8 * row - height / 2)))
+            tiles.append((corner, step_right, step_down))
+    return tiles
+
+
+def tile_planes(apex, corner, step_right, step_down):
+    far_right = add(corner, scale(step_right, 8))
+    far_down = add(corner, scale(step_down, 8))
+    left = cross(step_down, corner)
+    left = scale(left, 1 / dot(left, step_right))
+    right = cross(far_right, step_down)
+    right = scale(right, -1 / dot(right, step_right))
+    top = cross(corner, step_right)
+    top = scale(top, 1 / dot(top, step_down))
+    bottom = cross(far_down, step_right)
+    bottom = scale(bottom, -1 / dot(bottom, step_down))
+    normals = (left, right, top, bottom)
+
+    # Scale all four normals alike, because the sub-tile planes blend L with R and T with B.
+    largest = max(abs(v) for n in normals for v in n)
+    planes = []
+    for n in normals:
+        q = tuple(round(v * 32000 / largest) for v in n)
+        planes.append(q + (-dot(q, apex),))
+    return tuple(planes)
+
+
+def direction_classes(corner, step_right, step_down, rng):
+    rays = [add(corner, add(scale(step_right, 8 * u), scale(step_down, 8 * v)))
+            for u in (0, 1) for v in (0, 1)]
+    classes = []
+    for i in range(3):
+        if all(r[i] > 0 for r in rays):
+            classes.append(0b01)
+        elif all(r[i] < 0 for r in rays):
+            classes.append(0b10)
+        else:
+            classes.append(rng.choice((0b00, 0b11)))
+    return tuple(classes)
+
+
+def make_beams(rng, apex, tiles, masks, tmax):
+    apex = tuple(int(round(v)) for v in apex)
+    beams = []
+    for (corner, step_right, step_down), mask in zip(tiles, masks):
+        beams.append(Beam(planes=tile_planes(apex, corner, step_right, step_down), apex=apex,
+                          mask=mask, root=0, beam_id=0, tmax=tmax,
+                          direction=direction_classes(corner, step_right, step_down, rng)))
+    return beams
+
+
+def sparse_mask(rng, rays):
+    mask = 0
+    for ray in rng.sample(range(64), rays):
+        mask |= 1 << ray
+    return mask
+
+
+def quadrant_mask(rng, counts):
+    """A mask with counts[q] rays in quadrant q."""
+    mask = 0
+    for q, count in enumerate(counts):
+        rays = [r for r in range(64) if QUADRANT_MASKS[q] >> r & 1]
+        for ray in rng.sample(rays, count):
+            mask |= 1 << ray
+    return mask
+
+
+# Case sets
+
+@dataclass
+class CaseSet:
+    name: str
+    text: str
+    config: Config
+    latency: tuple
+    image: list
+    beams: list
+    results: list = None
+
+
+def finish(name, text, config, latency, root, beams, seed):
+    """Lay out, traverse, lay out again for bank balance and traverse again."""
+    for beam_id, beam in enumerate(beams):
+        beam.beam_id = beam_id
+    image, index_of = layout(root, seed)
+    results = run(lookup(image), beams, config)
+    tree_of = {index: tree for tree, index in index_of.items()}
+    weights = {}
+    for result in results:
+        for index in result.trace:
+            tree = tree_of[index]
+            weights[tree] = weights.get(tree, 0) + 1
+    image, index_of = layout(root, seed, weights)
+    balanced = run(lookup(image), beams, config)
+    if [r.visits for r in balanced] != [r.visits for r in results]:
+        raise AssertionError(f"{name}: relayout changed the traversal")
+    image = [node if node is not None else empty_node() for node in image]
+    return CaseSet(name, text, config, latency, image, beams, balanced)
+
+
+def lookup(image):
+    return {index: node for index, node in enumerate(image) if node is not None}
+
+
+def in_world(prims):
+    for p in prims:
+        if max(abs(v) for v in p) >= WORLD_LIMIT:
+            raise ValueError("primitive outside the world limit")
+    return prims
+
+
+def smoke_set():
+    rng = random.Random(101)
+    ground, height = terrain(rng, (0, 0, 0), 200_000, 6, 4_000)
+    prims = ground
+    for _ in range(4):
+        centre = (rng.uniform(-60_000, 60_000), rng.uniform(-60_000, 60_000), 0)
+        centre = (centre[0], centre[1], height(centre[0], centre[1]) + 20_000)
+        prims += sphere(centre, rng.uniform(12_000, 22_000), 5, 8)
+    root = build_tree(in_world(prims), 4)
+    apex = (0, -220_000, 60_000)
+    tiles = camera_tiles(apex, (0, 0, 0), (0, 0, 1), 50, 4, 2)
+    masks = [FULL_MASK, FULL_MASK, FULL_MASK, quadrant_mask(rng, (2, 1, 0, 5)),
+             FULL_MASK, 0, sparse_mask(rng, 30), quadrant_mask(rng, (1, 3, 2, 0))]
+    beams = make_beams(rng, apex, tiles, masks, 0xFFFF)
+    text = ("Eight beams on a small scene of four spheres over a ground patch. Two beams have "
+            "sparse masks, so they split into quadrants and hand single rays off, and one beam "
+            "has an empty mask and ends with one empty record.")
+    return finish("smoke", text, Config(), (4, 40), root, beams, 102)
+
+
+def workload_set():
+    rng = random.Random(201)
+    ground, height = terrain(rng, (0, 0, 0), 2_000_000, 48, 30_000)
+    prims = ground
+    for _ in range(40):
+        x = rng.uniform(-700_000, 700_000)
+        y = rng.uniform(-700_000, 700_000)
+        z = height(x, y)
+        width = rng.uniform(30_000, 80_000)
+        depth = rng.uniform(30_000, 80_000)
+        top = z + rng.uniform(40_000, 200_000)
+        prims += building((x, y, z - 10_000), (x + width, y + depth, top), 2)
+    for _ in range(12):
+        x = rng.uniform(-700_000, 700_000)
+        y = rng.uniform(-700_000, 700_000)
+        radius = rng.uniform(20_000, 60_000)
+        prims += sphere((x, y, height(x, y) + radius), radius, 6, 10)
+    for _ in range(400):
+        x = rng.uniform(-800_000, 800_000)
+        y = rng.uniform(-800_000, 800_000)
+        start = (x, y, height(x, y) + rng.uniform(20_000, 150_000))
+        way = normalize((rng.uniform(-1, 1), rng.uniform(-1, 1), rng.uniform(-0.5, 0.5)))
+        prims += rod(start, add(start, scale(way, 200_000)), 2_000, 16)
+    root = build_tree(in_world(prims), 8)
+
+    # Primary view, with a few shadow beams from a light mixed in
+    apex = (0, -1_100_000, 260_000)
+    tiles = camera_tiles(apex, (0, 0, 0), (0, 0, 1), 62, 48, 32)
+    primary = make_beams(rng, apex, tiles, [FULL_MASK] * len(tiles), 3500)
+    light = (300_000, -200_000, 1_000_000)
+    tiles = rng.sample(camera_tiles(light, (0, 0, 0), (0, 1, 0), 70, 16, 16), 64)
+    masks = [sparse_mask(rng, rng.randint(8, 40)) for _ in tiles]
+    shadow = make_beams(rng, light, tiles, masks, 4500)
+    beams = []
+    for k, beam in enumerate(primary):
+        beams.append(beam)
+        if k % 24 == 23:
+            beams.append(shadow[k // 24])
+    text = ("The sustained workload for the throughput measurement. Primary beams of a "
+            "384 by 256 pixel view over a hilly terrain with blocks, spheres and thin rods, "
+            "with one shadow beam from a light after every 24 primary beams. Primary masks are "
+            "full and the shadow masks hold 8 to 40 rays, so splits and hand-offs are rare.")
+    return finish("workload", text, Config(), (10, 40), root, beams, 202)
+
+
+def dense_set():
+    rng = random.Random(301)
+    prims = lattice(rng, (0, 0, 0), 9, 20_000, 6_000, 2_000)
+    root = build_tree(in_world(prims), 1)
+    beams = []
+    for apex, up in (((0, -1_500_000, 0), (0, 0, 1)), ((-1_200_000, 0, 900_000), (0, 1, 0))):
+        tiles = camera_tiles(apex, (0, 0, 0), up, 12, 8, 8)
+        beams += make_beams(rng, apex, tiles, [FULL_MASK] * len(tiles), 0xFFFF)
+    text = ("A jittered lattice of grains, each of six single-triangle leaves, seen from two "
+            "sides by wide beams. Most visits end in a grain whose leaves all survive, so the "
+            "east port limits this set.")
+    return finish("dense", text, Config(), (10, 40), root, beams, 302)
+
+
+def split_set():
+    rng = random.Random(401)
+    prims = spine(rng, (0, 0, 0), 400_000, 5, 4, 1_500)
+    root = build_tree(in_world(prims), 1)
+    beams = []
+    for k in range(96):
+        way = normalize((rng.uniform(-0.2, 0.2), -1, rng.uniform(-0.2, 0.2)))
+        apex = scale(way, 1_200_000)
+        tiles = camera_tiles(apex, (0, -200_000, 0), (0, 0, 1), 25, 1, 1)
+        kind = k % 4
+        if kind == 0:
+            mask = sparse_mask(rng, rng.randint(1, 12))
+        elif kind == 1:
+            mask = quadrant_mask(rng, [rng.randint(0, 3) for _ in range(4)])
+        elif kind == 2:
+            mask = sparse_mask(rng, rng.randint(13, 20))
+        else:
+            mask = quadrant_mask(rng, [rng.randint(4, 6), rng.randint(4, 6), rng.randint(0, 3), 0])
+        beams += make_beams(rng, apex, tiles, [mask], 0xFFFF)
+    text = ("Single-tile beams from near the -y axis onto a nest of grains, each level holding "
+            "five grains and a smaller copy of itself on the side facing the beams. Its survivors "
+            "fill the stack within three levels. The masks cycle through four kinds: up to 12 "
+            "rays (quadrant split), up to three rays per quadrant (quadrant split, then single-ray "
+            "split), 13 to 20 rays (no split, stack overflow) and two full quadrants with a "
+            "sparse third. The limits differ from the reset values.")
+    return finish("split", text, Config(quad_limit=12, ray_limit=3), (4, 60), root, beams, 402)
+
+
+def long_set():
+    rng = random.Random(501)
+    prims = fractal(rng, (0, 0, 0), 400_000, 4, 1, 1_500)
+    root = build_tree(in_world(prims), 1)
+    beams = []
+    for _ in range(6):
+        way = normalize((rng.uniform(-1, 1), rng.uniform(-1, 1), rng.uniform(-1, 1)))
+        apex = scale(way, 1_500_000)
+        tiles = camera_tiles(apex, (0, 0, 0), (0, 0, 1), 20, 1, 1)
+        beams += make_beams(rng, apex, tiles, [sparse_mask(rng, 24)], 0xFFFF)
+    text = ("Six beams that each see the whole of a four-level fractal of single triangles, so "
+            "every beam takes more than 300 visits. It keeps slots busy for a long time in reset "
+            "tests.")
+    return finish("long", text, Config(), (4, 40), root, beams, 502)
+
+
+SETS = (smoke_set, workload_set, dense_set, split_set, long_set)
+
+
+# Output
+
+def figures(case):
+    results = case.results
+    visits = sum(r.visits for r in results)
+    leaves = sum(len(r.leaves) for r in results)
+    bank_one = sum(index & 1 for r in results for index in r.trace)
+    return {
+        "beams": len(case.beams),
+        "nodes": len(case.image),
+        "visits": visits,
+        "leaves": leaves,
+        "handoffs": sum(len(r.handoffs) for r in results),
+        "splits": sum(r.splits for r in results),
+        "ray_split_jobs": sum(r.ray_split_jobs for r in results),
+        "overflows": sum(r.overflows for r in results),
+        "max_visits": max(r.visits for r in results),
+        "leaf_per_visit_milli": leaves * 1000 // visits,
+        "bank1_milli": bank_one * 1000 // visits,
+    }
+
+
+def check(case):
+    size = len(case.image)
+    real = {index for index, node in enumerate(case.image) if any(c.valid for c in node.children)}
+    real.add(0)
+    for result in case.results:
+        for index in result.trace:
+            if index >= size or index not in real:
+                raise AssertionError(f"{case.name}: visit of {index:#x}, not a node")
+        for record in result.leaves:
+            if not record.empty and record.index in real:
+                raise AssertionError(f"{case.name}: leaf index {record.index:#x} names a node")
+        if len(result.leaves) > 0xFFFF or len(result.handoffs) > 0xFFFF or result.visits > 0xFFFF:
+            raise AssertionError(f"{case.name}: beam {result.beam_id} counts overflow 16 bits")
+        if sum(r.last for r in result.leaves) != 1 or not result.leaves[-1].last:
+            raise AssertionError(f"{case.name}: beam {result.beam_id} has no single last record")
+    if len(case.beams) > 0x10000:
+        raise AssertionError(f"{case.name}: too many beams for 16-bit ids")
+
+
+def write_hex(path, lines):
+    with open(path, "w") as out:
+        out.write(f"// Generated by tests/gen_cases.py with: {COMMAND}\n")
+        for line in lines:
+            out.write(line + "\n")
+
+
+def write_case(case, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    results = case.results
+    figure = figures(case)
+    summary = [figure["beams"], figure["nodes"], figure["leaves"], figure["handoffs"],
+               figure["visits"], case.config.quad_limit, case.config.ray_limit,
+               case.latency[0], case.latency[1]]
+    write_hex(folder / "summary.hex", (f"{v:016x}" for v in summary))
+    write_hex(folder / "nodes.hex", (f"{n.pack():0128x}" for n in case.image))
+    write_hex(folder / "beams.hex", (f"{b.pack():0192x}" for b in case.beams))
+    write_hex(folder / "counts.hex",
+              (f"{r.visits:04x}{len(r.handoffs):04x}{len(r.leaves):04x}" for r in results))
+    write_hex(folder / "leaf.hex",
+              (f"{record.pack():040x}" for r in results for record in r.leaves))
+    write_hex(folder / "handoff.hex",
+              (f"{h.pack():032x}" for r in results for h in r.handoffs))
+
+
+def write_readme(cases, path):
+    lines = [
+        "Traversal case sets",
+        "===================",
+        "",
+        "Each folder holds one case set for the testbenches, in the file layout that the",
+        "specification gives for test cases: a node image, the beams, and the leaf records and",
+        "hand-offs that the reference model (model/btu_model.py) expects for them. Every file is",
+        "written by tests/gen_cases.py from fixed seeds, and all sets are regenerated with::",
+        "",
+        f"   {COMMAND}",
+        "",
+        "The scenes are integer triangle boxes within 2^23 world units of the origin. The",
+        "generator builds a 6-wide BVH from them, quantizes it with lo rounded down and hi",
+        "rounded up, and lays it out breadth first with node 0 as the root of every beam.",
+        "Leaf indices never name a node of the image. A node with only leaf children points",
+        "into a range from 2^40 up, and the leaf slots of a node with both kinds of children",
+        "name empty entries of the image. An empty entry is also put before a block of",
+        "children where that brings the two banks (node index bit 0) closer to half the",
+        "visits each.",
+        "",
+        "Beams come from pinhole cameras. The four side planes of a tile pass through the",
+        "integer apex, and a direction class is set on an axis only when all four corner rays",
+        "agree on its sign. Mixed axes are written as 2'b00 or 2'b11 at random.",
+        "",
+    ]
+    for case in cases:
+        figure = figures(case)
+        lines += [case.name, "-" * len(case.name), "", textwrap.fill(case.text, 88), "",
+                  f"The set runs with quad_limit {case.config.quad_limit} and ray_limit "
+                  f"{case.config.ray_limit}, and suggests a node latency of {case.latency[0]} "
+                  f"to {case.latency[1]} cycles.", "",
+                  f"leaf_per_visit_milli {figure['leaf_per_visit_milli']}", ""]
+    header = ("set", "beams", "nodes", "visits", "leaf records", "per visit", "hand-offs",
+              "splits", "ray-split jobs", "overflows", "bank 1 share")
+    rows = []
+    for case in cases:
+        figure = figures(case)
+        rows.append((case.name, str(figure["beams"]), str(figure["nodes"]), str(figure["visits"]),
+                     str(figure["leaves"]), f"{figure['leaves'] / figure['visits']:.3f}",
+                     str(figure["handoffs"]), str(figure["splits"]), str(figure["ray_split_jobs"]),
+                     str(figure["overflows"]), f"{figure['bank1_milli'] / 1000:.3f}"))
+    widths = [max(len(header[k]), *(len(row[k]) for row in rows)) for k in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    lines += ["Figures", "-------", "",
+              "Splits count quadrant splits and overflows count overflow hand-off jobs, as the",
+              "SPLITS and OVERFLOWS counters do. A ray-split job sends one hand-off per ray of",
+              "its mask, and so does an overflow job. Leaf records include the empty last",
+              "record of a beam that found no leaf.", "", rule,
+              "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip())
+    lines += [rule, ""]
+    path.write_text("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    args = parser.parse_args()
+    cases = []
+    for make in SETS:
+        case = make()
+        check(case)
+        write_case(case, args.out / case.name)
+        figure = figures(case)
+        print(case.name, " ".join(f"{key} {value}" for key, value in figure.items()))
+        cases.append(case)
+    write_readme(cases, args.out / "README.rst")
+
+
+if __name__ == "__main__":
+    main()
