@@ -1,0 +1,53 @@
+// Reset synchronizers and the core reset fan-out
+module btu_reset (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             pclk,
+  input  logic                             presetn,
+  output logic                             core_rst_n,
+  output logic [btu_pkg::NUM_SLICES-1:0]   slice_rst_n,
+  output logic                             apb_rst_n,
+  output logic                             core_in_reset_pclk
+);
+
+  import btu_pkg::*;
+
+  logic core_sync_n;
+  logic core_fanout_n;
+  logic core_flag_n;
+  logic core_flag_sync_n;
+
+  // The pin reaches the core logic after four clk edges on assertion and on
+  // release: two synchronizer stages, the per-slice register, and a last
+  // register that matches the port register inside each slice. The clock
+  // must run during the reset for it to take effect.
+  btu_sync #(.STAGES(2)) u_core_sync (
+    .clk(clk),
+    .d  (rst_n),
+    .q  (core_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    slice_rst_n <= {NUM_SLICES{core_sync_n}};
+    core_fanout_n <= core_sync_n;
+    core_rst_n <= core_fanout_n;
+    core_flag_n <= core_fanout_n;
+  end
+
+  // Core state for the APB side
+  btu_sync #(.STAGES(2)) u_flag_sync (
+    .clk(pclk),
+    .d  (core_flag_n),
+    .q  (core_flag_sync_n)
+  );
+
+  assign core_in_reset_pclk = !core_flag_sync_n;
+
+  // The APB logic sees presetn two pclk edges late
+  btu_sync #(.STAGES(2)) u_apb_sync (
+    .clk(pclk),
+    .d  (presetn),
+    .q  (apb_rst_n)
+  );
+
+endmodule

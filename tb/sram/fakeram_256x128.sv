@@ -1,0 +1,23 @@
+// Simulation model of the 256x128 single-port macro
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] mem [256];
+
+  // A write also puts the old word on rd_out, as the macro does.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
