@@ -1,0 +1,1023 @@
+// Self-checking testbench of toccoa_btu
+`timescale 1ns/1ps
+
+module toccoa_btu_tb;
+  import btu_pkg::*;
+  import btu_tb_case_pkg::*;
+  import btu_tb_scoreboard_pkg::*;
+
+  // APB map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONFIG = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_BEAMS_IN = 12'h010;
+  localparam logic [11:0] ADDR_BEAMS_DONE = 12'h014;
+  localparam logic [11:0] ADDR_VISITS = 12'h018;
+  localparam logic [11:0] ADDR_LEAVES = 12'h01C;
+  localparam logic [11:0] ADDR_HANDOFFS = 12'h020;
+  localparam logic [11:0] ADDR_SPLITS = 12'h024;
+  localparam logic [11:0] ADDR_OVERFLOWS = 12'h028;
+  localparam logic [31:0] ID_VALUE = 32'h4254_5501;
+  localparam logic [31:0] CONFIG_DEFAULT = 32'h0000_0210;
+
+  // A port counts as closed once its reset pin has been low for this many clock edges. The
+  // synchronizer, the slices' reset register and an output register fit well inside it.
+  localparam int CORE_CLOSE_EDGES = 12;
+  localparam int APB_CLOSE_EDGES = 6;
+  localparam int WATCHDOG_CYCLES = 6000;
+
+  // Clocks and resets
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  real period_ns = 0.847;
+  realtime clk_high;
+  realtime clk_low;
+
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.847;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clk_high = (period_ps / 2) * 1ps;
+    clk_low = (period_ps - period_ps / 2) * 1ps;
+    forever begin
+      #(clk_low) clk = 1;
+      #(clk_high) clk = 0;
+    end
+  end
+
+  initial begin
+    #1.313ns;
+    forever #2.5ns pclk = ~pclk;
+  end
+
+  // Ports
+  logic         beam_valid = 0;
+  logic         beam_ready;
+  logic         beam_last = 0;
+  logic [383:0] beam_data = '0;
+  logic         handoff_valid;
+  logic         handoff_ready = 0;
+  logic [127:0] handoff_data;
+  logic         leaf_valid;
+  logic         leaf_ready = 0;
+  logic [159:0] leaf_data;
+  logic         node0_req_valid;
+  logic [47:0]  node0_req_addr;
+  logic         node0_req_credit;
+  logic         node0_rsp_valid;
+  logic         node0_rsp_ready;
+  logic [511:0] node0_rsp_data;
+  logic         node1_req_valid;
+  logic [47:0]  node1_req_addr;
+  logic         node1_req_credit;
+  logic         node1_rsp_valid;
+  logic         node1_rsp_ready;
+  logic [511:0] node1_rsp_data;
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en = 0;
+  logic [BLOCK_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [BLOCK_SCAN_CHAINS-1:0] scan_out;
+
+  toccoa_btu dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .beam_valid       (beam_valid),
+    .beam_ready       (beam_ready),
+    .beam_last        (beam_last),
+    .beam_data        (beam_data),
+    .handoff_valid    (handoff_valid),
+    .handoff_ready    (handoff_ready),
+    .handoff_data     (handoff_data),
+    .node0_req_valid  (node0_req_valid),
+    .node0_req_addr   (node0_req_addr),
+    .node0_req_credit (node0_req_credit),
+    .node0_rsp_valid  (node0_rsp_valid),
+    .node0_rsp_ready  (node0_rsp_ready),
+    .node0_rsp_data   (node0_rsp_data),
+    .node1_req_valid  (node1_req_valid),
+    .node1_req_addr   (node1_req_addr),
+    .node1_req_credit (node1_req_credit),
+    .node1_rsp_valid  (node1_rsp_valid),
+    .node1_rsp_ready  (node1_rsp_ready),
+    .node1_rsp_data   (node1_rsp_data),
+    .leaf_valid       (leaf_valid),
+    .leaf_ready       (leaf_ready),
+    .leaf_data        (leaf_data),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STRETCHES} ready_mode_t;
+
+  // Run settings
+  string test_name = "smoke";
+  string case_choice = "";
+  int unsigned seed = 1;
+  int beam_first = 0;
+  int beam_limit = -1;
+  int beam_end = 0;
+  ready_mode_t leaf_mode = READY_ALWAYS;
+  ready_mode_t handoff_mode = READY_ALWAYS;
+  int ready_percent = 100;
+  int gap_percent = 0;
+  int reset_beam = -1;
+  int cache_latency_min = -1;
+  int cache_latency_max = -1;
+  int cache_service_max = 2;
+  bit cache_credit_on_answer = 0;
+  bit cache_fast_first = 0;
+  bit cache_hold = 0;
+  int hold_on_cycles = 0;
+  int hold_off_cycles = 0;
+
+  btu_tb_scoreboard scoreboard;
+  bit traffic_active = 0;
+  bit drive_enable = 0;
+  longint run_cycles = 0;
+  longint max_cycles = 2_000_000;
+  longint last_progress = 0;
+
+  // Bench random numbers
+  int unsigned random_state = 1;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int pick(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // Reset state as seen at the pins
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int apb_low_edges = 0;
+  int core_resets = 0;
+  logic core_closed;
+  logic core_open;
+  logic apb_closed;
+
+  assign core_closed = core_low_edges >= CORE_CLOSE_EDGES;
+  assign core_open = core_high_edges >= CORE_CLOSE_EDGES;
+  assign apb_closed = apb_low_edges >= APB_CLOSE_EDGES;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    run_cycles <= run_cycles + 1;
+    if (!rst_n) begin
+      if (core_high_edges > 0)
+        core_resets <= core_resets + 1;
+      core_low_edges <= core_low_edges + 1;
+      core_high_edges <= 0;
+    end else begin
+      core_low_edges <= 0;
+      core_high_edges <= core_high_edges + 1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn)
+      apb_low_edges <= apb_low_edges + 1;
+    else
+      apb_low_edges <= 0;
+  end
+
+  // A core reset ends the beams in flight once the block is surely in reset
+  bit cancelled_this_reset = 0;
+  always @(posedge clk) begin
+    if (core_closed && !cancelled_this_reset && scoreboard != null) begin
+      scoreboard.cancel_in_flight();
+      cancelled_this_reset <= 1;
+    end
+    if (rst_n)
+      cancelled_this_reset <= 0;
+  end
+
+  // Node cache
+  longint bank_accepted [2];
+  int bank_outstanding [2];
+  int bank_peak [2];
+
+  btu_tb_node_cache #(.BANK(0)) cache0 (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .core_open        (core_open),
+    .req_valid        (node0_req_valid),
+    .req_addr         (node0_req_addr),
+    .req_credit       (node0_req_credit),
+    .rsp_valid        (node0_rsp_valid),
+    .rsp_ready        (node0_rsp_ready),
+    .rsp_data         (node0_rsp_data),
+    .latency_min      (cache_latency_min),
+    .latency_max      (cache_latency_max),
+    .service_max      (cache_service_max),
+    .credit_on_answer (cache_credit_on_answer),
+    .fast_first       (cache_fast_first),
+    .hold             (cache_hold),
+    .seed             (seed),
+    .accepted         (bank_accepted[0]),
+    .outstanding      (bank_outstanding[0]),
+    .outstanding_peak (bank_peak[0])
+  );
+
+  btu_tb_node_cache #(.BANK(1)) cache1 (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .core_open        (core_open),
+    .req_valid        (node1_req_valid),
+    .req_addr         (node1_req_addr),
+    .req_credit       (node1_req_credit),
+    .rsp_valid        (node1_rsp_valid),
+    .rsp_ready        (node1_rsp_ready),
+    .rsp_data         (node1_rsp_data),
+    .latency_min      (cache_latency_min),
+    .latency_max      (cache_latency_max),
+    .service_max      (cache_service_max),
+    .credit_on_answer (cache_credit_on_answer),
+    .fast_first       (cache_fast_first),
+    .hold             (cache_hold),
+    .seed             (seed + 7),
+    .accepted         (bank_accepted[1]),
+    .outstanding      (bank_outstanding[1]),
+    .outstanding_peak (bank_peak[1])
+  );
+
+  longint visits_seen;
+  assign visits_seen = bank_accepted[0] + bank_accepted[1];
+
+  // Beam driver
+  int beam_order [$];
+  int drive_next = 0;
+  int drive_limit = 0;
+  bit drive_second = 0;
+  bit pause_second = 0;
+  bit paused_for_reset = 0;
+  int beat0_resets = -1;
+  int beat0_beam = -1;
+  int gap_left = 0;
+  int stray_percent = 0;
+  bit stray_decided = 0;
+  bit stray_done = 0;
+  bit stray_lone_second = 0;
+  bit stray_on_bus = 0;
+  longint strays_accepted = 0;
+
+  always @(posedge clk) begin
+    bit accepted;
+    accepted = beam_valid && beam_ready;
+
+    if (accepted) begin
+      last_progress <= cycle;
+      if (stray_on_bus) begin
+        stray_done = 1;
+        strays_accepted <= strays_accepted + 1;
+      end else if (!beam_last) begin
+        beat0_beam = beam_order[drive_next];
+        beat0_resets = rst_n ? core_resets : -1;
+        drive_second = 1;
+        if (drive_next == reset_beam) begin
+          pause_second = 1;
+          paused_for_reset <= 1;
+        end
+      end else begin
+        if (rst_n && beat0_resets == core_resets && beat0_beam == beam_order[drive_next])
+          scoreboard.sent(beam_order[drive_next]);
+        else
+          scoreboard.lost(beam_order[drive_next]);
+        drive_next = drive_next + 1;
+        drive_second = 0;
+        stray_decided = 0;
+        stray_done = 0;
+      end
+      gap_left = (gap_percent > 0 && pick(1, 100) <= gap_percent) ? pick(1, 6) : 0;
+    end
+
+    // The held second beat goes out only once the block is in reset, so it is the first beat seen afterwards
+    if (pause_second && core_closed)
+      pause_second = 0;
+
+    // Now and then a beam starts with a stray beat, either a first beat that its own first beat replaces or
+    // a lone second beat that the block must drop
+    if (!drive_second && !stray_decided) begin
+      stray_decided = 1;
+      stray_done = !(stray_percent > 0 && pick(1, 100) <= stray_percent);
+      stray_lone_second = pick(0, 1) == 1;
+    end
+
+    if (beam_valid && !accepted) begin
+      beam_valid <= 1;
+    end else if (drive_enable && drive_next < drive_limit && !pause_second && gap_left == 0) begin
+      beam_valid <= 1;
+      stray_on_bus = !drive_second && !stray_done;
+      if (stray_on_bus && stray_lone_second) begin
+        beam_last <= 1;
+        beam_data <= beams[beam_order[drive_next > 0 ? drive_next - 1 : 0]][767:384];
+      end else if (stray_on_bus) begin
+        beam_last <= 0;
+        beam_data <= ~beams[beam_order[drive_next]][383:0];
+      end else begin
+        beam_last <= drive_second;
+        beam_data <= drive_second ? beams[beam_order[drive_next]][767:384] : beams[beam_order[drive_next]][383:0];
+      end
+    end else begin
+      beam_valid <= 0;
+      if (gap_left > 0)
+        gap_left = gap_left - 1;
+    end
+  end
+
+  // Output sinks
+  int leaf_phase_left = 0;
+  bit leaf_phase_high = 1;
+  int handoff_phase_left = 0;
+  bit handoff_phase_high = 1;
+  longint leaves_seen = 0;
+  longint handoffs_seen = 0;
+
+  function automatic bit next_ready(ready_mode_t mode, inout int phase_left, inout bit phase_high);
+    case (mode)
+      READY_ALWAYS: return 1;
+      READY_RANDOM: return pick(1, 100) <= ready_percent;
+      default: begin
+        if (phase_left <= 0) begin
+          phase_high = !phase_high;
+          phase_left = phase_high ? pick(50, 400) : pick(200, 1500);
+        end
+        phase_left--;
+        return phase_high;
+      end
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (leaf_valid && leaf_ready) begin
+      scoreboard.leaf(leaf_data);
+      if (rst_n)
+        leaves_seen <= leaves_seen + 1;
+      last_progress <= cycle;
+    end
+    if (!rst_n)
+      leaves_seen <= 0;
+    leaf_ready <= next_ready(leaf_mode, leaf_phase_left, leaf_phase_high);
+  end
+
+  always @(posedge clk) begin
+    if (handoff_valid && handoff_ready) begin
+      scoreboard.handoff(handoff_data);
+      if (rst_n)
+        handoffs_seen <= handoffs_seen + 1;
+      last_progress <= cycle;
+    end
+    if (!rst_n)
+      handoffs_seen <= 0;
+    handoff_ready <= next_ready(handoff_mode, handoff_phase_left, handoff_phase_high);
+  end
+
+  always @(posedge clk) begin
+    if (node0_req_valid || node1_req_valid || (node0_rsp_valid && node0_rsp_ready) || (node1_rsp_valid && node1_rsp_ready))
+      last_progress <= cycle;
+  end
+
+  // Cache hold windows
+  always @(posedge clk) begin
+    if (hold_on_cycles > 0 && traffic_active) begin
+      cache_hold <= (cycle % (longint'(hold_on_cycles) + longint'(hold_off_cycles))) < longint'(hold_on_cycles);
+    end else begin
+      cache_hold <= 0;
+    end
+  end
+
+  // Reset rules at the ports
+  property core_ports_closed;
+    @(posedge clk) core_closed |-> !(beam_ready || node0_rsp_ready || node1_rsp_ready || leaf_valid || handoff_valid
+                                     || node0_req_valid || node1_req_valid);
+  endproperty
+  assert property (core_ports_closed)
+    else bench_error($sformatf("port open in core reset: beam_ready %0d rsp_ready %0d%0d leaf_valid %0d handoff_valid %0d req_valid %0d%0d",
+                               beam_ready, node0_rsp_ready, node1_rsp_ready, leaf_valid, handoff_valid,
+                               node0_req_valid, node1_req_valid));
+
+  property apb_port_closed;
+    @(posedge pclk) apb_closed |-> !apb_pready;
+  endproperty
+  assert property (apb_port_closed)
+    else bench_error("apb_pready high while presetn is low");
+
+  // Output handshakes hold until taken
+  property leaf_held;
+    @(posedge clk) disable iff (!rst_n) (leaf_valid && !leaf_ready) |=> (leaf_valid && $stable(leaf_data));
+  endproperty
+  assert property (leaf_held)
+    else bench_error("leaf_valid or leaf_data changed before leaf_ready");
+
+  property handoff_held;
+    @(posedge clk) disable iff (!rst_n) (handoff_valid && !handoff_ready) |=> (handoff_valid && $stable(handoff_data));
+  endproperty
+  assert property (handoff_held)
+    else bench_error("handoff_valid or handoff_data changed before handoff_ready");
+
+  property controls_known;
+    @(posedge clk) core_open |-> !$isunknown({beam_ready, leaf_valid, handoff_valid, node0_req_valid, node1_req_valid,
+                                              node0_rsp_ready, node1_rsp_ready});
+  endproperty
+  assert property (controls_known)
+    else bench_error("control output unknown after reset");
+
+  // The steady window runs from 10% to 90% of the expected node responses. When a case has more beams than
+  // the block has slots, it also ends when the last beam is in, so that the block always has beams waiting.
+  longint window_start_cycle = -1;
+  longint window_end_cycle = -1;
+  longint window_start_visits = 0;
+  longint window_end_visits = 0;
+  longint window_start_leaves = 0;
+  longint window_end_leaves = 0;
+  realtime window_start_time = 0;
+  realtime window_end_time = 0;
+  longint window_target = 0;
+
+  always @(posedge clk) begin
+    if (traffic_active && window_target > 0 && core_resets == 0) begin
+      if (window_start_cycle < 0 && visits_seen >= window_target / 10) begin
+        window_start_cycle <= cycle;
+        window_start_visits <= visits_seen;
+        window_start_leaves <= leaves_seen;
+        window_start_time <= $realtime;
+      end
+      if (window_end_cycle < 0 && window_start_cycle >= 0
+          && (visits_seen >= (window_target * 9) / 10 || (beam_order.size() > NUM_SLICES * SLOTS && drive_next >= drive_limit))) begin
+        window_end_cycle <= cycle;
+        window_end_visits <= visits_seen;
+        window_end_leaves <= leaves_seen;
+        window_end_time <= $realtime;
+      end
+    end
+  end
+
+  // Port use
+  longint bank_taken [2] = '{0, 0};
+  longint bank_refused [2] = '{0, 0};
+  longint bank_idle [2] = '{0, 0};
+
+  longint both_refused = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && node0_rsp_valid && node1_rsp_valid && (node0_rsp_ready != node1_rsp_ready))
+      both_refused <= both_refused + 1;
+    if (window_start_cycle >= 0 && window_end_cycle < 0) begin
+      bank_taken[0] <= bank_taken[0] + longint'(node0_rsp_valid && node0_rsp_ready);
+      bank_refused[0] <= bank_refused[0] + longint'(node0_rsp_valid && !node0_rsp_ready);
+      bank_idle[0] <= bank_idle[0] + longint'(!node0_rsp_valid);
+      bank_taken[1] <= bank_taken[1] + longint'(node1_rsp_valid && node1_rsp_ready);
+      bank_refused[1] <= bank_refused[1] + longint'(node1_rsp_valid && !node1_rsp_ready);
+      bank_idle[1] <= bank_idle[1] + longint'(!node1_rsp_valid);
+    end
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (traffic_active && cycle - last_progress > longint'(WATCHDOG_CYCLES)) begin
+      bench_error($sformatf("no progress for %0d cycles: %0d of %0d beams driven, %0d in flight, outstanding %0d/%0d, visits %0d",
+                            WATCHDOG_CYCLES, drive_next, beam_order.size(), scoreboard.in_flight(), bank_outstanding[0], bank_outstanding[1],
+                            visits_seen));
+      finish_run();
+    end
+    if (run_cycles > max_cycles) begin
+      bench_error($sformatf("run exceeded %0d cycles", max_cycles));
+      finish_run();
+    end
+  end
+
+  // APB master. It drives on the falling edge of pclk, because Verilator lets a value written from a task
+  // right after a rising edge reach the block's registers at that same edge.
+  task automatic apb_begin(input bit write, input logic [11:0] address, input logic [31:0] value);
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = value;
+    @(negedge pclk);
+    apb_penable = 1;
+  endtask
+
+  task automatic apb_end(output logic [31:0] data, output bit error, output int waits, input int limit = 80);
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1)
+        break;
+      waits++;
+      if (waits > limit) begin
+        bench_error($sformatf("APB transfer at %03h did not complete in %0d cycles", apb_paddr, limit));
+        break;
+      end
+    end
+    data = apb_prdata;
+    error = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] value,
+                              output logic [31:0] data, output bit error, output int waits);
+    apb_begin(write, address, value);
+    apb_end(data, error, waits);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error, output int waits);
+    apb_transfer(0, address, '0, data, error, waits);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value, output bit error, output int waits);
+    logic [31:0] ignored;
+    apb_transfer(1, address, value, ignored, error, waits);
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input bit expected_error,
+                             input bit zero_wait, input string what);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    apb_read(address, data, error, waits);
+    if (error !== expected_error)
+      bench_error($sformatf("APB read %s at %03h: pslverr %0d, expected %0d", what, address, error, expected_error));
+    if (!expected_error && data !== expected)
+      bench_error($sformatf("APB read %s at %03h: %08h, expected %08h", what, address, data, expected));
+    if (expected_error && data !== 32'd0 && address >= ADDR_BEAMS_IN && address <= ADDR_OVERFLOWS)
+      bench_error($sformatf("APB read %s at %03h with pslverr returned %08h, expected 0", what, address, data));
+    if (zero_wait && waits != 0)
+      bench_error($sformatf("APB read %s at %03h took %0d wait states, expected none", what, address, waits));
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] value, input bit expected_error,
+                              input bit zero_wait, input string what);
+    bit error;
+    int waits;
+    apb_write(address, value, error, waits);
+    if (error !== expected_error)
+      bench_error($sformatf("APB write %s at %03h: pslverr %0d, expected %0d", what, address, error, expected_error));
+    if (zero_wait && waits != 0)
+      bench_error($sformatf("APB write %s at %03h took %0d wait states, expected none", what, address, waits));
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int attempts, input string what);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      apb_read(ADDR_STATUS, data, error, waits);
+      if (!error && (data & mask) == value)
+        return;
+    end
+    bench_error($sformatf("STATUS did not reach %08h under mask %08h (%s), last %08h", value, mask, what, data));
+  endtask
+
+  function automatic logic [31:0] config_word(int quad, int ray);
+    return {17'd0, 7'(ray), 1'b0, 7'(quad)};
+  endfunction
+
+  task automatic write_config(input int quad, input int ray);
+    logic [31:0] value = config_word(quad, ray);
+    expect_write(ADDR_CONFIG, value, 0, 1, "CONFIG");
+    wait_status(32'h2, 32'h0, 40, "configuration update");
+    expect_read(ADDR_CONFIG, value, 0, 1, "CONFIG");
+  endtask
+
+  // Counters against the totals of the beams sent since the last core reset
+  task automatic check_counters();
+    logic [11:0] address [7] = '{ADDR_BEAMS_IN, ADDR_BEAMS_DONE, ADDR_VISITS, ADDR_LEAVES, ADDR_HANDOFFS, ADDR_SPLITS,
+                                 ADDR_OVERFLOWS};
+    string name [7] = '{"BEAMS_IN", "BEAMS_DONE", "VISITS", "LEAVES", "HANDOFFS", "SPLITS", "OVERFLOWS"};
+    longint expected [7];
+    expected[0] = scoreboard.epoch_total("beams");
+    expected[1] = scoreboard.epoch_total("beams");
+    expected[2] = scoreboard.epoch_total("visits");
+    expected[3] = scoreboard.epoch_total("leaves");
+    expected[4] = scoreboard.epoch_total("handoffs");
+    expected[5] = scoreboard.epoch_total("splits");
+    expected[6] = scoreboard.epoch_total("overflows");
+    for (int item = 0; item < 7; item++)
+      expect_read(address[item], 32'(expected[item]), 0, 0, name[item]);
+  endtask
+
+  function automatic longint bench_count(logic [11:0] address);
+    case (address)
+      ADDR_VISITS: return visits_seen;
+      ADDR_LEAVES: return leaves_seen;
+      default: return handoffs_seen;
+    endcase
+  endfunction
+
+  // A counter read in traffic lies between the bench's counts at the start and the end of the read,
+  // less a few cycles for the counter's own register
+  task automatic check_counter_window(input logic [11:0] address, input string what);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    longint low;
+    longint high;
+    low = bench_count(address);
+    apb_read(address, data, error, waits);
+    high = bench_count(address);
+    if (error)
+      bench_error($sformatf("APB read %s during traffic gave pslverr", what));
+    else if (longint'(data) + 4 < low || longint'(data) > high)
+      bench_error($sformatf("%s read %0d during traffic, bench counted %0d to %0d", what, data, low, high));
+  endtask
+
+  // End of a run
+  task automatic finish_run();
+    if (scoreboard == null)
+      scoreboard = new();
+    scoreboard.final_check();
+    $display("NOTE %0d beams sent, %0d cancelled by reset, %0d stray beats, %0d leaf records, %0d hand-offs, %0d node responses",
+             scoreboard.beams_sent, scoreboard.beams_cancelled, strays_accepted, scoreboard.leaf_records,
+             scoreboard.handoff_records, visits_seen);
+    $display("FIGURE cycles %0d", run_cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic wait_traffic_done();
+    while (drive_next < drive_limit || !scoreboard.all_done())
+      @(posedge clk);
+    repeat (400) @(posedge clk);
+    traffic_active = 0;
+  endtask
+
+  task automatic check_visits();
+    longint expected = scoreboard.epoch_total("visits");
+    if (visits_seen != expected)
+      bench_error($sformatf("%0d node responses taken since the last reset, the model's beams need %0d", visits_seen, expected));
+  endtask
+
+  task automatic start_traffic(input int limit);
+    drive_limit = limit;
+    last_progress = cycle;
+    traffic_active = 1;
+    drive_enable = 1;
+  endtask
+
+  // The dispatcher deals beams to the slices in turn, so a long beam followed by five short ones,
+  // over and over, gathers the long beams and both banks' requests in one slice
+  task automatic order_one_slice();
+    int light [$];
+    int heavy [$];
+    for (int beam = beam_first; beam < beam_end; beam++)
+      if (visit_count[beam] >= 12)
+        heavy.push_back(beam);
+      else if (visit_count[beam] <= 2)
+        light.push_back(beam);
+    repeat (48) begin
+      if (heavy.size() == 0 || light.size() < NUM_SLICES - 1)
+        break;
+      beam_order.push_back(heavy.pop_front());
+      repeat (NUM_SLICES - 1)
+        beam_order.push_back(light.pop_front());
+    end
+  endtask
+
+  // Run settings by name
+  task automatic choose_run();
+    case (test_name)
+      "smoke": begin
+        case_choice = "smoke";
+      end
+      "workload": begin
+        case_choice = "workload";
+      end
+      "dense": begin
+        case_choice = "dense";
+      end
+      "backpressure": begin
+        case_choice = "split";
+        leaf_mode = READY_STRETCHES;
+        handoff_mode = READY_STRETCHES;
+        cache_credit_on_answer = 1;
+        gap_percent = 20;
+        stray_percent = 10;
+      end
+      "split": begin
+        case_choice = "split";
+        leaf_mode = READY_RANDOM;
+        handoff_mode = READY_RANDOM;
+        ready_percent = 80;
+      end
+      "cache_late": begin
+        case_choice = "workload";
+        cache_latency_min = 60;
+        cache_latency_max = 200;
+        cache_service_max = 1;
+        hold_on_cycles = 300;
+        hold_off_cycles = 200;
+      end
+      "core_reset": begin
+        case_choice = "workload";
+        beam_first = 800;
+        beam_limit = 260;
+        reset_beam = 130;
+        cache_fast_first = 1;
+      end
+      "apb_reset": begin
+        case_choice = "workload";
+        beam_first = 800;
+        beam_limit = 160;
+      end
+      "apb": begin
+        case_choice = "split";
+        stray_percent = 10;
+      end
+      default: begin
+        bench_error({"unknown test ", test_name});
+        finish_run();
+      end
+    endcase
+  endtask
+
+  // Register tests ahead of traffic
+  task automatic apb_register_tests();
+    logic [11:0] counters [7] = '{ADDR_BEAMS_IN, ADDR_BEAMS_DONE, ADDR_VISITS, ADDR_LEAVES, ADDR_HANDOFFS, ADDR_SPLITS,
+                                  ADDR_OVERFLOWS};
+    logic [31:0] data;
+    bit error;
+    int waits;
+    expect_read(ADDR_ID, ID_VALUE, 0, 1, "ID");
+    expect_read(ADDR_CONFIG, CONFIG_DEFAULT, 0, 1, "CONFIG after reset");
+    expect_read(ADDR_STATUS, 32'h0, 0, 1, "STATUS idle");
+
+    // Configuration field widths
+    expect_write(ADDR_CONFIG, 32'hFFFF_FFFF, 0, 1, "CONFIG all ones");
+    apb_read(ADDR_STATUS, data, error, waits);
+    if (error || data[1] !== 1'b1)
+      bench_error($sformatf("STATUS right after a CONFIG write reads %08h (pslverr %0d), expected the update in flight", data, error));
+    wait_status(32'h2, 32'h0, 40, "update after CONFIG write");
+    expect_read(ADDR_CONFIG, 32'h0000_7F7F, 0, 1, "CONFIG all ones");
+    expect_write(ADDR_CONFIG, 32'h1234_5A3C, 0, 1, "CONFIG pattern");
+    wait_status(32'h2, 32'h0, 40, "update after CONFIG pattern");
+    expect_read(ADDR_CONFIG, 32'h0000_5A3C, 0, 1, "CONFIG pattern");
+
+    // Read-only and unmapped addresses
+    expect_write(ADDR_ID, 32'h0, 1, 0, "ID");
+    expect_write(ADDR_STATUS, 32'h3, 1, 0, "STATUS");
+    foreach (counters[item])
+      expect_write(counters[item], 32'hFFFF_FFFF, 1, 0, "counter");
+    expect_read(ADDR_ID, ID_VALUE, 0, 1, "ID after write");
+    expect_read(12'h00C, 32'h0, 1, 0, "unmapped 00C");
+    expect_read(12'h02C, 32'h0, 1, 0, "unmapped 02C");
+    expect_read(12'h400, 32'h0, 1, 0, "unmapped 400");
+    expect_read(12'hFFC, 32'h0, 1, 0, "unmapped FFC");
+    expect_write(12'h030, 32'h0000_0000, 1, 0, "unmapped 030");
+    expect_write(12'h804, 32'h0000_0000, 1, 0, "unmapped 804");
+    expect_read(ADDR_CONFIG, 32'h0000_5A3C, 0, 1, "CONFIG after unmapped writes");
+
+    // Counters start at zero
+    foreach (counters[item])
+      expect_read(counters[item], 32'h0, 0, 0, "counter before traffic");
+  endtask
+
+  // Core reset with the block idle, where core-side reads end at once with pslverr
+  task automatic apb_core_reset_tests();
+    logic [11:0] counters [7] = '{ADDR_BEAMS_IN, ADDR_BEAMS_DONE, ADDR_VISITS, ADDR_LEAVES, ADDR_HANDOFFS, ADDR_SPLITS,
+                                  ADDR_OVERFLOWS};
+    logic [31:0] data;
+    bit error;
+    int waits;
+    logic [31:0] config_value = config_word(quad_limit, ray_limit);
+
+    // A read that the reset overtakes still ends
+    apb_begin(0, ADDR_VISITS, '0);
+    #1.7ns rst_n = 0;
+    apb_end(data, error, waits, 40);
+    if (error && data !== 32'd0)
+      bench_error($sformatf("VISITS read overtaken by reset: pslverr with data %08h", data));
+    bench_note($sformatf("VISITS read overtaken by a core reset ended after %0d wait states, pslverr %0d", waits, error));
+    wait_status(32'h1, 32'h1, 20, "core reset seen");
+    foreach (counters[item])
+      expect_read(counters[item], 32'h0, 1, 1, "counter in core reset");
+    expect_read(ADDR_ID, ID_VALUE, 0, 1, "ID in core reset");
+    expect_read(ADDR_CONFIG, config_value, 0, 1, "CONFIG in core reset");
+    #0.61ns rst_n = 1;
+    wait_status(32'h3, 32'h0, 40, "core out of reset");
+    foreach (counters[item])
+      expect_read(counters[item], 32'h0, 0, 0, "counter after core reset");
+  endtask
+
+  // A read issued just as the core enters reset, before the APB side can know it, must still end
+  task automatic apb_read_into_reset();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    @(posedge pclk);
+    #0.4ns rst_n = 0;
+    apb_begin(0, ADDR_LEAVES, '0);
+    apb_end(data, error, waits, 40);
+    if (error && data !== 32'd0)
+      bench_error($sformatf("LEAVES read into a core reset: pslverr with data %08h", data));
+    bench_note($sformatf("LEAVES read into a core reset ended after %0d wait states, pslverr %0d", waits, error));
+    wait_status(32'h1, 32'h1, 20, "core reset seen");
+    #0.52ns rst_n = 1;
+    wait_status(32'h3, 32'h0, 40, "core out of reset");
+  endtask
+
+  // Core reset in mid-traffic
+  task automatic core_reset_sequence();
+    longint release_cycle;
+    longint ready_cycle;
+    wait (paused_for_reset);
+    #0.29ns rst_n = 0;
+    bench_note($sformatf("core reset with %0d beams in flight, outstanding %0d/%0d", scoreboard.in_flight(), bank_outstanding[0],
+                         bank_outstanding[1]));
+    if (bank_outstanding[0] + bank_outstanding[1] == 0)
+      bench_error("core reset found no request outstanding, so it is not in mid-traffic");
+    wait_status(32'h1, 32'h1, 20, "core reset seen");
+    expect_read(ADDR_ID, ID_VALUE, 0, 1, "ID in core reset");
+    expect_read(ADDR_VISITS, 32'h0, 1, 1, "VISITS in core reset");
+    expect_read(ADDR_LEAVES, 32'h0, 1, 1, "LEAVES in core reset");
+    @(posedge clk);
+    #0.37ns rst_n = 1;
+    release_cycle = cycle;
+    while (!beam_ready)
+      @(posedge clk);
+    ready_cycle = cycle;
+    bench_note($sformatf("beam_ready %0d cycles after rst_n rose, beat waiting: valid %0d last %0d", ready_cycle - release_cycle,
+                         beam_valid, beam_last));
+    if (!beam_valid || !beam_last)
+      bench_error("the held second beat was not waiting when the block left reset");
+    wait_status(32'h1, 32'h0, 20, "core out of reset");
+  endtask
+
+  // APB reset in mid-traffic
+  task automatic apb_reset_sequence();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    while (visits_seen < window_target / 3)
+      @(posedge clk);
+    apb_begin(0, ADDR_VISITS, '0);
+    @(posedge pclk);
+    if (apb_pready) begin
+      bench_note("VISITS read ended before the APB reset");
+      @(negedge pclk);
+      apb_psel = 0;
+      apb_penable = 0;
+    end
+    #0.6ns presetn = 0;
+    repeat (10) @(posedge pclk);
+    #1.7ns presetn = 1;
+    apb_begin(0, ADDR_ID, '0);
+    apb_end(data, error, waits, 20);
+    if (error || data !== ID_VALUE)
+      bench_error($sformatf("first read after APB reset: %08h pslverr %0d", data, error));
+    bench_note($sformatf("first access after APB reset took %0d wait states", waits));
+    expect_read(ADDR_CONFIG, CONFIG_DEFAULT, 0, 1, "CONFIG after APB reset");
+    check_counter_window(ADDR_VISITS, "VISITS after APB reset");
+    wait_status(32'h3, 32'h0, 40, "after APB reset");
+  endtask
+
+  // Figures
+  task automatic print_figures();
+    longint span;
+    if (window_start_cycle < 0 || window_end_cycle <= window_start_cycle) begin
+      bench_error("steady window not reached");
+      return;
+    end
+    span = window_end_cycle - window_start_cycle;
+    bench_note($sformatf("window of %0d cycles, bank 0 took %0d, refused %0d, idle %0d, bank 1 took %0d, refused %0d, idle %0d",
+                         span, bank_taken[0], bank_refused[0], bank_idle[0], bank_taken[1], bank_refused[1], bank_idle[1]));
+    if (test_name == "workload") begin
+      $display("FIGURE visits_per_kcycle %0d", ((window_end_visits - window_start_visits) * 1000) / span);
+      $display("FIGURE leaf_per_visit_milli %0d", (leaves_seen * 1000) / (visits_seen > 0 ? visits_seen : 1));
+      $display("FIGURE steady_start_ns %0d", longint'(window_start_time / 1ns));
+      $display("FIGURE steady_end_ns %0d", longint'(window_end_time / 1ns));
+    end else begin
+      $display("FIGURE %s_visits_per_kcycle %0d", test_name, ((window_end_visits - window_start_visits) * 1000) / span);
+      $display("FIGURE %s_leaf_per_kcycle %0d", test_name, ((window_end_leaves - window_start_leaves) * 1000) / span);
+      $display("FIGURE %s_leaf_per_visit_milli %0d", test_name, (leaves_seen * 1000) / (visits_seen > 0 ? visits_seen : 1));
+    end
+  endtask
+
+  // Main sequence
+  initial begin
+    int value;
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", value))
+      seed = value;
+    random_state = 32'h2545_F491 ^ (seed * 32'd747796405);
+    choose_run();
+    void'($value$plusargs("case=%s", case_choice));
+    if ($value$plusargs("first=%d", value))
+      beam_first = value;
+    if ($value$plusargs("beams=%d", value))
+      beam_limit = value;
+    if ($value$plusargs("latency_min=%d", value))
+      cache_latency_min = value;
+    if ($value$plusargs("latency_max=%d", value))
+      cache_latency_max = value;
+    if (!load_case(case_choice))
+      finish_run();
+    if (beam_first >= beam_count)
+      beam_first = 0;
+    beam_end = (beam_limit < 0 || beam_first + beam_limit > beam_count) ? beam_count : beam_first + beam_limit;
+    if (test_name == "cache_late")
+      order_one_slice();
+    else
+      for (int beam = beam_first; beam < beam_end; beam++)
+        beam_order.push_back(beam);
+    if (cache_latency_min < 0)
+      cache_latency_min = latency_min;
+    if (cache_latency_max < 0)
+      cache_latency_max = latency_max;
+    scoreboard = new();
+    $display("NOTE test %s, case %s, %0d beams from %0d, seed %0d, clk %0.3f ns", test_name, case_choice, beam_order.size(),
+             beam_first, seed, period_ns);
+
+    // Power-on reset of both domains
+    repeat (12) @(posedge pclk);
+    #0.7ns presetn = 1;
+    repeat (10) @(posedge clk);
+    #0.3ns rst_n = 1;
+    wait (core_open);
+    wait_status(32'h3, 32'h0, 40, "after power-on reset");
+
+    if (test_name == "apb")
+      apb_register_tests();
+    if (config_word(quad_limit, ray_limit) != CONFIG_DEFAULT || test_name == "apb")
+      write_config(quad_limit, ray_limit);
+
+    window_target = 0;
+    foreach (beam_order[position])
+      window_target += longint'(visit_count[beam_order[position]]);
+    start_traffic(test_name == "apb" ? beam_order.size() / 2 : beam_order.size());
+
+    case (test_name)
+      "core_reset": core_reset_sequence();
+      "apb_reset": apb_reset_sequence();
+      "apb": begin
+        repeat (3) begin
+          repeat (600) @(posedge clk);
+          check_counter_window(ADDR_VISITS, "VISITS");
+          check_counter_window(ADDR_LEAVES, "LEAVES");
+          check_counter_window(ADDR_HANDOFFS, "HANDOFFS");
+        end
+      end
+      default: ;
+    endcase
+
+    wait_traffic_done();
+    check_visits();
+    check_counters();
+
+    // The second half runs after a core reset, on the configuration that the APB side sends again
+    if (test_name == "apb") begin
+      apb_core_reset_tests();
+      start_traffic(beam_order.size());
+      wait_traffic_done();
+      check_visits();
+      check_counters();
+      apb_read_into_reset();
+    end
+    if (test_name == "workload" || test_name == "dense")
+      print_figures();
+    if (test_name == "cache_late") begin
+      bench_note($sformatf("peak outstanding requests %0d and %0d, one bank held while both offered in %0d cycles",
+                           bank_peak[0], bank_peak[1], both_refused));
+      if (both_refused == 0)
+        bench_error("the bursts never made the block hold one bank for the other");
+      if (bank_peak[0] <= NODE_CREDITS && bank_peak[1] <= NODE_CREDITS)
+        bench_error("early credits never took a bank past its sixteen queue entries");
+    end
+    finish_run();
+  end
+
+endmodule
