@@ -1,0 +1,48 @@
+# btu_slice layout settings
+
+export BTU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export BTU_FLOW = $(BTU_ROOT)/flow
+
+export DESIGN_NAME = btu_slice
+export PLATFORM = asap7
+export NUM_CORES = 4
+
+export VERILOG_FILES = $(BTU_ROOT)/build/synth/btu_slice/btu_slice.v
+export SDC_FILE = $(BTU_ROOT)/constraints/btu_slice.func.sdc
+
+# Libraries
+# LVT comes first, so ties and clock buffers are LVT, and repair may take RVT and SLVT.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x128.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets its own list after this file, so ours is an override. Flops
+# stay LVT and rising-edge, and DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+
+# Floorplan
+# Core 246.08 x 217.62 um (4557 sites, 806 rows) with 2.16 um to the die edge.
+export DIE_AREA = 0 0 250.398 221.94
+export CORE_AREA = 2.16 2.16 248.238 219.78
+export PRE_FLOORPLAN_TCL = $(BTU_FLOW)/common/dont_use.tcl
+export MACRO_PLACEMENT_TCL = $(BTU_FLOW)/btu_slice/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(BTU_FLOW)/btu_slice/floorplan.tcl
+export PDN_TCL = $(BTU_FLOW)/btu_slice/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export SCAN_CHAINS = clk 0 19
+export POST_GLOBAL_PLACE_TCL = $(BTU_FLOW)/common/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(BTU_FLOW)/common/repair_place.tcl
+export POST_DETAIL_PLACE_TCL = $(BTU_FLOW)/btu_slice/repair_legal.tcl

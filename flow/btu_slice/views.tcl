@@ -1,0 +1,63 @@
+# Slice abstract for the top: the LEF, and the Liberty of one corner a session
+#
+# The views are timed without the ports' driving cell, which the timing model
+# would otherwise count into every arc.
+
+set corner $::env(VIEW_CORNER)
+set dir $::env(VIEW_DIR)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set kit_corner [dict get {slow SS fast FF} $corner]
+
+foreach vt {LVT RVT SLVT} {
+  foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$date.lib$suffix
+  }
+}
+read_liberty $lib_dir/fakeram7_64x256.lib
+read_liberty $lib_dir/fakeram_256x128.lib
+read_db $::env(VIEW_DB)
+
+set source_lines {}
+foreach file {constraints/btu_slice.func.sdc constraints/btu_slice.common.sdc} {
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*(set_driving_cell|source constraints/)} $line]} {
+      lappend source_lines $line
+    }
+  }
+  close $channel
+}
+set view_sdc $dir/btu_slice.view.sdc
+set channel [open $view_sdc w]
+puts $channel [join $source_lines \n]
+close $channel
+read_sdc $view_sdc
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name btu_slice_$corner -cell_name btu_slice $dir/btu_slice_$corner.lib
+if {$corner eq "slow"} {
+  # LEF
+  # A slice that is not routed yet shows few wires, so its obstructions are made
+  # whole on M1 to M5, which the routed slice fills, and are left out above, where
+  # the top crosses on M6 and M7 between the supply pins. A strip of 0.3 um at the
+  # pin edge stays open for the top's wires into the pins.
+  write_abstract_lef $dir/btu_slice.abstract.lef
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  set obstruction "  OBS\n"
+  foreach layer {M1 M2 M3 M4 M5} {
+    append obstruction [format "    LAYER %s ;\n      RECT 0 0 %.3f %.3f ;\n" $layer $width [expr {$height - 0.3}]]
+  }
+  append obstruction "  END\n"
+  set channel [open $dir/btu_slice.abstract.lef]
+  set text [read $channel]
+  close $channel
+  regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstruction" text
+  set channel [open $dir/btu_slice.lef w]
+  puts -nonewline $channel $text
+  close $channel
+}
