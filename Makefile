@@ -1,0 +1,49 @@
+# toccoa-btu build: benches, synthesis, layout, hand-off views and sign-off
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+LEVELS := btu_slice toccoa_btu
+
+.PHONY: help ci model cases bench function early check-floorplan signoff handoff
+
+help:
+	@echo "make ci                  landing checks (model, benches, mutants, layout through placement, early sign-off, floorplan, equivalence)"
+	@echo "make model               reference model tests"
+	@echo "make cases               regenerate the case sets"
+	@echo "make bench               sign-off's bench checks at both levels"
+	@echo "make place-LEVEL         layout of LEVEL through placement (btu_slice, toccoa_btu)"
+	@echo "make early-LEVEL         early sign-off of LEVEL on its placed DEF"
+	@echo "make check-floorplan-LEVEL  floorplan and scan targets of LEVEL"
+	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make signoff             every level from a clean checkout to GDS, then sign-off"
+
+ci:
+	bash scripts/ci_steps.sh
+
+model:
+	python3 -m pytest -q model
+
+cases:
+	python3 tests/gen_cases.py
+
+bench:
+	signoff run signoff/btu_slice.toml --only lock,design,bench --out build/signoff/btu_slice.bench
+	signoff run signoff/toccoa_btu.toml --only lock,design,bench --out build/signoff/toccoa_btu.bench
+
+# Early sign-off on the placed DEF of a level
+early-%: def-%-3_place
+	signoff run signoff/$*.toml --early $(call flow_results,$*)/3_place.def --out build/signoff/$*.early -j 4
+
+check-floorplan-%: def-%-3_place
+	FLOORPLAN_LEVEL=$* $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# Whole sign-off, slice first since the top takes its views
+signoff:
+	$(MAKE) finish-btu_slice
+	$(MAKE) def-btu_slice-6_final views-btu_slice
+	$(MAKE) finish-toccoa_btu
+	$(MAKE) def-toccoa_btu-6_final
+	signoff run signoff/btu_slice.toml -j 4
+	signoff run signoff/toccoa_btu.toml -j 4
