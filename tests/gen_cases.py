@@ -2,6 +2,8 @@
 """Build the traversal case sets in tests/cases/ from seeded synthetic scenes."""
 
 import argparse
+import heapq
+import itertools
 import math
 import random
 import sys
@@ -14,12 +16,20 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.btu_model import (  # noqa: E402
-    Beam, Child, Config, FULL_MASK, Node, QUADRANT_MASKS, run,
+    Beam, Child, Config, FULL_MASK, Node, QUADRANT_MASKS, apex_in_grid, run, slab_test,
 )
 
 COMMAND = "python3 tests/gen_cases.py"
 LEAF_RANGE = 1 << 40
 WORLD_LIMIT = 1 << 23
+
+# Bank balance: block slots, cycles from an answer to the next request without the
+# cache latency, windows per run, time bins and weighting rounds of the search
+SLOTS = 6 * 64
+TURNAROUND = 24
+WINDOWS = 20
+BINS = 400
+ROUNDS = 3
 
 
 # Vectors
@@ -295,22 +305,20 @@ def quantize(tree, slots, base):
     return Node(children=children, origin=origin, exponent=exponent, base=base)
 
 
-def layout(root, seed, weights=None):
+def layout(root, seed, placement=None):
     """Place the tree in a node image in breadth-first order.
 
-    Internal children take consecutive indices from the node's base. A node with
-    only leaf children gets its base in the leaf range, which is never fetched. A
-    mixed node keeps its leaf children in the slots above its internal ones, and
-    those indices stay empty entries of the image. With visit counts per tree node,
-    one empty entry can be put before a block so that both banks see about half
-    the visits.
+    A node's internal children take slots from its base on, in shuffled order. A
+    node with only leaf children gets its base in the leaf range, which is never
+    fetched. The leaf slots of a mixed node stay empty entries of the image. A
+    placement gives, per node, the slots of its internal children and the parity
+    of its base, and an empty entry is put before the block where the parity asks.
     """
     rng = random.Random(seed)
     index_of = {root: 0}
     placed = {}
     next_free = 1
     next_leaf = LEAF_RANGE
-    bank_load = [weights.get(root, 0) if weights else 0, 0]
     queue = deque([root])
     while queue:
         tree = queue.popleft()
@@ -320,26 +328,19 @@ def layout(root, seed, weights=None):
         rng.shuffle(leaves)
         slots = [None] * 6
         if inner:
-            base = next_free
-            if weights:
-                inner_weights = [weights.get(child, 0) for child in inner]
-                imbalance = []
-                for start in (base, base + 1):
-                    load = list(bank_load)
-                    for j, weight in enumerate(inner_weights):
-                        load[(start + j) & 1] += weight
-                    imbalance.append(abs(load[0] - load[1]))
-                if imbalance[1] < imbalance[0]:
-                    base += 1
-                for j, weight in enumerate(inner_weights):
-                    bank_load[(base + j) & 1] += weight
-            for j, child in enumerate(inner):
-                slots[j] = child
-                index_of[child] = base + j
+            if placement and tree in placement:
+                inner_slots, parity = placement[tree]
+            else:
+                inner_slots, parity = tuple(range(len(inner))), next_free & 1
+            base = next_free + ((next_free ^ parity) & 1)
+            leaf_slots = [slot for slot in range(6) if slot not in inner_slots][:len(leaves)]
+            for child, slot in zip(inner, inner_slots):
+                slots[slot] = child
+                index_of[child] = base + slot
                 queue.append(child)
-            for j, child in enumerate(leaves):
-                slots[len(inner) + j] = child
-            next_free = base + len(inner) + len(leaves)
+            for child, slot in zip(leaves, leaf_slots):
+                slots[slot] = child
+            next_free = base + max(inner_slots + tuple(leaf_slots)) + 1
         else:
             base = next_leaf
             next_leaf += 8
@@ -348,6 +349,177 @@ def layout(root, seed, weights=None):
         placed[index_of[tree]] = quantize(tree, slots, base)
     image = [placed.get(index) for index in range(next_free)]
     return image, index_of
+
+
+# Bank balance over time
+#
+# The node cache answers one request per cycle and bank, so the block only reaches two
+# visits per cycle when both banks are asked about equally in every stretch of the run.
+# We predict when each visit is answered, count each tree node's visits per time bin,
+# and choose each block's slots so that the difference between the banks stays small
+# in every window of a twentieth of the run.
+
+def service_order(results, latency, seed):
+    """Visits as (beam, step) in the order the node cache answers them, two per cycle.
+
+    Beams enter one per two cycles into the block's slots in beam order. A slot asks
+    for its next node a fixed turnaround plus a random cache latency after an answer.
+    """
+    rng = random.Random(seed)
+    waiting = [(2 * beam, beam, 0) for beam in range(min(SLOTS, len(results)))]
+    heapq.heapify(waiting)
+    admitted = len(waiting)
+    beam_port = 2 * (admitted - 1)
+    order = []
+    cycle = 0
+    answers = 0
+    while waiting:
+        ready, beam, step = heapq.heappop(waiting)
+        if ready > cycle:
+            cycle, answers = ready, 0
+        elif answers == 2:
+            cycle, answers = cycle + 1, 0
+        answers += 1
+        order.append((beam, step))
+        next_ask = cycle + TURNAROUND + rng.randint(*latency)
+        if step + 1 < results[beam].visits:
+            heapq.heappush(waiting, (next_ask, beam, step + 1))
+        elif admitted < len(results):
+            beam_port = max(beam_port + 2, next_ask)
+            heapq.heappush(waiting, (beam_port, admitted, 0))
+            admitted += 1
+    return order
+
+
+def tied_children(image, index_of, beams, results):
+    """Pairs of internal child slots that a visiting beam may order by slot alone.
+
+    The survivor order breaks near-distance ties by child index, so these pairs must
+    keep their order for the traversal to stay the same. The plane tests are left out,
+    which can only add pairs.
+    """
+    tree_of = {index: tree for tree, index in index_of.items()}
+    ties = {}
+    for beam, result in zip(beams, results):
+        for index in set(result.trace):
+            node = image[index]
+            apex = apex_in_grid(beam.apex, node.origin, node.exponent)
+            by_near = {}
+            for slot, child in enumerate(node.children):
+                if child.valid and not child.leaf:
+                    culled, near = slab_test(child, apex, beam.direction, node.exponent)
+                    if not culled:
+                        by_near.setdefault(near, []).append(slot)
+            pairs = ties.setdefault(tree_of[index], set())
+            for group in by_near.values():
+                pairs.update(itertools.combinations(group, 2))
+    return ties
+
+
+def bank_options(inner, leaves, ties):
+    """Each bank pattern of a block's internal children, with the placement that gives it."""
+    options = {}
+    for inner_slots in itertools.permutations(range(6), inner):
+        if any(inner_slots[a] > inner_slots[b] for a, b in ties):
+            continue
+        leaf_slots = [slot for slot in range(6) if slot not in inner_slots][:leaves]
+        span = max(inner_slots + tuple(leaf_slots)) + 1
+        for parity in (0, 1):
+            banks = tuple((parity + slot) & 1 for slot in inner_slots)
+            if banks not in options or span < options[banks][0]:
+                options[banks] = (span, (inner_slots, parity))
+    return options
+
+
+def windowed(load, bins):
+    """The whole run's sum, then sums over windows of a twentieth of the bins in the steady span."""
+    width = max(1, bins // WINDOWS)
+    prefix = [0]
+    for value in load:
+        prefix.append(prefix[-1] + value)
+    first = bins // 10
+    last = bins - bins // 10 - width
+    return [prefix[-1]] + [prefix[k + width] - prefix[k] for k in range(first, last + 1)]
+
+
+def series_dot(a, b, weights):
+    return sum(w * x * y for w, x, y in zip(weights, a, b))
+
+
+def balance_banks(root, image, index_of, beams, results, order):
+    """Placement for every block that keeps the windowed bank difference small."""
+    tree_of = {index: tree for tree, index in index_of.items()}
+    bins = BINS
+    load = {}
+    for position, (beam, step) in enumerate(order):
+        tree = tree_of[results[beam].trace[step]]
+        load.setdefault(tree, [0] * bins)[position * bins // len(order)] += 1
+
+    # Node 0 sits in bank 0, so the difference (bank 1 minus bank 0) starts at minus its load
+    empty = windowed([0] * bins, bins)
+    difference = [-value for value in windowed(load.get(root, [0] * bins), bins)]
+    ties = tied_children(image, index_of, beams, results)
+    blocks = []
+    for tree in index_of:
+        inner = sorted((c for c in tree.children if isinstance(c, TreeNode)), key=index_of.get)
+        if not inner:
+            continue
+        leaves = len(tree.children) - len(inner)
+        profiles = [windowed(load[c], bins) if c in load else empty for c in inner]
+        blocks.append({"tree": tree, "profiles": profiles,
+                       "options": bank_options(len(inner), leaves, ties.get(tree, ()))})
+
+    def share(block, banks):
+        signs = [1 if bank else -1 for bank in banks]
+        total = [0] * len(difference)
+        for sign, profile in zip(signs, block["profiles"]):
+            total = [t + sign * p for t, p in zip(total, profile)]
+        return total
+
+    def best(block, rest):
+        # Squared windowed difference with this block added, less the constant term
+        towards = [series_dot(rest, profile, weights) for profile in block["profiles"]]
+        gram = block["gram"]
+        scores = []
+        for banks in block["options"]:
+            signs = [1 if bank else -1 for bank in banks]
+            cross = sum(s * t for s, t in zip(signs, towards))
+            square = sum(signs[j] * signs[k] * gram[j][k]
+                         for j in range(len(signs)) for k in range(len(signs)))
+            scores.append((2 * cross + square, block["options"][banks][0], banks))
+        return min(scores)[2]
+
+    def weight(block):
+        return sum(row[k] for k, row in enumerate(block["gram"]))
+
+    # Heaviest blocks first, then sweeps until no block changes. Each later round weighs
+    # the windows by their squared miss, which pushes the worst ones down.
+    weights = [1.0] * len(difference)
+    chosen = {}
+    for round_number in range(ROUNDS):
+        for block in blocks:
+            block["gram"] = [[series_dot(a, b, weights) for b in block["profiles"]]
+                             for a in block["profiles"]]
+        if round_number == 0:
+            for block in sorted(blocks, key=weight, reverse=True):
+                banks = best(block, difference)
+                chosen[block["tree"]] = banks
+                difference = [d + s for d, s in zip(difference, share(block, banks))]
+        for _ in range(20):
+            changed = False
+            for block in blocks:
+                tree = block["tree"]
+                rest = [d - s for d, s in zip(difference, share(block, chosen[tree]))]
+                banks = best(block, rest)
+                if banks != chosen[tree]:
+                    chosen[tree] = banks
+                    changed = True
+                difference = [r + s for r, s in zip(rest, share(block, banks))]
+            if not changed:
+                break
+        scale = max(1.0, (sum(d * d for d in difference) / len(difference)) ** 0.5)
+        weights = [w * (1 + (d / scale) ** 2) for w, d in zip(weights, difference)]
+    return {block["tree"]: block["options"][chosen[block["tree"]]][1] for block in blocks}
 
 
 def empty_node():
@@ -448,27 +620,27 @@ class CaseSet:
     latency: tuple
     image: list
     beams: list
-    results: list = None
+    results: list
+    order: list
 
 
 def finish(name, text, config, latency, root, beams, seed):
-    """Lay out, traverse, lay out again for bank balance and traverse again."""
+    """Lay out, traverse, lay out again for bank balance and check the traversal."""
     for beam_id, beam in enumerate(beams):
         beam.beam_id = beam_id
     image, index_of = layout(root, seed)
     results = run(lookup(image), beams, config)
-    tree_of = {index: tree for tree, index in index_of.items()}
-    weights = {}
-    for result in results:
-        for index in result.trace:
-            tree = tree_of[index]
-            weights[tree] = weights.get(tree, 0) + 1
-    image, index_of = layout(root, seed, weights)
+    order = service_order(results, latency, seed)
+    placement = balance_banks(root, image, index_of, beams, results, order)
+    first_trees = {index: tree for tree, index in index_of.items()}
+    image, index_of = layout(root, seed, placement)
     balanced = run(lookup(image), beams, config)
-    if [r.visits for r in balanced] != [r.visits for r in results]:
-        raise AssertionError(f"{name}: relayout changed the traversal")
+    trees = {index: tree for tree, index in index_of.items()}
+    for before, after in zip(results, balanced):
+        if [first_trees[i] for i in before.trace] != [trees[i] for i in after.trace]:
+            raise AssertionError(f"{name}: relayout changed the traversal of beam {after.beam_id}")
     image = [node if node is not None else empty_node() for node in image]
-    return CaseSet(name, text, config, latency, image, beams, balanced)
+    return CaseSet(name, text, config, latency, image, beams, balanced, order)
 
 
 def lookup(image):
@@ -610,6 +782,24 @@ SETS = (smoke_set, workload_set, dense_set, split_set, long_set)
 
 # Output
 
+def worst_window(case):
+    """Share of the busier bank in the worst window of a twentieth of the visits.
+
+    Windows lie between a tenth and nine tenths of the visits, as the testbench's
+    steady window does, because every beam starts at node 0 and the fill can't be
+    balanced.
+    """
+    banks = [case.results[beam].trace[step] & 1 for beam, step in case.order]
+    width = max(1, len(banks) // WINDOWS)
+    prefix = [0]
+    for bank in banks:
+        prefix.append(prefix[-1] + bank)
+    first = len(banks) // 10
+    last = len(banks) - len(banks) // 10 - width
+    ones = [prefix[k + width] - prefix[k] for k in range(first, max(first, last) + 1)]
+    return max(max(count, width - count) for count in ones) * 1000 // width
+
+
 def figures(case):
     results = case.results
     visits = sum(r.visits for r in results)
@@ -627,6 +817,7 @@ def figures(case):
         "max_visits": max(r.visits for r in results),
         "leaf_per_visit_milli": leaves * 1000 // visits,
         "bank1_milli": bank_one * 1000 // visits,
+        "worst_window_milli": worst_window(case),
     }
 
 
@@ -691,13 +882,43 @@ def write_readme(cases, path):
         "rounded up, and lays it out breadth first with node 0 as the root of every beam.",
         "Leaf indices never name a node of the image. A node with only leaf children points",
         "into a range from 2^40 up, and the leaf slots of a node with both kinds of children",
-        "name empty entries of the image. An empty entry is also put before a block of",
-        "children where that brings the two banks (node index bit 0) closer to half the",
-        "visits each.",
+        "name empty entries of the image.",
         "",
         "Beams come from pinhole cameras. The four side planes of a tile pass through the",
         "integer apex, and a direction class is set on an axis only when all four corner rays",
         "agree on its sign. Mixed axes are written as 2'b00 or 2'b11 at random.",
+        "",
+        "Bank balance",
+        "------------",
+        "",
+        "The node cache answers one request per cycle in each bank, and the bank is bit 0 of",
+        "the node index. The block reaches two visits per cycle only when both banks are asked",
+        "equally often in every part of the run, because the busier bank otherwise sets the",
+        "rate. Balance over the whole run is not enough. The first layout of the workload",
+        "balanced only the total, and in the testbench's steady window 51.6% of its visits went",
+        "to bank 1, which was busy in 10170 of 10177 cycles. The workload then ran at 1935",
+        "visits per 1,000 cycles.",
+        "",
+        "We therefore balance the banks over time. A simple model of the block predicts the",
+        "order in which the node cache answers the visits: 384 slots filled in beam order, one",
+        "beam every two cycles, two answers per cycle, and a slot that asks again 24 cycles plus",
+        "a random cache latency after its answer. Each tree node's visits are counted in 400",
+        "time bins. Every node then gets the slots of its internal children and the parity of",
+        "its base (with an empty entry in front where needed), so that bank 1 less bank 0 stays",
+        "small over the whole run and in every window of a twentieth of it. Two children keep",
+        "their order wherever a beam could find them at the same near distance, and the",
+        "generator checks that each beam visits the same tree nodes in the same order as in a",
+        "plain layout.",
+        "",
+        "The rule is that every window of 5% of the visits between 10% and 90% of the run, in",
+        "the model's order, gives each bank 50% +/- 1% of them. The first tenth is left out",
+        "because every beam starts at node 0 in bank 0, and the testbench's steady window also",
+        "starts there. The worst window column below gives the busier bank's share in the worst",
+        "such window (worst_window_milli in the generator's output). The rule is meant for the",
+        "workload, because the windows of the smaller sets hold only a few visits each. The",
+        "layout alone brings the workload's worst window to just outside the rule, and the beams",
+        "keep their order. In the testbench this layout gives 1997 visits per 1,000 cycles, and",
+        "in a steady window of 9963 cycles bank 0 answered 9963 requests and bank 1 9935.",
         "",
     ]
     for case in cases:
@@ -708,14 +929,15 @@ def write_readme(cases, path):
                   f"to {case.latency[1]} cycles.", "",
                   f"leaf_per_visit_milli {figure['leaf_per_visit_milli']}", ""]
     header = ("set", "beams", "nodes", "visits", "leaf records", "per visit", "hand-offs",
-              "splits", "ray-split jobs", "overflows", "bank 1 share")
+              "splits", "ray-split jobs", "overflows", "bank 1 share", "worst window")
     rows = []
     for case in cases:
         figure = figures(case)
         rows.append((case.name, str(figure["beams"]), str(figure["nodes"]), str(figure["visits"]),
                      str(figure["leaves"]), f"{figure['leaves'] / figure['visits']:.3f}",
                      str(figure["handoffs"]), str(figure["splits"]), str(figure["ray_split_jobs"]),
-                     str(figure["overflows"]), f"{figure['bank1_milli'] / 1000:.3f}"))
+                     str(figure["overflows"]), f"{figure['bank1_milli'] / 1000:.3f}",
+                     f"{figure['worst_window_milli'] / 1000:.3f}"))
     widths = [max(len(header[k]), *(len(row[k]) for row in rows)) for k in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
     lines += ["Figures", "-------", "",
