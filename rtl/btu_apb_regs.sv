@@ -1,9 +1,8 @@
-// APB registers and the core-side counters and configuration. Registers of the
-// APB side answer in the first access cycle. A counter read sends the counter
-// index to the core by request and acknowledge, the core takes a snapshot, and
-// the read ends once the snapshot has crossed back. The configuration crosses
-// the other way by the same kind of handshake, and is sent again whenever the
-// core asks for it after its reset.
+// The APB register file answers its own registers in the first access cycle.
+// A counter read sends the counter index to the core by request and
+// acknowledge, the core takes a snapshot, and the read ends once the snapshot
+// has crossed back. The configuration goes the other way by the same kind of
+// handshake, and is sent again whenever the core asks for it after a reset.
 module btu_apb_regs (
   input  logic                                                     pclk,
   input  logic                                                     apb_rst_n,
@@ -35,7 +34,7 @@ module btu_apb_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h4254_5501;
   localparam int COUNTERS = 7;
-  localparam int INDEX_BITS_RD = 3;
+  localparam int COUNTER_INDEX_BITS = 3;
   localparam int CONFIG_BITS = 2 * LIMIT_BITS;
   localparam int EVENT_BITS = $clog2(NUM_SLICES + 1);
   localparam logic [CONFIG_BITS-1:0] CONFIG_RESET = {RAY_LIMIT_RESET, QUAD_LIMIT_RESET};
@@ -62,13 +61,13 @@ module btu_apb_regs (
   logic                      is_counter;
   logic                      decode_error;
   logic                      core_read;
-  logic [INDEX_BITS_RD-1:0]  counter_index;
+  logic [COUNTER_INDEX_BITS-1:0]  counter_index;
   logic                      core_abort;
   logic [31:0]               read_value;
 
   handshake_t                read_state_q;
   logic                      read_req_q;
-  logic [INDEX_BITS_RD-1:0]  read_index_q;
+  logic [COUNTER_INDEX_BITS-1:0]  read_index_q;
   logic [31:0]               read_data_q;
   logic                      read_error_q;
   logic                      read_ack_sync;
@@ -97,6 +96,7 @@ module btu_apb_regs (
   logic [NUM_SLICES-1:0]     overflow_q;
   logic [COUNTERS-1:0][EVENT_BITS-1:0] increment_q;
   logic [COUNTERS-1:0][31:0]           counter_q;
+  logic [31:0]                         selected_count;
 
   // APB port registers
   always_ff @(posedge pclk) begin
@@ -126,7 +126,7 @@ module btu_apb_regs (
   assign is_status = paddr_q == 12'h008;
   assign is_counter = paddr_q[11:6] == '0 && paddr_q[1:0] == '0 &&
                       paddr_q[5:2] >= 4'd4 && paddr_q[5:2] <= 4'd10;
-  assign counter_index = INDEX_BITS_RD'(paddr_q[5:2] - 4'd4);
+  assign counter_index = COUNTER_INDEX_BITS'(paddr_q[5:2] - 4'd4);
   assign decode_error = !(is_id || is_config || is_status || is_counter) ||
                         (pwrite_q && !is_config);
   assign core_read = is_counter && !pwrite_q;
@@ -280,10 +280,19 @@ module btu_apb_regs (
     .q  (read_req_sync)
   );
 
+  always_comb begin
+    selected_count = '0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (read_index_q == COUNTER_INDEX_BITS'(k)) begin
+        selected_count = counter_q[k];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     read_ack_q <= read_req_sync;
     if (read_req_sync && !read_ack_q) begin
-      snapshot_q <= counter_q[read_index_q];
+      snapshot_q <= selected_count;
       snapshot_valid_q <= rst_n;
     end
   end

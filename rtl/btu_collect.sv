@@ -1,4 +1,4 @@
-// Output collector: leaf records to the east port, hand-offs to the west port
+// Collector of leaf records for the east port and hand-offs for the west port
 module btu_collect (
   input  logic                                                        clk,
   input  logic                                                        rst_n,

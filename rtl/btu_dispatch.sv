@@ -1,9 +1,8 @@
-// Beam dispatcher: pairs the two beats of a beam and sends the beam to a slice
-// with a free slot. A beat with beam_last low is held here, and the beat that
-// completes it picks a slice round-robin among those holding a slot credit.
-// The held beat and then the completing beat go to that slice on consecutive
-// cycles. beam_ready is kept low unless a credit is certain to be left for
-// every beat that may already be on its way.
+// The dispatcher pairs the two beats of a beam and sends the beam to a slice
+// with a free slot. The first beat waits here, and the beat that completes it
+// picks a slice round-robin among those that hold a slot credit. Both beats
+// then go to that slice on consecutive cycles, and beam_ready stays low unless
+// a credit is sure to be left for every beat that may already be on its way.
 module btu_dispatch (
   input  logic                                                    clk,
   input  logic                                                    rst_n,
@@ -80,7 +79,8 @@ module btu_dispatch (
     end
   end
 
-  // At a launch the held beat leaves and the completing beat takes its place
+  // At a launch the held beat leaves and the completing beat takes its place,
+  // so one register serves both beats
   btu_clock_gate u_hold_gate (
     .clk    (clk),
     .en     (hold_load),
@@ -176,9 +176,11 @@ module btu_dispatch (
     end
   end
 
-  // A beat accepted now completes a beam at the earliest two cycles later.
-  // Keep one credit for it beyond the launch in progress and the beat that
-  // the current ready may bring.
+  // Ready
+  //
+  // A beat taken at the port is seen here one cycle later, so when we raise
+  // ready we must still hold a credit after the launch in progress and after
+  // the beam that the current ready may complete.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       total_q <= TOTAL_BITS'(NUM_SLICES * SLOTS);
@@ -193,7 +195,7 @@ module btu_dispatch (
   assign beam_done = credit_in_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) launch |-> has_credit != '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !(launch && second_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) launch |-> has_credit != '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(launch && second_q));
 
 endmodule

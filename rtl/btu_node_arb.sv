@@ -51,16 +51,28 @@ module btu_node_arb (
   logic                                addr_clk;
 
   logic [TAG_BITS-1:0]                 tag_q [TAG_DEPTH];
+  logic [TAG_BITS-1:0]                 tag_in_q;
   logic [TAG_PTR_BITS-1:0]             tag_wr_q;
-  logic [TAG_PTR_BITS-1:0]             tag_rd_q;
+  logic [TAG_PTR_BITS-1:0]             tag_third_q;
   logic [TAG_COUNT_BITS-1:0]           tag_count_q;
   logic [TAG_COUNT_BITS-1:0]           tag_count_next;
-  logic [TAG_BITS-1:0]                 push_tag;
-  logic [TAG_BITS-1:0]                 head_q;
-  logic [TAG_BITS-1:0]                 next_q;
-  logic [TAG_BITS-1:0]                 head_next;
-  logic [TAG_BITS-1:0]                 next_next;
+  logic                                tag_push;
+  logic                                tag_room_q;
+  logic [NUM_SLICES-1:0]               head_slice_next;
+  logic [SLOT_BITS-1:0]                head_slot_next;
+  logic [NUM_SLICES-1:0]               next_slice_next;
+  logic [SLOT_BITS-1:0]                next_slot_next;
   logic [TAG_BITS-1:0]                 third_tag;
+  logic [NUM_SLICES-1:0]               pushed_slice;
+  logic [NUM_SLICES-1:0]               third_slice;
+
+  function automatic logic [NUM_SLICES-1:0] slice_onehot(input logic [SLICE_BITS-1:0] slice);
+    logic [NUM_SLICES-1:0] onehot;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      onehot[s] = slice == SLICE_BITS'(s);
+    end
+    return onehot;
+  endfunction
 
   // Slice port registers
   always_ff @(posedge clk) begin
@@ -89,7 +101,7 @@ module btu_node_arb (
   end
 
   // Grant
-  assign can_grant = credit_q != '0 && tag_count_q != TAG_COUNT_BITS'(TAG_DEPTH);
+  assign can_grant = credit_q != '0 && tag_room_q;
 
   btu_rr_arbiter #(.N(NUM_SLICES)) u_pick (
     .clk    (clk),
@@ -153,58 +165,68 @@ module btu_node_arb (
   end
 
   // Tag FIFO
-  assign push_tag = {granted_slice, granted_request[SLOT_BITS-1:0]};
-  assign third_tag = tag_q[tag_rd_q + TAG_PTR_BITS'(2)];
-  assign tag_count_next = tag_count_q + TAG_COUNT_BITS'(granted) - TAG_COUNT_BITS'(tag_pop);
+  //
+  // A tag enters the FIFO in the cycle its request is on the port, one cycle
+  // after the grant, which keeps the grant out of the refill logic below. The
+  // cache can answer no earlier than the cycle after that.
+  assign tag_push = node_req_valid;
+  assign third_tag = tag_q[tag_third_q];
+  assign pushed_slice = slice_onehot(tag_in_q[TAG_BITS-1:SLOT_BITS]);
+  assign third_slice = slice_onehot(third_tag[TAG_BITS-1:SLOT_BITS]);
+  assign tag_count_next = tag_count_q + TAG_COUNT_BITS'(tag_push) - TAG_COUNT_BITS'(tag_pop);
 
   always_ff @(posedge clk) begin
     if (granted) begin
-      tag_q[tag_wr_q] <= push_tag;
+      tag_in_q <= {granted_slice, granted_request[SLOT_BITS-1:0]};
+    end
+    if (tag_push) begin
+      tag_q[tag_wr_q] <= tag_in_q;
     end
   end
 
-  // The head and the entry behind it are kept in registers. After a pop they
-  // refill from the next stored entry, or from the tag pushed in the same cycle.
+  // The head and the entry behind it are kept in registers, with the slice
+  // decoded. After a pop they refill from the next stored entry, or from the
+  // tag pushed in the same cycle.
   always_comb begin
     if (tag_pop) begin
-      head_next = (tag_count_q >= TAG_COUNT_BITS'(2)) ? next_q : push_tag;
-      next_next = (tag_count_q >= TAG_COUNT_BITS'(3)) ? third_tag : push_tag;
+      head_slice_next = (tag_count_q >= TAG_COUNT_BITS'(2)) ? next_slice : pushed_slice;
+      head_slot_next = (tag_count_q >= TAG_COUNT_BITS'(2)) ? next_slot : tag_in_q[SLOT_BITS-1:0];
+      next_slice_next = (tag_count_q >= TAG_COUNT_BITS'(3)) ? third_slice : pushed_slice;
+      next_slot_next = (tag_count_q >= TAG_COUNT_BITS'(3)) ? third_tag[SLOT_BITS-1:0] : tag_in_q[SLOT_BITS-1:0];
     end else begin
-      head_next = (tag_count_q >= TAG_COUNT_BITS'(1)) ? head_q : push_tag;
-      next_next = (tag_count_q >= TAG_COUNT_BITS'(2)) ? next_q : push_tag;
+      head_slice_next = (tag_count_q >= TAG_COUNT_BITS'(1)) ? head_slice : pushed_slice;
+      head_slot_next = (tag_count_q >= TAG_COUNT_BITS'(1)) ? head_slot : tag_in_q[SLOT_BITS-1:0];
+      next_slice_next = (tag_count_q >= TAG_COUNT_BITS'(2)) ? next_slice : pushed_slice;
+      next_slot_next = (tag_count_q >= TAG_COUNT_BITS'(2)) ? next_slot : tag_in_q[SLOT_BITS-1:0];
     end
   end
 
+  // Room is judged a cycle ahead and counts the grant that is not pushed yet
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_wr_q <= '0;
-      tag_rd_q <= '0;
+      tag_third_q <= TAG_PTR_BITS'(2);
       tag_count_q <= '0;
+      tag_room_q <= 1'b1;
       head_valid <= 1'b0;
       next_valid <= 1'b0;
     end else begin
-      tag_wr_q <= tag_wr_q + TAG_PTR_BITS'(granted);
-      tag_rd_q <= tag_rd_q + TAG_PTR_BITS'(tag_pop);
+      tag_wr_q <= tag_wr_q + TAG_PTR_BITS'(tag_push);
+      tag_third_q <= tag_third_q + TAG_PTR_BITS'(tag_pop);
       tag_count_q <= tag_count_next;
+      tag_room_q <= tag_count_next + TAG_COUNT_BITS'(granted) < TAG_COUNT_BITS'(TAG_DEPTH);
       head_valid <= tag_count_next >= TAG_COUNT_BITS'(1);
       next_valid <= tag_count_next >= TAG_COUNT_BITS'(2);
     end
-    head_q <= head_next;
-    next_q <= next_next;
+    head_slice <= head_slice_next;
+    head_slot <= head_slot_next;
+    next_slice <= next_slice_next;
+    next_slot <= next_slot_next;
   end
-
-  always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      head_slice[s] = head_q[TAG_BITS-1:SLOT_BITS] == SLICE_BITS'(s);
-      next_slice[s] = next_q[TAG_BITS-1:SLOT_BITS] == SLICE_BITS'(s);
-    end
-  end
-
-  assign head_slot = head_q[SLOT_BITS-1:0];
-  assign next_slot = next_q[SLOT_BITS-1:0];
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) tag_pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) credit_q <= TAG_COUNT_BITS'(NODE_CREDITS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_count_q <= TAG_COUNT_BITS'(TAG_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_q <= TAG_COUNT_BITS'(NODE_CREDITS));
 
 endmodule

@@ -1,10 +1,10 @@
-// Node response path of both cache banks: five register stages per bank from
-// the block port to the slice port, with no queue and no stall. Stage 1 is the
-// port register, stage 2 pops the tag and decodes slice and slot, stage 3 sits
-// at the spine centre and stage 4 has one register set per slice column.
-// nodeb_rsp_ready follows the tag of the response that can arrive next and an
-// exact copy of each slice's one-entry backlog, so no slice is sent more than
-// it can take.
+// The node response path takes each cache bank through five register stages to
+// the slice ports, with no queue and no stall. Stage 1 is the port register,
+// stage 2 pops the tag and decodes slice and slot, stage 3 sits at the spine
+// centre, stage 4 has one register set per slice column, and stage 5 is the
+// slice port register. nodeb_rsp_ready looks at the tag of the response that
+// can arrive next and at a copy of every slice's one-entry backlog, so that no
+// slice is sent more than it can take.
 module btu_node_ret (
   input  logic                                                                      clk,
   input  logic                                                                      rst_n,
@@ -31,7 +31,7 @@ module btu_node_ret (
 
   import btu_pkg::*;
 
-  // Slice s stands in column s % 3; the two slices of a column share stage 4
+  // Slice s stands in column s % 3, and the two slices of a column share stage 4
   localparam int COLUMNS = 3;
   localparam int ROWS = NUM_SLICES / COLUMNS;
 
@@ -79,7 +79,8 @@ module btu_node_ret (
     end
   end
 
-  // Backlog copy: a slice writes one response per cycle and holds one more
+  // Copy of each slice's backlog, which grows when two responses arrive together
+  // and drains by one per cycle
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       if (backlog_q[s]) begin
@@ -90,7 +91,7 @@ module btu_node_ret (
     end
   end
 
-  // Both banks aim at a slice that can take only one: the banks take turns
+  // When both banks aim at a slice that can take only one, the banks take turns
   assign conflict = candidate_present[0] && candidate_present[1] &&
                     (candidate_slice[0] & candidate_slice[1] & backlog) != '0;
 
@@ -198,23 +199,23 @@ module btu_node_ret (
   end
 
   // Checks
-  //
-  // A response taken at the block port in cycle t is at the slice outputs here
-  // in cycle t + 4. Stage 5 is the slice port register, which takes these
-  // outputs at every edge with no enable, so it holds the response in t + 5.
+
+  // A response taken at the block port in cycle t is on the slice outputs here
+  // in cycle t + 4. We count stage 5 as the next edge, because the slice port
+  // register takes these outputs at every edge with no enable.
   for (genvar b = 0; b < 2; b++) begin : g_check_bank
     logic accept;
 
     assign accept = node_rsp_valid[b] && node_rsp_ready[b];
 
-    assert property (@(posedge clk) disable iff (!rst_n) accept |-> candidate_present[b]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> candidate_present[b]);
 
     for (genvar s = 0; s < NUM_SLICES; s++) begin : g_check_slice
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) |->
           nrsp_valid[b][s] == $past(accept && candidate_slice[b][s], 4));
 
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         nrsp_valid[b][s] |-> nrsp_slot[b][s] == $past(candidate_slot[b], 4) &&
                              nrsp_data[b][s] == $past(node_rsp_data[b], 4));
     end
@@ -226,7 +227,7 @@ module btu_node_ret (
     assign taken = 2'(node_rsp_valid[0] && node_rsp_ready[0] && candidate_slice[0][s]) +
                    2'(node_rsp_valid[1] && node_rsp_ready[1] && candidate_slice[1][s]);
 
-    assert property (@(posedge clk) disable iff (!rst_n) taken <= 2'd2 - 2'(backlog[s]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) taken <= 2'd2 - 2'(backlog[s]));
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Small FIFO with clock-gated entries; the producer holds a credit per entry
+// Small FIFO with clock-gated entries, written only against a credit
 module btu_queue #(
   parameter int WIDTH = 48,
   parameter int DEPTH = 4
@@ -59,7 +59,7 @@ module btu_queue #(
   assign head_data = entry[rd_q];
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> count_q != COUNT_BITS'(DEPTH) || pop);
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> not_empty);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count_q != COUNT_BITS'(DEPTH) || pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> not_empty);
 
 endmodule

@@ -17,10 +17,10 @@ module btu_reset (
   logic core_flag_n;
   logic core_flag_sync_n;
 
-  // The pin reaches the core logic after four clk edges on assertion and on
-  // release: two synchronizer stages, the per-slice register, and a last
-  // register that matches the port register inside each slice. The clock
-  // must run during the reset for it to take effect.
+  // The pin reaches the core logic four clk edges later, on assertion and on
+  // release alike. The edges are the two synchronizer stages, the per-slice
+  // register, and a last register that matches the port register inside each
+  // slice. The clock must run during the reset for it to take effect.
   btu_sync #(.STAGES(2)) u_core_sync (
     .clk(clk),
     .d  (rst_n),

@@ -1,5 +1,4 @@
-// toccoa-btu top: beam dispatch, node cache arbiter and response path, output
-// collector, APB registers, and six slices
+// Top level of toccoa-btu with its six slices and the shared units
 module toccoa_btu (
   input  logic                                     clk,
   input  logic                                     rst_n,
@@ -231,7 +230,7 @@ module toccoa_btu (
     .cfg_ray_limit (cfg_ray_limit)
   );
 
-  // The top's own chains are stitched later
+  // Tied low until the top's own chains are stitched
   assign scan_out[TOP_SCAN_BASE +: TOP_SCAN_CHAINS] = '0;
 
   // Slices
