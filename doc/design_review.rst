@@ -24,8 +24,10 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
        one per cycle ahead of visit reads, and keeps a one-entry backlog.
        ``btu_node_ret`` mirrors each backlog and holds a bank only when the
        slice's backlog is full, and the banks then take turns.
-     - cache_late run, and an assertion in the slice that the backlog never
-       overflows
+     - top cache_late run (long misses, then bursts to one slice), slice
+       backpressure run (bursts that fill the backlog), assertions in
+       ``btu_node_ret`` (at most ``2 - b`` responses per slice per cycle) and
+       ``btu_node_buf`` (the backlog never overflows)
    * - R2
      - A bank frees 16 queue entries while its lookups miss for 150 cycles,
        and returns 16 credits. The arbiter grants 16 more, so 32 tags sit in a
@@ -33,8 +35,11 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
      - high
      - A grant needs a credit and a free tag entry, and the tag FIFO is 64
        deep.
-     - cache_late run, with the scoreboard checking slot and node of every
-       response
+     - top cache_late run, whose cache frees queue entries long before it
+       answers and reaches 64 requests outstanding. The cache model checks
+       each request against a credit and the 64-tag limit, the
+       ``btu_node_ret`` assertions check each response's slot and data at its
+       slice, and the scoreboard compares every record with the model.
    * - R3
      - A core reset alone with 10 requests outstanding. The arbiter restarts
        with 16 credits and an empty tag FIFO while the cache still answers the
@@ -44,8 +49,10 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
      - The node cache shares ``rst_n`` and drops its queued requests and
        undelivered responses. Every core port is closed during the reset,
        ``nodeb_rsp_ready`` included. S5 settles how credits start.
-     - core_reset run, with a beam and a response offered in the first cycle
-       after the reset
+     - top core_reset run, a reset with 130 beams in flight and requests
+       outstanding on both banks. The bench checks that every core port is
+       closed, and a held second beat is offered through the reset and taken
+       when the block leaves it. Slice reset run.
    * - R4
      - A slot at 12 entries pushes five survivors. The fifth wraps onto entry
        0, which must first be read out for hand-offs, so macro 0 needs three
@@ -56,8 +63,11 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
        instead of being pushed, so overflow needs no stack read. The
        sequencer sends one ray per cycle from the job queue, outside the
        visit loop.
-     - split run, which fills and overflows a slot's stack and checks leaf
-       records and hand-offs against the model
+     - split runs of both benches (336 overflow jobs, every record against
+       the model, ``ev_overflow`` counted in the slice bench), assertions in
+       ``btu_split_descend`` (room for every push), ``btu_stack`` (one macro
+       per entry, no read beside a write) and the stack assertions of
+       ``btu_slice`` (push or pop, windows apart)
    * - R5
      - A beam with 15 visits and 17 leaf records (1.13 per visit). The east
        port takes one record per cycle, so the block reaches 0.88 visits per
@@ -67,8 +77,10 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
      - Two visits per cycle needs at most 0.5 leaf records per visit, and the
        throughput workload states its own figure. A visit starts only with
        room reserved in the output queues (see S2).
-     - workload run, which prints visits per 1,000 cycles and records per
-       visit, and dense run
+     - top workload run (1,997 visits per 1,000 cycles at 0.437 leaf records
+       per visit) and dense run (999 leaf records per 1,000 cycles). The slice
+       loop run (15 cycles from the input port) and the visit-loop assertions
+       of ``btu_slice`` check that the wait for room stays outside the loop.
    * - R6
      - The nine macros' pin edges (left side, M4) add up to 570 um against
        515 um of slice edge away from the pins. A macro turned R90 to face the
@@ -78,8 +90,8 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
      - The beam table and node buffer stand along the back edge and one side,
        and the stack macros stand in the interior as back-to-back pairs. Every
        macro keeps R0, MX, MY or R180.
-     - floorplan check (orientations and keep-outs) and the slice's placed
-       layout picture
+     - ``scripts/check_floorplan.tcl`` (orientations, keep-outs, pin sides,
+       routing layers) and the slice's placed layout picture of run 5
    * - R7
      - A 768-bit beam entry spans three 256-bit words from two 384-bit beats,
        so the middle macro would take two partial writes. It has no write
@@ -87,8 +99,8 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
      - medium
      - Beat 0 waits in flops, and all three macros are written once after
        beat 1.
-     - smoke and workload runs, with back-to-back beams and every record
-       compared with the model
+     - smoke and workload runs of both benches, with back-to-back beams and
+       every record compared with the model
    * - R8
      - At four or five lanes a visit still takes two passes, and at any lane
        count the node buffer's write and read cap a slice at one visit every
@@ -96,8 +108,9 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
      - medium
      - The plan states ``ceil(6 / LANES)`` passes and the memory cap. The
        planned size is corrected instead of adding lanes to reach a cell
-       count.
-     - trial synthesis, with the cell count at each lane count tried
+       count, to about 90,000 cells per slice at three lanes.
+     - trial synthesis at 1, 2, 3 and 6 lanes (run record *Slice trial
+       synthesis*)
    * - R9
      - Six slices at two visits per core cycle give 11.8 events per ``pclk``
        cycle, and a synchronized toggle carries one event every two ``pclk``
@@ -107,8 +120,9 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
      - Counters count in the core domain, and a held value crosses by request
        and acknowledge. A core-side read during a core reset ends at once with
        ``apb_pslverr``.
-     - apb run, comparing the counters with the model, and core_reset run with
-       an APB read during the reset
+     - top apb run (counters against the bench's counts in traffic and when
+       idle, reads overtaken by and issued into a core reset), core_reset run
+       (core-side reads during the reset) and apb_reset run
    * - R10
      - Output ports looked 290 to 370 ps short, with 600 ps of insertion
        charged against the external delays.
@@ -116,7 +130,7 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
      - Not a fault. Port budgets count from the mean clock arrival at the
        block's registers, so the block's insertion is not charged to the
        external delay.
-     - the top's timing sign-off and the flat timing run
+     - the top's timing sign-off and flat timing, not yet run
    * - S1
      - Bank 0's next tags are slices 0 and 2, and bank 1's are slices 1 and 2.
        Both responses are accepted in cycle 0. In cycle 1 stage 2 is only now
@@ -128,8 +142,8 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
      - Ready is derived from the tag of the response that can be accepted in
        the cycle. That is the entry behind the head whenever stage 1 holds a
        response of that bank whose tag is not yet popped.
-     - cache_late run with both banks aimed at one slice, and the slice's
-       backlog assertion
+     - top cache_late run (a bank held for the other in 351 cycles) and the
+       ``btu_node_ret`` and ``btu_node_buf`` assertions
    * - S2
      - The leaf queue has six free places and ``leaf_ready`` is low. Visits
        start every two cycles, but their records appear about eight cycles
@@ -142,9 +156,10 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
        against the visits in flight. The counts are decoded from the node when
        it is written, and what a visit does not use is released when it
        retires.
-     - backpressure run with long output stalls and many visits in flight,
-       dense and split runs, and assertions that the leaf and job queues never
-       overflow
+     - backpressure runs of both benches (long output stalls), dense and split
+       runs, assertions in ``btu_out_queue`` (the leaf and job queues never
+       overflow) and ``btu_split_descend`` (no visit uses more than it
+       reserved)
    * - S3
      - In slot 5 the overflow rule trims the survivors so that the stack holds
        exactly 16 entries, and then a quadrant split pushes three more.
@@ -153,10 +168,11 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
        for the split also reaches the stack about eight cycles late.
      - high
      - Quadrant entries count in the 16-entry limit, and no split happens
-       without room for them. The split is decided at visit start, so its
-       pushes share the visit's stack window.
-     - split run with quadrant splits on a nearly full stack, and an
-       assertion that no slot's depth exceeds 16
+       without room for them. The split is decided before the visit starts,
+       so its pushes share the visit's stack window.
+     - split runs of both benches (64 quadrant splits, ``ev_split`` counted in
+       the slice bench) and the ``btu_split_descend`` assertion that no push
+       takes a slot past 16 entries
    * - S4
      - A slice starts at most one visit every two cycles and has one request
        register per bank, so the two banks' tag orders are irregular. With
@@ -181,8 +197,8 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
      - The block's counter starts at 0. After its own reset the cache sends
        16 pulses, only while ``nodeb_rsp_ready`` is high, and the block holds
        that ready high when it is out of reset with its tag FIFOs empty.
-     - core_reset run, with the cache model leaving reset both before and
-       after the block
+     - top core_reset run, with the cache model leaving reset at the pin,
+       before the block. The other order is not run.
    * - S6
      - The block holds beat 0 of beam A, and the sender holds beat 1 valid,
        when the core alone is reset. After the reset A's beat 1 is taken as a
@@ -191,4 +207,5 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
      - high
      - When no first beat is held, a beat with ``beam_last`` set is accepted
        and discarded. A beat with ``beam_last`` clear always starts a beam.
-     - core_reset run, with the beam driver kept running through the reset
+     - top core_reset run, with the beam driver kept running through the
+       reset, and the stray beats of the backpressure and apb runs

@@ -2,9 +2,10 @@
 Integrating toccoa-btu
 =======================
 
-toccoa-btu is a hard block of about 605 um by 376 um (planned, fixed at RTL
-freeze), long east-west, with six hardened ``btu_slice`` partitions inside. The
-GPU places one per shader cluster. Its ports, records and registers are
+toccoa-btu is a hard block of 771.39 um by 508.68 um, long east-west, with six
+hardened ``btu_slice`` partitions of 250.398 um by 221.94 um inside. The outline
+follows from the slice's measured size and is fixed at RTL freeze. The GPU
+places one per shader cluster. Its ports, records and registers are
 specified in *toccoa-btu interface*.
 
 
@@ -47,9 +48,10 @@ Pins and edges
 
 External delays count from the mean clock arrival at the block's registers,
 so the chip's tree must bring the neighbouring blocks' registers to that same
-point. Every input goes into a register after one buffer, and every output
-comes from a register, or from registers through a few gates, through one
-buffer. The block is characterized with a BUFx4 (LVT) driver and a 10 fF load
+point. Every input goes into a register after one buffer, except
+``leaf_ready`` and ``handoff_ready``, which drive the enables of their port's
+output and skid registers. Every output comes from a register, or from
+registers through a few gates, through one buffer. The block is characterized with a BUFx4 (LVT) driver and a 10 fF load
 at every port.
 
 The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh,
@@ -67,7 +69,9 @@ skew across its registers.
 ``rst_n`` and ``presetn`` are active low and may be asserted asynchronously.
 The block synchronizes both, so the clocks must run during a reset. ``rst_n``
 must stay low for at least 16 ``clk`` cycles and ``presetn`` for at least 4
-``pclk`` cycles. Each can be used alone. A core reset leaves APB usable, and an
+``pclk`` cycles. The block's core ports follow ``rst_n`` from the fifth ``clk``
+edge after it changes, while the node cache follows the pin at once, so a
+shorter core reset could lose the cache's first credits. Each can be used alone. A core reset leaves APB usable, and an
 APB reset leaves the traffic running with the default configuration. The
 node cache must take ``rst_n`` as its own reset.
 
@@ -152,6 +156,38 @@ estimate.
 Status
 ======
 
-Nothing is signed off yet. The outline, the pin positions and the slice
-budgets are planned figures. The outline is fixed at RTL freeze from the
-measured areas, and the slice budgets are set once from flat timing.
+Nothing is signed off yet. The slice has been placed but not routed, and the
+top has no layout record yet. The slice budgets are planned figures and are set
+once from flat timing. The measured figures so far are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+     - Source
+   * - workload visits per 1,000 cycles
+     - at least 1,950
+     - 1,997
+     - ``signoff run signoff/toccoa_btu.toml --only design,bench``
+   * - visit loop from the slice's input port
+     - ``13 + PASSES`` (15)
+     - 15
+     - ``signoff run signoff/btu_slice.toml --only design,bench``
+   * - slice cells at three lanes
+     - none (planned 50,000)
+     - 89,699
+     - run record *Slice trial synthesis*
+   * - top cells of its own
+     - none (planned 35,000)
+     - about 46,900
+     - ``make synth-toccoa_btu``
+   * - slice setup slack after placement, slow corner
+     - 0 ps or more
+     - +24.4 ps, an estimate on the SRAMs' typical-only model
+     - run 5 in *Slice placement, run 2*
+   * - slice utilization after placement
+     - 62% at most
+     - 55%
+     - run 5 in *Slice placement, run 2*

@@ -13,6 +13,13 @@ transfer. It may hold a ready output low in any cycle, and no output depends on
 an input in the same cycle, so a ready can be high while valid is low. Bit 0 is
 the least significant bit throughout.
 
+Every input goes into a register after one buffer, with one exception.
+``leaf_ready`` and ``handoff_ready`` drive the enables of their port's output
+and skid registers directly, because a valid/ready output that can send in
+every cycle must know in the same cycle whether its record was taken. Their
+external delay therefore reaches those enables and the clock gates in front of
+them.
+
 
 Top-level ports
 ===============
@@ -548,12 +555,17 @@ Access rules:
   register. Reads that fail return 0.
 * Accesses to the APB-side registers, and every failed access, complete in the
   first cycle of the access phase with ``apb_pready`` high.
-* Every value from 0 to 127 is legal for both limits. The core takes a new
-  CONFIG value at its next visit start. STATUS bit 1 reads 1 from the write
-  until the core holds the value. A second write while an update is in flight
-  is sent when the first update ends, so the core always ends with the last
-  value written. Once STATUS bit 1 reads 0, every visit that starts uses the
-  value that CONFIG reads back.
+* Every value from 0 to 127 is legal for both limits. STATUS bit 1 reads 1
+  from the write until the core holds the value. A second write while an
+  update is in flight is sent when the first update ends, so the core always
+  ends with the last value written.
+* A visit takes its split decisions, with the limits that the slice holds at
+  that time, when its entry is written into the slot. That is one cycle after
+  the visit that produced the entry retires, or after the beam's admission.
+  Each visit uses one configuration throughout. Once STATUS bit 1 reads 0,
+  every entry written from then on, and so every visit of a beam sent from then
+  on, uses the value that CONFIG reads back. A visit whose entry was written
+  earlier may start later with the old value.
 * A read of a core-side register sends the request to the core and holds
   ``apb_pready`` low until the value has come back, for at most 12 ``pclk``
   cycles of wait states. The value is the counter's content in the cycle in
@@ -571,12 +583,25 @@ Resets
 Both resets are asserted asynchronously and released inside the block through
 its synchronizers. The clocks must run during a reset. ``rst_n`` must stay low
 for at least 16 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles.
-The core logic, slices included, enters reset at most 8 ``clk`` cycles after
-``rst_n`` falls and leaves it at most 8 ``clk`` cycles after ``rst_n`` rises.
-The APB logic leaves reset at most 4 ``pclk`` cycles after ``presetn`` rises.
-The APB side sees the core in reset from at most 4 ``pclk`` cycles after
-``rst_n`` falls until at most 4 ``pclk`` cycles after the core logic leaves
-reset, and STATUS bit 0 shows the same flag.
+A shorter ``rst_n`` pulse is not safe, because the node cache leaves reset at
+the pin and may send credits that the block's delayed reset then clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Reaches the logic
+     - Ports
+   * - ``rst_n`` falls or rises
+     - after 3 ``clk`` edges in the slices, after 4 in the top's own units
+     - close or open from the 5th ``clk`` edge
+   * - ``presetn`` falls or rises
+     - after 2 ``pclk`` edges
+     - APB closes or opens from the 3rd ``pclk`` edge
+
+The APB side sees the core in reset from at most 4 ``pclk`` cycles after the
+core logic enters reset until at most 4 ``pclk`` cycles after it leaves, and
+STATUS bit 0 shows the same flag.
 
 Core reset alone
 ----------------
@@ -594,7 +619,7 @@ the core logic entering reset belong to that lost work and are ignored too.
      - When it leaves reset
    * - ``beam_ready``
      - low
-     - goes high, with no first beat held
+     - high from the 5th edge, with no first beat held
    * - ``beam_valid``, ``beam_last``, ``beam_data``
      - ignored
      - a beat with ``beam_last`` high is accepted and discarded
@@ -632,11 +657,11 @@ either configuration for the visits that start before.
 APB reset alone
 ---------------
 
-While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and
-``apb_prdata`` is 0, so no transfer completes. A transfer in progress is
+While the APB logic is in reset, ``apb_pready`` and ``apb_pslverr`` are low
+and ``apb_prdata`` is 0, so no transfer completes. A transfer in progress is
 abandoned. CONFIG returns to its defaults, and once the APB logic is out of
-reset the defaults are sent to the core, where they take effect at the next
-visit start. Until they arrive the core keeps its old configuration, and STATUS
+reset the defaults are sent to the core, where they apply to entries written
+after they arrive. Until then the core keeps its old configuration, and STATUS
 bit 1 reads 1. The core ports, the traffic and the counters are unaffected. A
 transfer that starts in the first cycle after ``presetn`` rises waits with
 ``apb_pready`` low until the APB logic is out of reset, and then completes
@@ -676,7 +701,8 @@ other side of the boundary. All are on ``clk``.
    * - ``cfg_quad_limit``, ``cfg_ray_limit``
      - in
      - 7 each
-     - configuration, sampled at each visit start
+     - configuration, registered at the port and read when an entry is
+       written into its slot
    * - ``bm_valid``
      - in
      - 1
@@ -760,7 +786,8 @@ other side of the boundary. All are on ``clk``.
    * - ``ev_overflow``
      - out
      - 1
-     - pulse, one overflow hand-off job
+     - pulse, one overflow hand-off job, when the sequencer sends its last
+       ray
 
 A pulse is one cycle high for each event, and every port without a ready uses
 credits:
@@ -779,6 +806,8 @@ credits:
   (``OUT_QUEUE_DEPTH``) and spends one per record.
 * ``ev_split`` and ``ev_overflow`` pulse at most once per cycle each. Their
   timing relative to the records is free.
+* The hand-off sequencer takes one cycle to load each job before it sends the
+  job's rays, one per cycle while it holds a credit, in ascending ray index.
 
 
 Ordering and conflicts
@@ -838,5 +867,6 @@ Ordering and conflicts
        registers work as usual, and a CONFIG write is kept and sent once the
        core is out of reset.
    * - CONFIG update against visits in flight
-     - The value takes effect at a visit start. A visit uses one configuration
-       throughout, and the last value written wins.
+     - A visit uses the value that its slice held when the visit's entry was
+       written. A visit uses one configuration throughout, and the last value
+       written wins.

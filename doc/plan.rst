@@ -38,15 +38,15 @@ live in the package ``btu_pkg``.
    * - Level
      - Module and sign-off name
      - Instances
-     - Planned synthesized cells
+     - Synthesized cells
    * - top
      - ``toccoa_btu``
      - 1
-     - 35,000 of its own
+     - about 46,900 of its own (planned 35,000)
    * - slice
      - ``btu_slice``
      - ``u_slice0`` to ``u_slice5``
-     - 50,000 each
+     - 89,699 each, SRAMs included (planned 50,000)
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +70,11 @@ live in the package ``btu_pkg``.
 
 Slices ``u_slice0`` to ``u_slice2`` form the south row from west to east, and
 ``u_slice3`` to ``u_slice5`` the north row in the same order.
+
+The slice figure comes from the trial synthesis record (*Slice trial
+synthesis*), and the top's from ``make synth-toccoa_btu`` against the slice's
+abstract, which gives 46,915 cells with the six slice instances and 23,648
+registers. *Sizes* below explains both.
 
 
 Traversal
@@ -202,7 +207,7 @@ Visits
 
 A visit of ``E`` runs these steps:
 
-1. Quadrant split, decided at visit start without node data. When ``E`` is the
+1. Quadrant split, decided without node data. When ``E`` is the
    whole tile, ``E.mask`` is not zero and ``popcount(E.mask) <= quad_limit``,
    let ``Q`` be the quadrants that hold set rays in ascending order, and
    ``nq`` their count. If
@@ -241,8 +246,18 @@ A visit of ``E`` runs these steps:
 
 ``QMASK(q)`` selects the rays of quadrant ``q``. The configuration values
 ``quad_limit`` (default 16) and ``ray_limit`` (default 2) come from the CONFIG
-register. A new configuration takes effect at a visit start, and a visit uses
-one configuration throughout.
+register.
+
+The split decisions of steps 1 and 4 are taken when the entry is written into
+its slot, not at the visit start. That is one cycle after the visit that
+produced the entry retires, or one cycle after the beam is admitted (two when
+the admission meets a retire). Both limits are read from the slice's
+configuration register in that cycle, which follows the core's configuration
+register two cycles late, and the slot keeps the decisions until its visit
+starts. A visit therefore uses one configuration throughout, the one that was
+in force when its entry was written. Under a fixed configuration this gives
+exactly the model's result. While a new value arrives, a visit whose entry was
+written before it still uses the old value, however late it starts.
 
 Example of a split that meets a nearly full stack
 -------------------------------------------------
@@ -310,8 +325,8 @@ Slice units and the visit loop
    * - Unit
      - Work
    * - ``btu_slot_ctrl``
-     - Slot state for 64 beams, the free-slot list, reservations and the pick
-       of the next visit
+     - Slot state for 64 beams, the free-slot list, the split decisions,
+       reservations, the pick of the next visit and of the next request
    * - ``btu_beam_table``
      - Three ``fakeram7_64x256``, one 768-bit entry per slot. Beat 0 waits in
        flops, and all three macros are written once after beat 1 because the
@@ -341,40 +356,62 @@ Slice units and the visit loop
 Each slot has at most one request outstanding, so its node buffer entry is
 always free when its response arrives.
 
+A slot stores no ray mask. The mask of an entry is always the beam's mask cut
+to the entry's sub-tile (at level 1, the beam mask ANDed with the quadrant's
+``QMASK``), so the slot keeps the node, sub-tile, near distance and depth, and
+a visit takes the mask from the beam table. Stack entries still carry the mask
+field, and an entry's mask is used only to count its rays per quadrant for the
+split decisions as the entry is written.
+
 The visit loop runs from a response in the slice's port register to that
 slot's next request at the slice's request port. Its bound is ``12 + PASSES``
 cycles (14 at three lanes), which holds when the child-test array and the
 request port are free and no other response delays the node buffer write. The
-loop has a fixed cycle count, so extra pipelining cannot absorb it. Our
-allocation uses ``11 + PASSES`` cycles and keeps one spare.
+loop has a fixed cycle count, so extra pipelining cannot absorb it.
+
+As built the loop takes exactly ``12 + PASSES`` cycles, so no cycle is spare.
+The plan's spare went to a third transform stage, and the child tests' extra
+stage is paid for by a one-cycle sort. The table counts cycles from the one in
+which the response sits in the port register. The stage offsets in
+``btu_slice`` and ``btu_split_descend`` (``CONTEXT_AT = 2`` and those derived
+from it) count from the visit start, which is cycle 1 here.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Cycles
-   * - node buffer write
-     - 1
-   * - beam-table read and node decode
-     - 2
-   * - node transform (``XFORM_LAT``)
-     - 2
-   * - child tests with the slab test (``TEST_LAT``)
-     - ``PASSES``
-   * - survivor ordering (``SORT_LAT``)
-     - 2
-   * - push or pop
-     - 2
-   * - next entry
-     - 1
-   * - request register
-     - 1
-   * - spare
-     - 1
+   * - Cycle
+     - Step
+   * - 0
+     - response in the port register, written into the node buffer
+   * - 1
+     - visit start: slot pick, beam-table and node-buffer reads
+   * - 2
+     - read data registered, slot context read
+   * - 3 to 5
+     - node transform, ``XFORM_LAT = 3`` (origin products, sub-tile offsets,
+       shift and saturation)
+   * - 6 to 8
+     - child tests with the slab test beside them, ``TEST_LAT = PASSES + 1``
+       (child and p-vertex select, then the plane sums)
+   * - 9
+     - survivor sort, ``SORT_LAT = 1``
+   * - 10
+     - split-and-descend decisions
+   * - 11 and 12
+     - stack window (pushes or the pop), with the leaf records and jobs
+       written into the output queues in cycle 11
+   * - 13
+     - retire: next entry, request pick, request register loaded
+   * - 14
+     - request at the slice's request port
 
-The transform, tests and ordering together must fit ``5 + PASSES`` cycles. The
-quadrant split and the ray-split choice need no node data, so we decide them at
-visit start, and the quadrant pushes share the visit's stack window.
+The three datapath latencies add up to ``5 + PASSES``, the most the bound
+allows. The slice bench's loop run counts from the response at the slice's
+input port, one cycle before the port register, and measures 15 cycles, its
+bound (``signoff run signoff/btu_slice.toml --only design,bench``, figure
+``bench_visit_loop_cycles``). The assertions ``a_visit_loop_bank0`` and
+``a_visit_loop_bank1`` in ``btu_slice`` check the bound on every uncontended
+visit of every bench run.
 
 A visit starts when all of these hold:
 
@@ -392,9 +429,11 @@ per slot. A visit releases what it did not use when it retires. In the stack
 example above the node has three internal children and ``F0 = 0``, so the visit
 reserves two jobs, which are exactly the two overflows it produces.
 
-The sequencer drains the job queue one ray per cycle into the hand-off port. A
-slot never waits for its own hand-offs, because its jobs were reserved before
-the visit started.
+The sequencer takes one cycle to load each job and then sends its rays one per
+cycle into the hand-off port, so a job of ``n`` rays holds it for ``n + 1``
+cycles when credits are there. A slot never waits for its own hand-offs,
+because its jobs were reserved before the visit started. ``ev_overflow``
+pulses once for each overflow job, after the sequencer sends its last ray.
 
 
 Node response path
@@ -531,21 +570,29 @@ two visits per cycle.
      - 2
      - 3.0
 
-Three lanes is the smallest count that leaves the slices spare capacity over
-the cache's two visits per cycle. Lanes above three add cells and no
-throughput, because the node buffer's write and read already cap a slice at one
-visit every two cycles. If three lanes come out well under the planned 50,000
-cells, we correct the planned size rather than add lanes.
+Three lanes is the smallest count that meets the target. At two lanes six
+slices offer exactly the node cache's two visits per cycle with no margin, and
+one lane offers one. Lanes above three add cells and no throughput, because the
+node buffer's write and read already cap a slice at one visit every two cycles.
+*Sizes* below gives what each lane count costs.
 
 The target is 1,950 visits per 1,000 cycles in the workload's steady window,
-97.5% of the 2,000 ceiling. With one bank held on every same-slice conflict,
-and the two tag orders independent over six equally loaded slices, both heads
-name one slice in one cycle out of six and the block would reach only
-``2 - 1/6 = 1.83`` visits per cycle. With the one-entry backlog a bank is held
-only when the named slice's backlog is already full. Under the same assumption
-the backlog of a slice is full in one cycle out of 26, and a bank is held
-somewhere in the block in one cycle out of 156. That gives an estimate of 1,994 visits per 1,000 cycles.
-The workload run measures the real figure.
+97.5% of the 2,000 ceiling. The slices can offer that only if both banks are
+asked equally often through the whole run. The first workload layout balanced
+the banks only in total, so its steady window sent 51.6% of the visits to one
+bank, and the block measured 1,935. The bank-balanced layout of the case sets
+measures 1,997, with bank 0 answering in all 9,963 cycles of the window and
+bank 1 in 9,935 (``signoff run signoff/toccoa_btu.toml --only design,bench``,
+figure ``bench_visits_per_kcycle``). The dense set shows the east port as the
+limit: 999 leaf records and 435 visits per 1,000 cycles (figures
+``bench_dense_leaf_per_kcycle`` and ``bench_dense_visits_per_kcycle``).
+
+The one-entry backlog keeps the two banks from holding each other up. Without
+it, with one bank held on every same-slice conflict and independent tag orders
+over six equally loaded slices, both heads would name one slice in one cycle
+out of six, and the block would reach only ``2 - 1/6 = 1.83`` visits per
+cycle. With it a bank is held only when the named slice's backlog is already
+full, which the same assumption puts at one cycle in 156.
 
 The other limits at full rate are these:
 
@@ -563,14 +610,61 @@ The other limits at full rate are these:
   so the children of an even base split three and three between the banks.
 
 
+Sizes
+=====
+
+The plan assumed 50,000 cells per slice and 35,000 in the top. Both came out
+larger, and we corrected the plan's sizes rather than the design.
+
+Trial synthesis of the slice at the slow corner gives these counts, SRAMs
+included (run record *Slice trial synthesis*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Standard cells (um2)
+   * - 1
+     - 76,573
+     - 17,630
+     - 11,982
+   * - 2
+     - 83,533
+     - 18,399
+     - 12,960
+   * - 3
+     - 89,699
+     - 18,852
+     - 13,808
+   * - 6
+     - 108,191
+     - 19,475
+     - 16,298
+
+``LANES`` stays at 3, and the planned slice is corrected to about 90,000 cells.
+The node transform's twelve origin products (s16 beam normals by s32 origins,
+29.6k cells) and the three lanes' plane sums (22.1k) hold 56% of the cells.
+The 64 slots' current entries and split decisions, with the output queues
+(16 leaf records of 160 bits and 8 jobs), hold over half of the registers, and
+no lane count changes them. Six lanes would also exceed the 100,000 cells that
+the slice's sign-off is planned for.
+
+The top's own logic is about 46,900 cells and 8,700 um2 of standard cells
+(``make synth-toccoa_btu``, planned 35,000 cells). Of its 23,648 registers the
+collector's queues and output stages hold 9,340 and the response path's 512-bit
+stages 6,256. The dispatcher holds 3,159, the two arbiters with their tag
+FIFOs 4,376 and the APB registers 502.
+
+
 Floorplan
 =========
 
 Slice size
 ----------
 
-The slice's cell area is planned from 50,000 cells of about 0.12 um2, which is
-6,000 um2. Trial synthesis will measure it. The macros add a fixed area.
+The macros add a fixed area to the cells:
 
 .. list-table::
    :header-rows: 1
@@ -592,10 +686,20 @@ The slice's cell area is planned from 50,000 cells of about 0.12 um2, which is
      - 9
      - 13,398.4
 
-Cells and macros together are 19,398 um2, and at 62% utilization the slice
-core needs 31,288 um2. We plan it as 195 um by 160 um (31,200 um2), with the
-195 um edge facing the spine. The outline is fixed at RTL freeze from measured
-areas.
+The first placement put the three-lane netlist on a core of 240.08 x 212.22 um
+(50,950 um2), the size that trial synthesis called for, and reached 61% before
+the clock tree and hold buffers (run record *Slice placement, run 1*). That was
+too close to the 62% target, so the core grew to 246.08 x 217.62 um
+(53,552 um2), with 2.16 um to a die of 250.398 x 221.94 um. The 250.4 um edge
+faces the spine.
+
+The current placement (run 5 in *Slice placement, run 2*) holds 15,946 um2 of
+cells and the macros, 29,344 um2 or 55% of the core. At 62% the core takes
+33,202 um2, which leaves about 3,860 um2 for the clock tree and hold buffers.
+That placement ends at +24.4 ps worst setup slack at the slow corner with no
+failing endpoint, 8.7% of cells SLVT and every flop LVT. It rests on ideal
+clocks, estimated wires and the SRAMs' typical-only model, so the slack is an
+estimate.
 
 Block outline
 -------------
@@ -603,8 +707,12 @@ Block outline
 The slices stand in two rows of three, with a logic spine running east-west
 between the rows and a narrow port strip along the north edge. The south row
 is placed R0 and the north row MX, so every slice's pin edge faces the spine.
-Channels between the slices of a row are plain (routing and repeaters only),
-10 um wide against the limit of 12 um.
+Channels between the slices of a row are plain (routing and repeaters only).
+
+The top's layout settings derive the outline from the slice abstract's size.
+The west and east columns sit at the core's edges, and the middle column
+halfway between them on the 0.432 um column grid. The figures below are for the
+current abstract of 250.398 x 221.94 um.
 
 .. list-table::
    :header-rows: 1
@@ -613,28 +721,28 @@ Channels between the slices of a row are plain (routing and repeaters only),
      - Parts
      - Size (um)
    * - east-west
-     - 3 slices of 195 and 2 channels of 10
-     - 605
+     - 3 slices of 250.398 and 2 channels of 10.098 (limit 12)
+     - 771.390
    * - north-south
-     - 2 slices of 160, the spine of 45 and the port strip of 11
-     - 376
+     - 2 slices of 221.94, the spine of 48.6 and the port strip of 16.2
+     - 508.680
 
-The block is about 605 um by 376 um, a ratio of 1.61, long east-west. Its area
-is 227,480 um2, of which the slices take 187,200.
+The block is 771.39 um by 508.68 um, a ratio of 1.52, long east-west. Its area
+is 392,391 um2, of which the slices take 333,440 (85%). The top's 8,700 um2 of
+cells fill under a fifth of the spine and strip.
 
 The spine's height is set by its east-west wiring, not by its cells. The
 densest cut lies between the west and middle columns. It carries both response
 buses to the west column's stage 4 (about 1,040 wires), the beam beats to the
 four eastern slices (about 390), the hand-off streams of those four slices
 (about 520), the leaf streams of the two western slices (about 320), and those
-slices' requests (about 200), about 2,500 wires in all. M4 and M6 in a 45 um
-spine give about 1,650 tracks, so roughly a third of these wires run on M6 over
-the front of the slices, which route only up to M5. The top's 35,000 planned
-cells take about 4,200 um2, well inside the spine and strip.
+slices' requests (about 200), about 2,500 wires in all. M4 and M6 in a 48.6 um
+spine give about 1,780 tracks, so over a quarter of these wires run on M6 over
+the front of the slices, which route only up to M5.
 
 The node response buses climb from the north port strip to the spine centre
 over ``u_slice4`` on M7. With the requests going the other way that is about
-1,150 wires over 195 um, where M7 has about 3,050 tracks.
+1,150 wires over 250 um, where M7 has about 3,900 tracks.
 
 Placement in the spine follows the data. The dispatcher and the hand-off merge
 sit at the west end next to their pins, the leaf merge at the east end, the
@@ -674,12 +782,12 @@ Pins
      - on M7
 
 We count pin places at twice the track pitch. The west pins use 517 of about
-830 places in the spine's 45 um, and the north pins 1,128 of about 7,700 in
+900 places in the spine's 48.6 um, and the north pins 1,128 of about 7,700 in
 their 240 um span. The south pins fit the two 8 um usable channel widths, which
 hold about 510.
 
-Each slice has all of its pins on its 195 um spine edge, with its clock pin in
-the middle of that edge:
+Each slice has all of its pins on its 250.4 um spine edge, with its clock pin
+in the middle of that edge:
 
 .. list-table::
    :header-rows: 1
@@ -706,21 +814,25 @@ the middle of that edge:
      - 1,876
 
 The edge is horizontal, so its pins go on the vertical layers M3 and M5. At
-twice the track pitch these give 2,708 and 2,031 places, 4,739 in all, and the
-slice uses 40% of them.
+twice the track pitch these give about 3,480 and 2,610 places, 6,090 in all,
+and the slice uses 31% of them.
 
 Macros in the slice
 -------------------
 
-The nine macros have all their pins on one side edge, on M4. Their pin edges
-add up to ``5 * 46.8 + 4 * 84 = 570`` um, more than the 515 um of slice edge
-away from the pins (195 + 160 + 160), so they cannot simply line the outline
-facing inward. The beam table's three macros stand along the back edge and the
-node buffer's two along one side, each turned so that its pin edge faces
-standard cells. The four stack macros stand in the interior next to
-``btu_split_descend`` as two back-to-back pairs, R0 beside MY, with their pin
-edges facing the logic on both sides. At 84 um tall they cannot stand two high
-in a 160 um slice, so the four form one row.
+The nine macros have all their pins on one side edge, on M4, and each is
+turned so that this edge faces standard cells. The beam table's three macros
+stand up the west side with their pins facing east, and the node buffer's two
+up the east side with their pins facing west. The four stack macros stand
+between them as two back-to-back pairs (R0 beside MY), so that every stack
+macro's pins face a channel of logic. In the placement of run 5 both pairs
+stand on the back edge, away from the pins.
+
+We keep the stack macros in one row rather than an interior column of two
+pairs. The SRAMs block M1 to M4 and the slice routes no higher than M5, so no
+wire crosses a macro east-west. A column of two 84 um macros would stand 168 um
+tall and leave only the top 50 um of the core for every wire between the
+beam-table side and the node-buffer side.
 
 Every macro keeps R0, MX, MY or R180. An R90 macro would turn its M4 supply
 rails vertical, and the vertical M5 straps would no longer cross them.
@@ -818,15 +930,27 @@ Resets
 
 Each domain can be reset alone. A core reset empties every slot, queue and tag
 FIFO, closes the core ports, and leaves APB usable. Reads of core-side
-registers then end at once with ``apb_pslverr``. All core logic, slices
-included, enters and leaves reset in the same cycle, because the top matches
-the slices' reset register stages. The node cache shares ``rst_n`` and drops its
-queued requests and undelivered responses with it.
+registers then end at once with ``apb_pslverr``. The node cache shares
+``rst_n`` and drops its queued requests and undelivered responses with it.
+
+``btu_reset`` takes ``rst_n`` through two synchronizer stages and one register
+per slice, which drives the slice's ``rst_n``. One more register drives the
+top's own units, four ``clk`` edges after the pin on assertion and release
+alike. The slices' logic therefore sees the reset one edge ahead of the top's.
+That is harmless, because every signal between them passes a port register,
+and while either side is in reset the other receives only idle values.
+``presetn`` reaches the APB logic after two ``pclk`` edges.
+
+We keep the minimum ``rst_n`` pulse at 16 ``clk`` cycles. The node cache leaves
+reset at the pin and starts sending credits once ``nodeb_rsp_ready`` is high,
+so a pulse shorter than five cycles could let the block's delayed reset clear
+credits that the cache had already sent.
 
 An APB reset returns the configuration to its defaults. They reach the core
-through the handshake and take effect at the next visit start, and the APB port
-accepts no transfer while ``presetn`` is low. After either reset ends, the APB
-side sends its current configuration to the core again.
+through the handshake and apply to every entry written after they arrive (see
+*Visits*). The APB port accepts no transfer while its logic is in reset. After
+either reset ends, the APB side sends its current configuration to the core
+again.
 
 *toccoa-btu interface*, section Resets, gives what each port does.
 
@@ -898,10 +1022,10 @@ Budgets
      - 1.0% slice, 2.0% top
    * - slice utilization (cells and macros over the core)
      - 62%
-     - 62%
+     - 55% at placement (run 5)
    * - channels between slices
      - 12 um
-     - 10 um
+     - 10.098 um
    * - SLVT share
      - 28% of cells
      - repair only
@@ -910,10 +1034,10 @@ Budgets
      - 5 fixed stages
    * - visit loop
      - ``12 + PASSES`` cycles
-     - ``11 + PASSES`` allocated
+     - exactly ``12 + PASSES``, 15 from the slice's input port
    * - visits per 1,000 cycles in the workload
      - at least 1,950
-     - 2,000 ceiling, about 1,994 estimated
+     - 1,997 measured
    * - slice budget looser than its worst context
      - 85 ps
      - rebudgeted once from flat timing
