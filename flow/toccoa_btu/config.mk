@@ -1,0 +1,90 @@
+# Top of toccoa-btu with six hardened btu_slice partitions
+export DESIGN_NAME     = toccoa_btu
+export DESIGN_NICKNAME = toccoa_btu
+export PLATFORM        = asap7
+
+PROJECT_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW_DIR := $(PROJECT_DIR)/flow/toccoa_btu
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/toccoa_btu/toccoa_btu.v
+export SDC_FILE             = $(PROJECT_DIR)/constraints/toccoa_btu.func.sdc
+
+# Slice abstract
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/flow/btu_slice/views
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/btu_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/btu_slice_slow.lib
+
+# Libraries and corners
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/btu_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/btu_slice_fast.lib
+
+# The platform sets its own list after this file. DFFHQx4 has no scan twin, and the
+# scan flops stay free for sizing.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*
+
+# Outline from the slice's size: three slices and two channels across, two slices,
+# the spine and the port strip up
+SLICE_CHANNEL_UM = 10
+SPINE_UM         = 48.6
+PORT_STRIP_UM    = 16.2
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_VIEWS)/btu_slice.lef)
+BLOCK_SIZE := $(shell echo $(SLICE_SIZE) | awk '{ \
+  column = 0.432; row = 0.27; \
+  w = (int((2 * $$1 + 2 * $(SLICE_CHANNEL_UM)) / column + 0.999) * column) + $$1; \
+  h = int((2 * $$2 + $(SPINE_UM) + $(PORT_STRIP_UM)) / row + 0.999) * row; \
+  printf "%.3f %.3f", int(w / 0.054 + 0.999) * 0.054, h }')
+export DIE_AREA  = 0 0 $(BLOCK_SIZE)
+export CORE_AREA = 0 0 $(BLOCK_SIZE)
+export SLICE_CHANNEL_UM SPINE_UM PORT_STRIP_UM
+
+# Floorplan
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export SLICE_KEEPOUT_UM    = 2
+export MACRO_ROWS_HALO_X   = $(SLICE_KEEPOUT_UM)
+export MACRO_ROWS_HALO_Y   = $(SLICE_KEEPOUT_UM)
+export PRE_TAPCELL_TCL     = $(TOP_FLOW_DIR)/keepout.tcl
+
+# The macro placer turns any halo into soft blockages that fill most of the spine,
+# and the slices are placed before it runs, so it sees none.
+export MACRO_PLACE_HALO    = 0 0
+
+export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H         = M4 M6
+export IO_PLACER_V         = M3 M5 M7
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+
+# Placement
+export PLACE_DENSITY                = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
+
+# At the stock overflow of 10% the placer leaves hundreds of cells over the slices,
+# which legalization then throws up to 160 um into the spine or the strip.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.03
+
+# Buffers that the timing-driven placer adds join their driver's fence and stay in it,
+# so the placer only weights nets by timing here and repair after it does the buffering.
+export GPL_KEEP_OVERFLOW = 0
+
+# The top's own chains are bits 120 to 143 of the block's scan ports, after the slices' 120
+export SCAN_CHAINS           = clk 120 142 pclk 143 143
+export SCAN_NOT_LAST         = *_sync.stage_q??0*
+export SCAN_PORT_EDGE        = south
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+
+export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/common/repair_place.tcl
+export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/release_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_legal.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+export NUM_CORES = 4
