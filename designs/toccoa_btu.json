@@ -22,6 +22,7 @@
     "rtl/btu_slice.sv",
     "rtl/btu_reset.sv",
     "rtl/btu_dispatch.sv",
+    "rtl/btu_tag_fifo.sv",
     "rtl/btu_node_arb.sv",
     "rtl/btu_node_ret.sv",
     "rtl/btu_merge.sv",

@@ -593,7 +593,7 @@ the pin and may send credits that the block's delayed reset then clears.
      - Reaches the logic
      - Ports
    * - ``rst_n`` falls or rises
-     - after 3 ``clk`` edges in the slices, after 4 in the top's own units
+     - after 4 ``clk`` edges, in the slices and the top's own units alike
      - close or open from the 5th ``clk`` edge
    * - ``presetn`` falls or rises
      - after 2 ``pclk`` edges

@@ -290,12 +290,14 @@ Top units
      - Work
    * - ``btu_dispatch``
      - Holds 64 slot credits per slice, picks a slice round-robin among those
-       with a credit, and forwards both beats on consecutive cycles. It applies
-       the beam_last rules of *toccoa-btu interface*.
+       with a credit, and forwards both beats on consecutive cycles through a
+       send register at the west end. It applies the beam_last rules of
+       *toccoa-btu interface*.
    * - ``btu_node_arb``
      - For each bank, a credit counter, a round-robin pick among the six
-       slices' request queues, one grant per cycle, and an in-order FIFO of
-       64 (slice, slot) tags. A grant needs a credit and a free tag entry.
+       slices' request queues, one grant per cycle, a grant register in the
+       spine, a port register at the pins, and an in-order FIFO of 64
+       (slice, slot) tags. A grant needs a credit and a free tag entry.
    * - ``btu_node_ret``
      - The fixed five-stage response path of each bank, ``nodeb_rsp_ready``, and
        the mirror of each slice's response backlog.
@@ -306,8 +308,8 @@ Top units
      - APB registers on ``pclk``. Configuration crosses to the core by a
        request and acknowledge handshake, and so do counter reads.
    * - ``btu_reset``
-     - One reset synchronizer per domain, and the registered core reset for
-       the slices.
+     - One reset synchronizer per domain, and a registered core reset for
+       each top unit and each slice.
 
 Every signal that crosses a slice boundary is registered on both sides, so
 handshakes across it use credits and never a combinational ready. The top
@@ -475,10 +477,21 @@ accepted for slice ``s`` in the cycle. It accepts at most ``2 - b_s`` responses
 for slice ``s`` per cycle. When both banks' next responses name a slice that
 can take only one, one bank is held for that cycle and the banks take turns.
 
-``nodeb_rsp_ready`` comes from registers through a few gates. It is derived
-from the tag of the response that can be accepted in the cycle. That is the
-FIFO head when stage 1 holds no unpopped response of that bank, and the entry
-behind the head when it does.
+Whether a bank is held depends on the tag of the response that can be
+accepted in the cycle. That is the FIFO head when stage 1 holds no unpopped
+response of that bank, and the entry behind the head when it does.
+
+``nodeb_rsp_ready`` leaves a register through one 4:1 multiplexer. Stage 1's
+two valid bits (``stage1_valid``, one per bank) are the only part of the
+decision that is not known a cycle early, so ``btu_node_ret`` works out the
+ready of both banks for each of their four values one cycle ahead and
+registers all eight. ``stage1_valid`` then selects two of them. The look-ahead
+reads the next-state values of the FIFO heads and of the entries behind them,
+the next backlog mirror and the next turn. For these the tag FIFO keeps its
+first three entries in registers, so its next heads come from registers
+through one multiplexer. The turn passes in every cycle where exactly one
+bank's ready is low. The ready sequence is the same, cycle for cycle, as that
+of a direct decode from the current heads.
 
 For example, let bank 0's next tags be slices 0 and 2 and bank 1's be slices 1
 and 2. In cycle 0 both heads differ and both responses are accepted. In cycle 1
@@ -601,9 +614,10 @@ The other limits at full rate are these:
   and the dense run shows the east port as the limit.
 * The west port carries one hand-off per cycle for all six slices, so the
   workload needs few hand-offs.
-* Each bank holds 64 tags, and two of them are taken by responses in stages 1
-  and 2. One response per cycle per bank therefore needs the cache to answer
-  within about 62 cycles of the request.
+* Each bank holds 64 tags. A tag is taken at the grant, two cycles before its
+  request reaches the cache, and given back when its response reaches
+  stage 1. One response per cycle per bank therefore needs the cache to answer
+  within about 61 cycles of the request.
 * The 384 slots cover a round trip of up to 192 cycles at two visits per cycle.
   The tags bind first.
 * A node's children sit at ``base + c``, and the bank is bit 0 of the index,
@@ -748,6 +762,12 @@ Placement in the spine follows the data. The dispatcher and the hand-off merge
 sit at the west end next to their pins, the leaf merge at the east end, the
 arbiter and response stage 3 at the centre, each column's stage 4 at the
 column's centre, and the APB registers near the south-west.
+The arbiter's pick and grant registers stay at the centre with the request
+queues they read, and its port registers and the tag FIFO heads stand in the
+port strip next to the node pins, so the request crosses the north row in a
+cycle of its own. Registers that feed one slice (its beat register, its last
+reset register and its response stage 4) stand next to that slice's pins, and
+each is driven only by registers at the spine's ends or centre.
 
 Pins
 ----
@@ -933,12 +953,12 @@ FIFO, closes the core ports, and leaves APB usable. Reads of core-side
 registers then end at once with ``apb_pslverr``. The node cache shares
 ``rst_n`` and drops its queued requests and undelivered responses with it.
 
-``btu_reset`` takes ``rst_n`` through two synchronizer stages and one register
-per slice, which drives the slice's ``rst_n``. One more register drives the
-top's own units, four ``clk`` edges after the pin on assertion and release
-alike. The slices' logic therefore sees the reset one edge ahead of the top's.
-That is harmless, because every signal between them passes a port register,
-and while either side is in reset the other receives only idle values.
+``btu_reset`` takes ``rst_n`` through two synchronizer stages and then two
+more registers, four ``clk`` edges after the pin on assertion and release
+alike. Every top unit has its own last register, and every slice has its own
+last two, of which the last stands next to the slice's pins and drives its
+``rst_n``. The slices and the top units therefore enter and leave reset on the
+same edge, and no reset net has to cross the whole block in one cycle.
 ``presetn`` reaches the APB logic after two ``pclk`` edges.
 
 We keep the minimum ``rst_n`` pulse at 16 ``clk`` cycles. The node cache leaves

@@ -1,8 +1,9 @@
 // The dispatcher pairs the two beats of a beam and sends the beam to a slice
 // with a free slot. The first beat waits here, and the beat that completes it
 // picks a slice round-robin among those that hold a slot credit. Both beats
-// then go to that slice on consecutive cycles, and beam_ready stays low unless
-// a credit is sure to be left for every beat that may already be on its way.
+// then go to that slice on consecutive cycles through a send register at the
+// west end, and beam_ready stays low unless a credit is sure to be left for
+// every beat that may already be on its way.
 module btu_dispatch (
   input  logic                                                    clk,
   input  logic                                                    rst_n,
@@ -44,6 +45,11 @@ module btu_dispatch (
   logic [NUM_SLICES-1:0] has_credit;
   logic [NUM_SLICES-1:0] pick;
   logic [NUM_SLICES-1:0] load;
+
+  logic [NUM_SLICES-1:0] send_valid_q;
+  logic                  send_last_q;
+  logic                  send_clk;
+  logic [BEAT_BITS-1:0]  send_data_q;
 
   logic [NUM_SLICES-1:0][CREDIT_BITS-1:0] credit_q;
   logic [NUM_SLICES-1:0]                  credit_in_q;
@@ -121,6 +127,32 @@ module btu_dispatch (
 
   assign load = launch ? pick : (second_q ? target_q : '0);
 
+  // Send register
+  //
+  // The pick and the held beat stay at the west end, and only registers drive
+  // the long wires to the slices, so each slice's beat register can stand at
+  // its pins.
+  btu_clock_gate u_send_gate (
+    .clk    (clk),
+    .en     (load != '0),
+    .test_en(scan_en),
+    .gclk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    send_data_q <= hold_data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_valid_q <= '0;
+      send_last_q <= 1'b0;
+    end else begin
+      send_valid_q <= load;
+      send_last_q <= second_q;
+    end
+  end
+
   // Slice beat registers
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
     logic                 slice_clk;
@@ -128,13 +160,13 @@ module btu_dispatch (
 
     btu_clock_gate u_beat_gate (
       .clk    (clk),
-      .en     (load[s]),
+      .en     (send_valid_q[s]),
       .test_en(scan_en),
       .gclk   (slice_clk)
     );
 
     always_ff @(posedge slice_clk) begin
-      data_q <= hold_data_q;
+      data_q <= send_data_q;
     end
 
     assign bm_data[s] = data_q;
@@ -144,8 +176,8 @@ module btu_dispatch (
         bm_valid[s] <= 1'b0;
         bm_last[s] <= 1'b0;
       end else begin
-        bm_valid[s] <= load[s];
-        bm_last[s] <= second_q;
+        bm_valid[s] <= send_valid_q[s];
+        bm_last[s] <= send_last_q;
       end
     end
   end

@@ -1,8 +1,9 @@
 // Request arbiter for one node cache bank: six request queues, one grant per
-// cycle round-robin, and the bank's in-order tag FIFO. A grant needs a cache
-// credit and a free tag entry, because the cache returns credits long before
-// it answers. The FIFO keeps its first two entries in registers so that the
-// response path can form nodeb_rsp_ready in a few gates.
+// cycle round-robin, and the bank's in-order tag FIFO. The pick and its grant
+// register stay in the spine next to the queues, and the next stage carries
+// the request to the port register beside the pins, so no cycle both picks and
+// crosses the north row. A grant needs a cache credit and a tag entry, counting
+// the requests still on their way to the port.
 module btu_node_arb (
   input  logic                                                     clk,
   input  logic                                                     rst_n,
@@ -23,15 +24,17 @@ module btu_node_arb (
   output logic [btu_pkg::SLOT_BITS-1:0]                            head_slot,
   output logic                                                     next_valid,
   output logic [btu_pkg::NUM_SLICES-1:0]                           next_slice,
-  output logic [btu_pkg::SLOT_BITS-1:0]                            next_slot
+  output logic [btu_pkg::SLOT_BITS-1:0]                            next_slot,
+  output logic                                                     head_valid_next,
+  output logic [btu_pkg::NUM_SLICES-1:0]                           head_slice_next,
+  output logic                                                     next_valid_next,
+  output logic [btu_pkg::NUM_SLICES-1:0]                           next_slice_next
 );
 
   import btu_pkg::*;
 
   localparam int REQ_BITS = INDEX_BITS + SLOT_BITS;
   localparam int SLICE_BITS = $clog2(NUM_SLICES);
-  localparam int TAG_BITS = SLICE_BITS + SLOT_BITS;
-  localparam int TAG_PTR_BITS = $clog2(TAG_DEPTH);
   localparam int TAG_COUNT_BITS = $clog2(TAG_DEPTH + 1);
 
   logic [NUM_SLICES-1:0]               in_valid_q;
@@ -47,32 +50,21 @@ module btu_node_arb (
   logic [SLICE_BITS-1:0]               granted_slice;
 
   logic [TAG_COUNT_BITS-1:0]           credit_q;
+  logic [TAG_COUNT_BITS-1:0]           credit_next;
+  logic                                credit_left_q;
   logic                                credit_in_q;
-  logic                                addr_clk;
-
-  logic [TAG_BITS-1:0]                 tag_q [TAG_DEPTH];
-  logic [TAG_BITS-1:0]                 tag_in_q;
-  logic [TAG_PTR_BITS-1:0]             tag_wr_q;
-  logic [TAG_PTR_BITS-1:0]             tag_third_q;
-  logic [TAG_COUNT_BITS-1:0]           tag_count_q;
-  logic [TAG_COUNT_BITS-1:0]           tag_count_next;
-  logic                                tag_push;
+  logic [TAG_COUNT_BITS-1:0]           tag_used_q;
+  logic [TAG_COUNT_BITS-1:0]           tag_used_next;
   logic                                tag_room_q;
-  logic [NUM_SLICES-1:0]               head_slice_next;
-  logic [SLOT_BITS-1:0]                head_slot_next;
-  logic [NUM_SLICES-1:0]               next_slice_next;
-  logic [SLOT_BITS-1:0]                next_slot_next;
-  logic [TAG_BITS-1:0]                 third_tag;
-  logic [NUM_SLICES-1:0]               pushed_slice;
-  logic [NUM_SLICES-1:0]               third_slice;
 
-  function automatic logic [NUM_SLICES-1:0] slice_onehot(input logic [SLICE_BITS-1:0] slice);
-    logic [NUM_SLICES-1:0] onehot;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      onehot[s] = slice == SLICE_BITS'(s);
-    end
-    return onehot;
-  endfunction
+  logic                                grant_valid_q;
+  logic [REQ_BITS-1:0]                 grant_request_q;
+  logic [SLICE_BITS-1:0]               grant_slice_q;
+  logic                                grant_clk;
+
+  logic [SLICE_BITS-1:0]               tag_in_slice_q;
+  logic [SLOT_BITS-1:0]                tag_in_slot_q;
+  logic                                port_clk;
 
   // Slice port registers
   always_ff @(posedge clk) begin
@@ -100,8 +92,8 @@ module btu_node_arb (
     );
   end
 
-  // Grant
-  assign can_grant = credit_q != '0 && tag_room_q;
+  // Pick
+  assign can_grant = credit_left_q && tag_room_q;
 
   btu_rr_arbiter #(.N(NUM_SLICES)) u_pick (
     .clk    (clk),
@@ -114,11 +106,13 @@ module btu_node_arb (
   assign grant = can_grant ? pick : '0;
   assign granted = grant != '0;
 
+  // The request is selected by the pick alone and loaded only on a grant,
+  // which keeps the credit and tag checks off the 48-bit select
   always_comb begin
     granted_request = '0;
     granted_slice = '0;
     for (int s = 0; s < NUM_SLICES; s++) begin
-      if (grant[s]) begin
+      if (pick[s]) begin
         granted_request = granted_request | queue_head[s];
         granted_slice = granted_slice | SLICE_BITS'(s);
       end
@@ -133,100 +127,97 @@ module btu_node_arb (
     end
   end
 
-  // Cache credits
+  // Cache credits and tag entries
+  //
+  // A tag entry is taken at the grant and given back when its response is
+  // accepted, so the requests in the grant and port registers count too.
+  assign credit_next = credit_q + TAG_COUNT_BITS'(credit_in_q) - TAG_COUNT_BITS'(granted);
+  assign tag_used_next = tag_used_q + TAG_COUNT_BITS'(granted) - TAG_COUNT_BITS'(tag_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_in_q <= 1'b0;
       credit_q <= '0;
+      credit_left_q <= 1'b0;
+      tag_used_q <= '0;
+      tag_room_q <= 1'b1;
     end else begin
       credit_in_q <= node_req_credit;
-      credit_q <= credit_q + TAG_COUNT_BITS'(credit_in_q) - TAG_COUNT_BITS'(granted);
+      credit_q <= credit_next;
+      credit_left_q <= credit_next != '0;
+      tag_used_q <= tag_used_next;
+      tag_room_q <= tag_used_next < TAG_COUNT_BITS'(TAG_DEPTH);
+    end
+  end
+
+  // Grant register
+  btu_clock_gate u_grant_gate (
+    .clk    (clk),
+    .en     (granted),
+    .test_en(scan_en),
+    .gclk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    grant_request_q <= granted_request;
+    grant_slice_q <= granted_slice;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid_q <= 1'b0;
+    end else begin
+      grant_valid_q <= granted;
     end
   end
 
   // Request port
-  btu_clock_gate u_addr_gate (
+  btu_clock_gate u_port_gate (
     .clk    (clk),
-    .en     (granted),
+    .en     (grant_valid_q),
     .test_en(scan_en),
-    .gclk   (addr_clk)
+    .gclk   (port_clk)
   );
 
-  always_ff @(posedge addr_clk) begin
-    node_req_addr <= {granted_request[REQ_BITS-1:SLOT_BITS], 6'b0};
+  always_ff @(posedge port_clk) begin
+    node_req_addr <= {grant_request_q[REQ_BITS-1:SLOT_BITS], 6'b0};
+    tag_in_slice_q <= grant_slice_q;
+    tag_in_slot_q <= grant_request_q[SLOT_BITS-1:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_req_valid <= 1'b0;
     end else begin
-      node_req_valid <= granted;
+      node_req_valid <= grant_valid_q;
     end
   end
 
   // Tag FIFO
   //
-  // A tag enters the FIFO in the cycle its request is on the port, one cycle
-  // after the grant, which keeps the grant out of the refill logic below. The
-  // cache can answer no earlier than the cycle after that.
-  assign tag_push = node_req_valid;
-  assign third_tag = tag_q[tag_third_q];
-  assign pushed_slice = slice_onehot(tag_in_q[TAG_BITS-1:SLOT_BITS]);
-  assign third_slice = slice_onehot(third_tag[TAG_BITS-1:SLOT_BITS]);
-  assign tag_count_next = tag_count_q + TAG_COUNT_BITS'(tag_push) - TAG_COUNT_BITS'(tag_pop);
-
-  always_ff @(posedge clk) begin
-    if (granted) begin
-      tag_in_q <= {granted_slice, granted_request[SLOT_BITS-1:0]};
-    end
-    if (tag_push) begin
-      tag_q[tag_wr_q] <= tag_in_q;
-    end
-  end
-
-  // The head and the entry behind it are kept in registers, with the slice
-  // decoded. After a pop they refill from the next stored entry, or from the
-  // tag pushed in the same cycle.
-  always_comb begin
-    if (tag_pop) begin
-      head_slice_next = (tag_count_q >= TAG_COUNT_BITS'(2)) ? next_slice : pushed_slice;
-      head_slot_next = (tag_count_q >= TAG_COUNT_BITS'(2)) ? next_slot : tag_in_q[SLOT_BITS-1:0];
-      next_slice_next = (tag_count_q >= TAG_COUNT_BITS'(3)) ? third_slice : pushed_slice;
-      next_slot_next = (tag_count_q >= TAG_COUNT_BITS'(3)) ? third_tag[SLOT_BITS-1:0] : tag_in_q[SLOT_BITS-1:0];
-    end else begin
-      head_slice_next = (tag_count_q >= TAG_COUNT_BITS'(1)) ? head_slice : pushed_slice;
-      head_slot_next = (tag_count_q >= TAG_COUNT_BITS'(1)) ? head_slot : tag_in_q[SLOT_BITS-1:0];
-      next_slice_next = (tag_count_q >= TAG_COUNT_BITS'(2)) ? next_slice : pushed_slice;
-      next_slot_next = (tag_count_q >= TAG_COUNT_BITS'(2)) ? next_slot : tag_in_q[SLOT_BITS-1:0];
-    end
-  end
-
-  // Room is judged a cycle ahead and counts the grant that is not pushed yet
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tag_wr_q <= '0;
-      tag_third_q <= TAG_PTR_BITS'(2);
-      tag_count_q <= '0;
-      tag_room_q <= 1'b1;
-      head_valid <= 1'b0;
-      next_valid <= 1'b0;
-    end else begin
-      tag_wr_q <= tag_wr_q + TAG_PTR_BITS'(tag_push);
-      tag_third_q <= tag_third_q + TAG_PTR_BITS'(tag_pop);
-      tag_count_q <= tag_count_next;
-      tag_room_q <= tag_count_next + TAG_COUNT_BITS'(granted) < TAG_COUNT_BITS'(TAG_DEPTH);
-      head_valid <= tag_count_next >= TAG_COUNT_BITS'(1);
-      next_valid <= tag_count_next >= TAG_COUNT_BITS'(2);
-    end
-    head_slice <= head_slice_next;
-    head_slot <= head_slot_next;
-    next_slice <= next_slice_next;
-    next_slot <= next_slot_next;
-  end
+  // A tag enters the FIFO in the cycle its request is on the port. The cache
+  // can answer no earlier than the cycle after that.
+  btu_tag_fifo u_tags (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .push           (node_req_valid),
+    .push_slice     (tag_in_slice_q),
+    .push_slot      (tag_in_slot_q),
+    .pop            (tag_pop),
+    .head_valid     (head_valid),
+    .head_slice     (head_slice),
+    .head_slot      (head_slot),
+    .next_valid     (next_valid),
+    .next_slice     (next_slice),
+    .next_slot      (next_slot),
+    .head_valid_next(head_valid_next),
+    .head_slice_next(head_slice_next),
+    .next_valid_next(next_valid_next),
+    .next_slice_next(next_slice_next)
+  );
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_count_q <= TAG_COUNT_BITS'(TAG_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_used_q <= TAG_COUNT_BITS'(TAG_DEPTH));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_q <= TAG_COUNT_BITS'(NODE_CREDITS));
 
 endmodule

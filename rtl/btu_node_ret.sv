@@ -2,9 +2,9 @@
 // the slice ports, with no queue and no stall. Stage 1 is the port register,
 // stage 2 pops the tag and decodes slice and slot, stage 3 sits at the spine
 // centre, stage 4 has one register set per slice column, and stage 5 is the
-// slice port register. nodeb_rsp_ready looks at the tag of the response that
-// can arrive next and at a copy of every slice's one-entry backlog, so that no
-// slice is sent more than it can take.
+// slice port register. nodeb_rsp_ready is worked out a cycle ahead for each of
+// the four ways the two banks' stage 1 can be filled, and the port picks one of
+// the four registered values, so that no slice is sent more than it can take.
 module btu_node_ret (
   input  logic                                                                      clk,
   input  logic                                                                      rst_n,
@@ -20,6 +20,10 @@ module btu_node_ret (
   input  logic [1:0]                                                                next_valid,
   input  logic [1:0][btu_pkg::NUM_SLICES-1:0]                                       next_slice,
   input  logic [1:0][btu_pkg::SLOT_BITS-1:0]                                        next_slot,
+  input  logic [1:0]                                                                head_valid_next,
+  input  logic [1:0][btu_pkg::NUM_SLICES-1:0]                                       head_slice_next,
+  input  logic [1:0]                                                                next_valid_next,
+  input  logic [1:0][btu_pkg::NUM_SLICES-1:0]                                       next_slice_next,
   output logic [1:0]                                                                tag_pop,
 
   output logic [1:0][btu_pkg::NUM_SLICES-1:0]                                       nrsp_valid,
@@ -49,6 +53,12 @@ module btu_node_ret (
   logic [NUM_SLICES-1:0]             backlog;
   logic                              conflict;
   logic                              turn_q;
+  logic                              turn_next;
+
+  logic [3:0]                        conflict_ahead;
+  logic [1:0][3:0]                   ready_ahead;
+  logic [1:0][3:0]                   ready_by_valid;
+  logic [1:0][3:0]                   ready_ahead_q;
 
   // Port registers
   always_ff @(posedge clk) begin
@@ -91,22 +101,62 @@ module btu_node_ret (
     end
   end
 
-  // When both banks aim at a slice that can take only one, the banks take turns
-  assign conflict = candidate_present[0] && candidate_present[1] &&
-                    (candidate_slice[0] & candidate_slice[1] & backlog) != '0;
+  // Ready
+  //
+  // The ready of this cycle was chosen a cycle ago from the FIFOs' next heads,
+  // the next backlog and the next turn, once for each value that stage1_valid
+  // can take now. Since ready_q is known a cycle ahead too, the registers are
+  // indexed by rsp_valid_q alone, so the port sees one 4:1 mux of registers.
+  // Exactly one bank is held on a conflict, so the two readies also tell
+  // whether this cycle had one and the turn must pass.
+  assign node_rsp_ready[0] = ready_ahead_q[0][rsp_valid_q];
+  assign node_rsp_ready[1] = ready_ahead_q[1][rsp_valid_q];
+  assign conflict = running_q && !(node_rsp_ready[0] && node_rsp_ready[1]);
+  assign turn_next = turn_q ^ conflict;
 
-  assign node_rsp_ready[0] = running_q && !(conflict && turn_q);
-  assign node_rsp_ready[1] = running_q && !(conflict && !turn_q);
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0]                 ahead_present;
+      logic [1:0][NUM_SLICES-1:0] ahead_slice;
+      logic [1:0][NUM_SLICES-1:0] ahead_arrived;
+      logic [NUM_SLICES-1:0]      ahead_backlog;
+
+      for (int b = 0; b < 2; b++) begin
+        ahead_present[b] = k[b] ? next_valid_next[b] : head_valid_next[b];
+        ahead_slice[b] = k[b] ? next_slice_next[b] : head_slice_next[b];
+        ahead_arrived[b] = k[b] ? head_slice_next[b] : '0;
+      end
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (backlog[s]) begin
+          ahead_backlog[s] = ahead_arrived[0][s] || ahead_arrived[1][s];
+        end else begin
+          ahead_backlog[s] = ahead_arrived[0][s] && ahead_arrived[1][s];
+        end
+      end
+
+      conflict_ahead[k] = ahead_present[0] && ahead_present[1] &&
+                          (ahead_slice[0] & ahead_slice[1] & ahead_backlog) != '0;
+      ready_ahead[0][k] = !(conflict_ahead[k] && turn_next);
+      ready_ahead[1][k] = !(conflict_ahead[k] && !turn_next);
+    end
+
+    for (int v = 0; v < 4; v++) begin
+      for (int b = 0; b < 2; b++) begin
+        ready_by_valid[b][v] = ready_ahead[b][2'(v) & node_rsp_ready];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       backlog_q <= '0;
       turn_q <= 1'b0;
+      ready_ahead_q <= '0;
     end else begin
       backlog_q <= backlog;
-      if (conflict) begin
-        turn_q <= !turn_q;
-      end
+      turn_q <= turn_next;
+      ready_ahead_q <= ready_by_valid;
     end
   end
 
@@ -220,6 +270,12 @@ module btu_node_ret (
                              nrsp_data[b][s] == $past(node_rsp_data[b], 4));
     end
   end
+
+  // The ready chosen a cycle ahead must hold a bank exactly when the two
+  // candidates of this cycle meet at a slice that can take one response
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    conflict == (candidate_present[0] && candidate_present[1] &&
+                 (candidate_slice[0] & candidate_slice[1] & backlog) != '0));
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_check_take
     logic [1:0] taken;

@@ -1,10 +1,12 @@
 // Reset synchronizers and the core reset fan-out
-module btu_reset (
+module btu_reset #(
+  parameter int UNITS = 6
+) (
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             pclk,
   input  logic                             presetn,
-  output logic                             core_rst_n,
+  output logic [UNITS-1:0]                 unit_rst_n,
   output logic [btu_pkg::NUM_SLICES-1:0]   slice_rst_n,
   output logic                             apb_rst_n,
   output logic                             core_in_reset_pclk
@@ -12,15 +14,17 @@ module btu_reset (
 
   import btu_pkg::*;
 
-  logic core_sync_n;
-  logic core_fanout_n;
-  logic core_flag_n;
-  logic core_flag_sync_n;
+  logic                  core_sync_n;
+  logic                  core_fanout_n;
+  logic [NUM_SLICES-1:0] slice_fanout_n;
+  logic                  core_flag_n;
+  logic                  core_flag_sync_n;
 
-  // The pin reaches the core logic four clk edges later, on assertion and on
-  // release alike. The edges are the two synchronizer stages, the per-slice
-  // register, and a last register that matches the port register inside each
-  // slice. The clock must run during the reset for it to take effect.
+  // The pin reaches all core logic, slices and top units alike, four clk edges
+  // later, on assertion and on release. Each unit and each slice has its own
+  // last register, and a slice's last two registers are its own, so that the
+  // last one can stand at the slice's pin. The clock must run during the reset
+  // for it to take effect.
   btu_sync #(.STAGES(2)) u_core_sync (
     .clk(clk),
     .d  (rst_n),
@@ -28,10 +32,14 @@ module btu_reset (
   );
 
   always_ff @(posedge clk) begin
-    slice_rst_n <= {NUM_SLICES{core_sync_n}};
     core_fanout_n <= core_sync_n;
-    core_rst_n <= core_fanout_n;
+    slice_fanout_n <= {NUM_SLICES{core_sync_n}};
     core_flag_n <= core_fanout_n;
+  end
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= {UNITS{core_fanout_n}};
+    slice_rst_n <= slice_fanout_n;
   end
 
   // Core state for the APB side

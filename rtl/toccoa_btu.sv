@@ -50,7 +50,15 @@ module toccoa_btu (
 
   localparam int TOP_SCAN_BASE = NUM_SLICES * SLICE_SCAN_CHAINS;
 
-  logic                                           core_rst_n;
+  // Top units with a reset register of their own
+  localparam int UNIT_DISPATCH = 0;
+  localparam int UNIT_ARBITER = 1;
+  localparam int UNIT_RETURN = 3;
+  localparam int UNIT_COLLECT = 4;
+  localparam int UNIT_COUNTERS = 5;
+  localparam int UNITS = 6;
+
+  logic [UNITS-1:0]                               unit_rst_n;
   logic [NUM_SLICES-1:0]                          slice_rst_n;
   logic                                           apb_rst_n;
   logic                                           core_in_reset;
@@ -81,6 +89,10 @@ module toccoa_btu (
   logic [1:0]                                     next_valid;
   logic [1:0][NUM_SLICES-1:0]                     next_slice;
   logic [1:0][SLOT_BITS-1:0]                      next_slot;
+  logic [1:0]                                     head_valid_next;
+  logic [1:0][NUM_SLICES-1:0]                     head_slice_next;
+  logic [1:0]                                     next_valid_next;
+  logic [1:0][NUM_SLICES-1:0]                     next_slice_next;
 
   logic [1:0][NUM_SLICES-1:0]                     nrsp_valid;
   logic [1:0][NUM_SLICES-1:0][SLOT_BITS-1:0]      nrsp_slot;
@@ -102,12 +114,12 @@ module toccoa_btu (
   logic [NUM_SLICES-1:0][LIMIT_BITS-1:0]          cfg_ray_limit;
 
   // Resets
-  btu_reset u_reset (
+  btu_reset #(.UNITS(UNITS)) u_reset (
     .clk               (clk),
     .rst_n             (rst_n),
     .pclk              (pclk),
     .presetn           (presetn),
-    .core_rst_n        (core_rst_n),
+    .unit_rst_n        (unit_rst_n),
     .slice_rst_n       (slice_rst_n),
     .apb_rst_n         (apb_rst_n),
     .core_in_reset_pclk(core_in_reset)
@@ -116,7 +128,7 @@ module toccoa_btu (
   // Beams in
   btu_dispatch u_dispatch (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n[UNIT_DISPATCH]),
     .scan_en    (scan_en),
     .beam_valid (beam_valid),
     .beam_ready (beam_ready),
@@ -144,7 +156,7 @@ module toccoa_btu (
   for (genvar b = 0; b < 2; b++) begin : g_bank
     btu_node_arb u_node_arb (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (unit_rst_n[UNIT_ARBITER + b]),
       .scan_en        (scan_en),
       .rq_valid       (rq_valid[b]),
       .rq_node        (rq_node[b]),
@@ -159,34 +171,42 @@ module toccoa_btu (
       .head_slot      (head_slot[b]),
       .next_valid     (next_valid[b]),
       .next_slice     (next_slice[b]),
-      .next_slot      (next_slot[b])
+      .next_slot      (next_slot[b]),
+      .head_valid_next(head_valid_next[b]),
+      .head_slice_next(head_slice_next[b]),
+      .next_valid_next(next_valid_next[b]),
+      .next_slice_next(next_slice_next[b])
     );
   end
 
   btu_node_ret u_node_ret (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .node_rsp_valid(node_rsp_valid),
-    .node_rsp_ready(node_rsp_ready),
-    .node_rsp_data (node_rsp_data),
-    .head_valid    (head_valid),
-    .head_slice    (head_slice),
-    .head_slot     (head_slot),
-    .next_valid    (next_valid),
-    .next_slice    (next_slice),
-    .next_slot     (next_slot),
-    .tag_pop       (tag_pop),
-    .nrsp_valid    (nrsp_valid),
-    .nrsp_slot     (nrsp_slot),
-    .nrsp_data     (nrsp_data),
-    .rsp_accepted  (rsp_accepted)
+    .clk             (clk),
+    .rst_n           (unit_rst_n[UNIT_RETURN]),
+    .scan_en         (scan_en),
+    .node_rsp_valid  (node_rsp_valid),
+    .node_rsp_ready  (node_rsp_ready),
+    .node_rsp_data   (node_rsp_data),
+    .head_valid      (head_valid),
+    .head_slice      (head_slice),
+    .head_slot       (head_slot),
+    .next_valid      (next_valid),
+    .next_slice      (next_slice),
+    .next_slot       (next_slot),
+    .head_valid_next (head_valid_next),
+    .head_slice_next (head_slice_next),
+    .next_valid_next (next_valid_next),
+    .next_slice_next (next_slice_next),
+    .tag_pop         (tag_pop),
+    .nrsp_valid      (nrsp_valid),
+    .nrsp_slot       (nrsp_slot),
+    .nrsp_data       (nrsp_data),
+    .rsp_accepted    (rsp_accepted)
   );
 
   // Leaf records and hand-offs out
   btu_collect u_collect (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[UNIT_COLLECT]),
     .scan_en      (scan_en),
     .lf_valid     (lf_valid),
     .lf_data      (lf_data),
@@ -218,7 +238,7 @@ module toccoa_btu (
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[UNIT_COUNTERS]),
     .beam_launch   (beam_launch),
     .beam_done     (beam_done),
     .rsp_accepted  (rsp_accepted),
