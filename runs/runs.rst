@@ -20,12 +20,76 @@ btu_slice place, run 2    3_place    -23.7     -23.7     -8.8                   
 btu_slice place, run 3    3_place    +27.9     0         -12.2                     16,693, 56%
 btu_slice place, run 4    3_place    +21.6     0         0.0                       17,291, 58%
 btu_slice place, run 5    3_place    +24.4     0         0.0                       15,946, 55%
+btu_slice cts, run 5      4_cts      -7.4      -7.4      +2.6                      17,553, 58%
+btu_slice grt, run 5      5_1_grt                                   3280 (a)
+btu_slice route, run 6    6_final    -4.3      -4.3      +0.8       0 (b)     3    18,029, 59%
+btu_slice route, run 7    6_final    +0.2      0         +3.1       0 (b)     0    17,970, 59%
+btu_slice route, run 8    6_final    -3.3      -3.3      +3.3       0 (b)     0    17,839, 59%
+btu_slice route, run 9    6_final    +11.0     0         -2.8       0 (b)     0    17,883, 59%
+btu_slice route, run 10   6_final    +1.7      0         -0.5       0 (b)     0    17,897, 59%
+btu_slice grt, run 11     5_1_grt    -23.7     -52.0     +2.4       0 (b)
+btu_slice route, run 12   6_final    -13.3     -13.3     +5.9       0 (b)     0    17,701, 58%
+btu_slice route, run 13   6_final    -2.4      -2.4      -0.0       0 (b)     0    17,549, 58%
+toccoa_btu synth, s00     synthesis  -224 (e)                                       8,677
+toccoa_btu synth, s01     synthesis  -242 (e)                                       8,692
+toccoa_btu synth, s02     synthesis  -189 (e)                                       8,711
+toccoa_btu place, p01     3_place    -661      -4,998
+toccoa_btu place, p02     3_place    -50       -551
+toccoa_btu place, p03     3_place    -398      -22,016
+toccoa_btu place, p04     3_place    -164      -9,608
+toccoa_btu place, p05     3_place    -241      -31,466
+toccoa_btu place, p06     3_place    -53       -382                                12,125
+toccoa_btu place, p07     3_place    -262      -43,875                             13,627
+toccoa_btu place, p07m    3_place    -687      -298,109                            14,775
+toccoa_btu place, p08     3_place    -58       -303                                12,935
+toccoa_btu place, p08m    3_place    -371      -39,626                             13,568
+toccoa_btu place, p09     3_place    -236      -39,770                             14,617
+toccoa_btu place, p09n    3_place    -87       -761                                13,025
+toccoa_btu place, p10     3_place    -303      -23,317                             13,365
+toccoa_btu place, p10n    3_place    -91       -839                                12,999
+toccoa_btu place, p11     3_place    -91       -1,110                              13,082
+toccoa_btu place, p12a    3_4        -61       -1,225                              13,278
+toccoa_btu place, p12     3_place    -706      -6,391                              12,876
+toccoa_btu place, p12b    3_place    -594      -19,931                             13,095
+toccoa_btu place, p13     3_place    -207      -18,098                             12,760
+toccoa_btu place, p13n    3_place    -90       -360                                13,173
+toccoa_btu place, p14     3_place    -78       -157                                12,923
+toccoa_btu place, p14n    3_place    -68       -174
+toccoa_btu place, p15     3_place    -88       -1,238                              12,809
+toccoa_btu place, p16     3_place    -255      -2,137                              12,732
+toccoa_btu place, p17     3_place    -42.6     -391.7                              12,657, 88%
+toccoa_btu place, p17n    3_place    -74       -701                                12,807
+toccoa_btu place, p18     3_place    -66       -1,758                              12,672
+toccoa_btu place, p19     3_place    -251      -14,431                             12,607
+toccoa_btu place, p20     3_place    -131      -3,190                              12,543
+toccoa_btu place, p21     3_place    -213      -4,466                              12,617
 ========================  =========  ========  ========  =========  ========  ===  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
 from an earlier state of the RTL (92,030 cells), run 5 from the RTL of the lane
 copies (89,842 cells) with the settings of run 4.
 
+Slice runs 5 to 10 were laid out from that netlist, runs 11 to 13 from the
+slice RTL with its slot clock gates (89,355 cells). Final slacks are the flow's,
+from its extracted wires. (a) tracks of overflow, and global routing failed.
+(b) no gcell edge short of real tracks, though 430 to 1,830 edges use some of
+the quarter of each layer that global routing keeps back for detailed routing.
+
 Records: ``btu_slice_synth_trial.rst``, ``btu_slice_place_run1.rst`` and
 ``btu_slice_place_run2.rst`` (runs 2 to 4). The picture of run 5 is
-``btu_slice_place_run5.png``.
+``btu_slice_place_run5.png``. Routing: ``btu_slice_route_run6.rst`` (run 5's
+global route and run 6), ``btu_slice_route_run7.rst`` and
+``btu_slice_route_run12.rst`` (runs 8 to 13). The picture of run 13, the
+current slice, is ``btu_slice_route_run13.png``.
+
+The top's runs p01 to p08 (top-p01 and so on in the records) used a
+placeholder slice of 195 x 160 um, and the runs marked m and all from p09 on
+the slice's measured abstract of 250 x 222 um. Runs p19 to p21 used the
+slice's views as rewritten later, p19 and p21 with a black-box synthesis of
+their own. Runs marked n had no placement fences. Run p12a stopped in
+legalization, short of sites in its fence, and its figures are from the resize
+step. Hold is not given for the top before its clock tree, and the areas of p01
+to p05 and p14n were not kept. Records: ``top_synth.rst``,
+``top_outline.rst``, ``top_place_legalization.rst`` (p01 to p05),
+``top_place_fences.rst`` (p06 to p14), ``top_place_final.rst`` (p14 to p21)
+and ``check_floorplan.rst``. The picture of p17 is ``toccoa_btu_place.png``.

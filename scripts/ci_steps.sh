@@ -50,7 +50,7 @@ step early-top signoff_step build/ci/top_early signoff/toccoa_btu.toml --early b
 step floorplan-top make -s check-floorplan-toccoa_btu
 
 # Equivalence of the last netlist with the RTL
-step equivalence-slice make -s eqcheck-btu_slice
+step equivalence-slice make -s equivalence-btu_slice
 
 echo
 for name in "${failures[@]}"; do

@@ -38,12 +38,12 @@ output_ns = [0.0, 0.070]
 
 [[timing.port]]
 name = ["scan_in*"]
-input_ns = [0.0, 0.640]
+input_ns = [0.0, 0.560]
 modes = ["func"]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 0.640]
+output_ns = [0.0, 0.560]
 modes = ["func"]
 
 [[timing.port]]

@@ -12,7 +12,7 @@ gds = "build/flow/toccoa_btu/results/asap7/toccoa_btu/base/6_final.gds"
 name = "btu_slice"
 lef = "build/flow/btu_slice/views/btu_slice.lef"
 gds = "build/flow/btu_slice/results/asap7/btu_slice/base/6_final.gds"
-lib = { slow = "build/flow/btu_slice/views/btu_slice_slow.lib", fast = "build/flow/btu_slice/views/btu_slice_fast.lib" }
+lib = { slow = "build/flow/btu_slice/views/btu_slice_slow.lib", typical = "build/flow/btu_slice/views/btu_slice_typical.lib", fast = "build/flow/btu_slice/views/btu_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"

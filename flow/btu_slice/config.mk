@@ -46,3 +46,20 @@ export POST_GLOBAL_PLACE_TCL = $(BTU_FLOW)/common/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(BTU_FLOW)/common/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BTU_FLOW)/btu_slice/repair_legal.tcl
+
+# Clock tree
+# One tree from clk, LVT buffers. The SRAM clock pins sit out the build and join
+# the register tree afterwards, and timing is repaired only once the constraints
+# have been read again against the built tree.
+export PRE_CTS_TCL = $(BTU_FLOW)/btu_slice/cts_pre.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BTU_FLOW)/btu_slice/cts_post.tcl
+export SLICE_SDC = $(BTU_ROOT)/constraints/btu_slice.func.sdc
+
+# Hold is repaired to 6 ps, because hold inside the slice reads 4 to 6 ps worse
+# in flat timing of the whole block. No more, and no setup margin: in the
+# functional mode the scan inputs leave about 120 ps between their setup and
+# hold limits, and either margin pushed them into misses on the other side.
+export HOLD_SLACK_MARGIN = 6

@@ -1,5 +1,5 @@
 # Slice macros: beam table up the west side, node buffer up the east side, and the
-# stack as two back-to-back pairs on the back edge between them
+# stack as two back-to-back pairs between them, halfway up the core
 #
 # The SRAMs block M1 to M4 and the slice routes no higher than M5, so nothing
 # crosses them east to west. The four stack macros stacked two high would stand
@@ -12,6 +12,7 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
 
 proc srams {master pattern} {
   set names {}
@@ -40,13 +41,18 @@ if {[llength $table_names] != 3 || [llength $buffer_names] != 2 || [llength $sta
 
 set wide_width 33.25
 set wide_height 46.8
+
+# Stacked macros stand 1.008 um apart. Flush, the wire into the top pin of the
+# lower macro broke M4 spacing to the macro above, which the router can't move.
+set wide_gap 1.008
 set stack_width 16.72
+set stack_height 84.0
 
 # Beam table, pins facing east
 set y $core_bottom
 foreach name $table_names {
   place_macro -macro_name $name -location [list [snap $core_left 0.432] [snap $y 0.048]] -orientation MY -exact
-  set y [expr {$y + $wide_height}]
+  set y [expr {$y + $wide_height + $wide_gap}]
 }
 
 # Node buffer, pins facing west
@@ -54,21 +60,27 @@ set y $core_bottom
 set buffer_left [expr {$core_right - $wide_width}]
 foreach name $buffer_names {
   place_macro -macro_name $name -location [list [snap $buffer_left 0.432 floor] [snap $y 0.048]] -orientation R0 -exact
-  set y [expr {$y + $wide_height}]
+  set y [expr {$y + $wide_height + $wide_gap}]
 }
 
 # Stack pairs
-# Each pair stands back to back with its pins on both outer sides. The free width
-# is split 3:4:3, so the channel between the pairs, which the split-and-descend
-# logic uses, is the widest.
+# Each pair stands back to back with its pins on both outer sides. The outer
+# channels take the pins of a stack macro and of two beam-table or node-buffer
+# macros each, the middle one those of two stack macros, so the free width is
+# split 9:7:9.
+# On the south edge the pairs closed the channels beside them at one end, and the
+# 1,419 nets of the west channel (beam-table and stack pins) then had 1,325
+# tracks out of it. Halfway up, every channel drains both ways and east-west
+# wires pass below the stack as well as above it.
 set free [expr {$buffer_left - $core_left - $wide_width - 4 * $stack_width}]
-set x [expr {$core_left + $wide_width + 0.3 * $free}]
+set x [expr {$core_left + $wide_width + 0.36 * $free}]
+set stack_y [snap [expr {($core_bottom + $core_top - $stack_height) / 2}] 0.048]
 foreach {first second} $stack_names {
   set x [snap $x 0.432]
-  place_macro -macro_name $first -location [list $x [snap $core_bottom 0.048]] -orientation R0 -exact
+  place_macro -macro_name $first -location [list $x $stack_y] -orientation R0 -exact
   set x [snap [expr {$x + $stack_width}] 0.432]
-  place_macro -macro_name $second -location [list $x [snap $core_bottom 0.048]] -orientation MY -exact
-  set x [expr {$x + $stack_width + 0.4 * $free}]
+  place_macro -macro_name $second -location [list $x $stack_y] -orientation MY -exact
+  set x [expr {$x + $stack_width + 0.28 * $free}]
 }
 
 # Halos

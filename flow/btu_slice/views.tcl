@@ -1,12 +1,13 @@
 # Slice abstract for the top: the LEF, and the Liberty of one corner a session
 #
 # The views are timed without the ports' driving cell, which the timing model
-# would otherwise count into every arc.
+# would otherwise count into every arc. With VIEW_SPEF (the routed slice) the
+# clock is propagated through the built tree and the wires are extracted ones.
 
 set corner $::env(VIEW_CORNER)
 set dir $::env(VIEW_DIR)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set kit_corner [dict get {slow SS fast FF} $corner]
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 
 foreach vt {LVT RVT SLVT} {
   foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
@@ -31,18 +32,27 @@ set view_sdc $dir/btu_slice.view.sdc
 set channel [open $view_sdc w]
 puts $channel [join $source_lines \n]
 close $channel
+
+set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $view_sdc
 
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name btu_slice_$corner -cell_name btu_slice $dir/btu_slice_$corner.lib
 if {$corner eq "slow"} {
   # LEF
-  # A slice that is not routed yet shows few wires, so its obstructions are made
-  # whole on M1 to M5, which the routed slice fills, and are left out above, where
-  # the top crosses on M6 and M7 between the supply pins. A strip of 0.3 um at the
-  # pin edge stays open for the top's wires into the pins.
+  # The obstructions are made whole on M1 to M5, which the slice fills, and are
+  # left out above, where the top crosses on M6 and M7 between the supply pins. A
+  # strip of 0.3 um at the pin edge stays open for the top's wires into the pins.
   write_abstract_lef $dir/btu_slice.abstract.lef
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
