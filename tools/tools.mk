@@ -72,13 +72,80 @@ picture-%: def-%
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/save_picture.tcl
 
 # Slice abstract, one corner a session
-SLICE_VIEW_STAGE ?= 3_place
+# From the routed slice with its extracted wires; SLICE_VIEW_STAGE=3_place gives
+# the early views from estimates.
+SLICE_VIEW_STAGE ?= 6_final
+slice_view_spef = $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(call flow_results,btu_slice)/6_final.spef)
 $(SLICE_VIEWS)/btu_slice.lef: $(call flow_results,btu_slice)/$(SLICE_VIEW_STAGE).odb flow/btu_slice/views.tcl
 	mkdir -p $(@D)
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEW_DB=$< VIEW_DIR=$(@D) $(LAYPNR) -exit flow/btu_slice/views.tcl \
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$< VIEW_SPEF=$(slice_view_spef) VIEW_DIR=$(@D) $(LAYPNR) -exit flow/btu_slice/views.tcl \
 	    > $(@D)/$$corner.log 2>&1 || exit 1; \
 	done
 
 .PHONY: views-btu_slice
 views-btu_slice: $(SLICE_VIEWS)/btu_slice.lef
+
+# Checks of the routed slice
+SLICE_FINAL := $(call flow_results,btu_slice)
+SLICE_CHECKS := $(BUILD)/check/btu_slice
+BROKEN_CHAIN ?= 7
+
+$(SLICE_CHECKS)/cells/primitives.v: scripts/cell_models.sh
+	FLOW_HOME=$(FLOW_HOME) scripts/cell_models.sh $(@D)
+
+$(SLICE_CHECKS)/cells.f: $(SLICE_CHECKS)/cells/primitives.v
+	ls $(CURDIR)/$(SLICE_CHECKS)/cells/*.v > $@
+	echo $(CURDIR)/tb/sram/fakeram7_64x256.sv >> $@
+	echo $(CURDIR)/tb/sram/fakeram_256x128.sv >> $@
+
+# A pattern through all 20 chains in shift mode, then the same with one chain
+# cut, which has to fail.
+.PHONY: scan-shift-btu_slice
+scan-shift-btu_slice: $(SLICE_CHECKS)/cells.f
+	python3 scripts/scan_chains.py $(SLICE_FINAL)/6_final.v 20 $(SLICE_CHECKS)/scan_chains.svh \
+	  --break $(BROKEN_CHAIN) $(SLICE_CHECKS)/broken.v > $(SLICE_CHECKS)/scan_chains.log \
+	  || { cat $(SLICE_CHECKS)/scan_chains.log; exit 1; }
+	tail -2 $(SLICE_CHECKS)/scan_chains.log
+	$(POPPY) sim -nospecify -f $(SLICE_CHECKS)/cells.f $(SLICE_FINAL)/6_final.v scripts/scan_shift_tb.sv \
+	  +incdir+$(SLICE_CHECKS) --top scan_shift_tb --seed 1 --threads 4 > $(SLICE_CHECKS)/scan_shift.log 2>&1 \
+	  || { tail -25 $(SLICE_CHECKS)/scan_shift.log; exit 1; }
+	tail -1 $(SLICE_CHECKS)/scan_shift.log
+	if $(POPPY) sim -nospecify -f $(SLICE_CHECKS)/cells.f $(SLICE_CHECKS)/broken.v scripts/scan_shift_tb.sv \
+	  +incdir+$(SLICE_CHECKS) --top scan_shift_tb --seed 1 --threads 4 > $(SLICE_CHECKS)/scan_shift_broken.log 2>&1; then \
+	  echo "scan shift passed with chain $(BROKEN_CHAIN) cut"; exit 1; fi
+	grep -q "^chain $(BROKEN_CHAIN): .* [1-9][0-9]* of 256 bits wrong" $(SLICE_CHECKS)/scan_shift_broken.log
+	grep "bits wrong" $(SLICE_CHECKS)/scan_shift_broken.log | grep -v " 0 of"
+
+# Control outputs known after reset, routed netlist from an unknown start
+.PHONY: reset-x-btu_slice
+reset-x-btu_slice: $(SLICE_CHECKS)/cells.f
+	$(POPPY) sim -nospecify -f $(SLICE_CHECKS)/cells.f $(SLICE_FINAL)/6_final.v scripts/reset_x_tb.sv \
+	  --top reset_x_tb --seed 1 --threads 4 > $(SLICE_CHECKS)/reset_x.log 2>&1 \
+	  || { tail -25 $(SLICE_CHECKS)/reset_x.log; exit 1; }
+	tail -1 $(SLICE_CHECKS)/reset_x.log
+
+# Clock insertion and skew with the extracted wires, one corner a session
+.PHONY: clock-btu_slice
+clock-btu_slice:
+	mkdir -p $(SLICE_CHECKS)
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(SLICE_FINAL)/6_final.odb CLOCK_SDC=constraints/btu_slice.func.sdc \
+	    CLOCK_SPEF=$(SLICE_FINAL)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYPNR) -exit scripts/slice_clock.tcl > $(SLICE_CHECKS)/clock_$$corner.log 2>&1 \
+	    || { tail -5 $(SLICE_CHECKS)/clock_$$corner.log; exit 1; }; \
+	  grep -A4 "^corner" $(SLICE_CHECKS)/clock_$$corner.log; \
+	done
+
+# Utilization and SLVT share
+.PHONY: utilization-btu_slice
+utilization-btu_slice:
+	mkdir -p $(SLICE_CHECKS)
+	UTIL_DB=$(SLICE_FINAL)/6_final.odb $(LAYPNR) -exit scripts/slice_utilization.tcl > $(SLICE_CHECKS)/utilization.log 2>&1 \
+	  || { tail -5 $(SLICE_CHECKS)/utilization.log; exit 1; }
+	grep -v "^read\|generated-by" $(SLICE_CHECKS)/utilization.log
+
+# Equivalence of the routed netlist to the RTL
+.PHONY: equivalence-btu_slice
+equivalence-btu_slice:
+	FLOW_HOME=$(FLOW_HOME) tools/eqcheck_slice.sh $(SLICE_FINAL)/6_final.v $(BUILD)/eqcheck/btu_slice
