@@ -26,7 +26,7 @@ step() {
 signoff_step() {
   local out=$1
   shift
-  signoff run "$@" --out "$out" -j 4 | tee "$out.log"
+  signoff run "$@" --out "$out" -j 12 | tee "$out.log"
   local status=${PIPESTATUS[0]}
   grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.log" && [ "$status" -eq 0 ]
 }
@@ -38,19 +38,20 @@ step model python3 -m pytest -q model
 step signoff-slice-function signoff_step build/ci/slice_function signoff/btu_slice.toml --only lock,design,bench,mutants
 step signoff-top-function signoff_step build/ci/top_function signoff/toccoa_btu.toml --only lock,design,bench,mutants
 
-# Layout at full size, as far as it goes
-step flow-slice make -s place-btu_slice
-step def-slice make -s def-btu_slice-3_place
-step early-slice signoff_step build/ci/slice_early signoff/btu_slice.toml --early build/flow/btu_slice/results/asap7/btu_slice/base/3_place.def
+# Slice at full size through detailed routing, then the top as far as it goes
+slice_results=build/flow/btu_slice/results/asap7/btu_slice/base
+top_results=build/flow/toccoa_btu/results/asap7/toccoa_btu/base
+step flow-slice make -s finish-btu_slice
+step def-slice make -s def-btu_slice-3_place def-btu_slice-6_final
+step early-slice signoff_step build/ci/slice_early signoff/btu_slice.toml --early $slice_results/3_place.def
 step floorplan-slice make -s check-floorplan-btu_slice
+step layout-slice signoff_step build/ci/slice_layout signoff/btu_slice.toml --only placement,macros,grid,routing,slack
+step equivalence-slice make -s equivalence-btu_slice
 step views-slice make -s views-btu_slice
 step flow-top make -s place-toccoa_btu
 step def-top make -s def-toccoa_btu-3_place
-step early-top signoff_step build/ci/top_early signoff/toccoa_btu.toml --early build/flow/toccoa_btu/results/asap7/toccoa_btu/base/3_place.def
+step early-top signoff_step build/ci/top_early signoff/toccoa_btu.toml --early $top_results/3_place.def
 step floorplan-top make -s check-floorplan-toccoa_btu
-
-# Equivalence of the last netlist with the RTL
-step equivalence-slice make -s equivalence-btu_slice
 
 echo
 for name in "${failures[@]}"; do
