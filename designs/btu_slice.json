@@ -52,7 +52,11 @@
       "+test=split",
       "+test=loop",
       "+test=backpressure",
-      "+test=reset"
+      "+test=reset",
+      "+test=workload",
+      "+test=dense",
+      "+test=jobs",
+      "+test=geometry"
     ]
   },
   "macros": [

@@ -78,7 +78,8 @@
       "+test=cache_late",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=geometry"
     ]
   },
   "macros": [

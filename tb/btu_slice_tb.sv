@@ -113,6 +113,8 @@ module btu_slice_tb;
   int beam_end = 0;
   bit one_at_a_time = 0;
   drain_mode_t drain_mode = DRAIN_ALWAYS;
+  drain_mode_t handoff_drain_mode = DRAIN_ALWAYS;
+  bit handoff_drain_own = 0;
   int ready_percent = 100;
   int latency_min = 1;
   int latency_max = 12;
@@ -382,8 +384,8 @@ module btu_slice_tb;
   longint splits_seen = 0;
   longint overflows_seen = 0;
 
-  function automatic bit drain_now(inout int phase_left, inout bit phase_high);
-    case (drain_mode)
+  function automatic bit drain_now(drain_mode_t mode, inout int phase_left, inout bit phase_high);
+    case (mode)
       DRAIN_ALWAYS: return 1;
       DRAIN_RANDOM: return pick(1, 100) <= ready_percent;
       default: begin
@@ -423,11 +425,12 @@ module btu_slice_tb;
         last_handoff_cycle = cycle;
         last_progress <= cycle;
       end
-      if (leaf_queued > 0 && drain_now(leaf_phase_left, leaf_phase_high)) begin
+      if (leaf_queued > 0 && drain_now(drain_mode, leaf_phase_left, leaf_phase_high)) begin
         leaf_queued--;
         leaf_credits_due++;
       end
-      if (handoff_queued > 0 && drain_now(handoff_phase_left, handoff_phase_high)) begin
+      if (handoff_queued > 0 && drain_now(handoff_drain_own ? handoff_drain_mode : drain_mode, handoff_phase_left,
+                                          handoff_phase_high)) begin
         handoff_queued--;
         handoff_credits_due++;
       end
@@ -532,6 +535,32 @@ module btu_slice_tb;
         beam_limit = 140;
         reset_after_visits = 300;
       end
+      "workload": begin
+        case_choice = "workload";
+      end
+      "dense": begin
+        case_choice = "dense";
+        drain_mode = DRAIN_RANDOM;
+        ready_percent = 60;
+      end
+
+      // Hand-offs stall for long stretches while leaf records flow, so the job queue runs full
+      "jobs": begin
+        case_choice = "split";
+        handoff_drain_own = 1;
+        handoff_drain_mode = DRAIN_STRETCHES;
+        latency_min = 1;
+        latency_max = 30;
+      end
+
+      // Long latencies keep every slot busy, so the beams spread over all of them
+      "geometry": begin
+        case_choice = "geometry";
+        drain_mode = DRAIN_RANDOM;
+        ready_percent = 85;
+        latency_min = 1;
+        latency_max = 150;
+      end
       default: begin
         bench_error({"unknown test ", test_name});
         finish_run();
@@ -574,7 +603,7 @@ module btu_slice_tb;
       beam_first = value;
     if ($value$plusargs("beams=%d", value))
       beam_limit = value;
-    if (!load_case(case_choice))
+    if (case_choice == "geometry" ? !make_geometry_case(case_choice, seed, 6000) : !load_case(case_choice))
       finish_run();
     if (beam_first >= beam_count)
       beam_first = 0;

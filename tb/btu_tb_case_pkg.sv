@@ -8,6 +8,7 @@ package btu_tb_case_pkg;
   localparam int MAX_BEAMS = 16384;
   localparam int MAX_LEAVES = 131072;
   localparam int MAX_HANDOFFS = 131072;
+  localparam int CHILD_COUNT = 6;
 
   // Record fields
   localparam int BEAT1_MASK = 96;
@@ -136,11 +137,6 @@ package btu_tb_case_pkg;
   // Loading
   function automatic bit load_case(string name);
     string folder = {"tests/cases/", name, "/"};
-    int leaf_sum = 0;
-    int handoff_sum = 0;
-    int visit_sum = 0;
-    int split_sum = 0;
-    int overflow_sum = 0;
     string files [6] = '{"summary.hex", "nodes.hex", "beams.hex", "counts.hex", "leaf.hex", "handoff.hex"};
     case_name = name;
     foreach (summary[item])
@@ -176,7 +172,16 @@ package btu_tb_case_pkg;
       $readmemh({folder, "leaf.hex"}, leaves, 0, leaf_total - 1);
     if (handoff_total > 0)
       $readmemh({folder, "handoff.hex"}, handoffs, 0, handoff_total - 1);
+    return index_case(name);
+  endfunction
 
+  // Per-beam ranges and event counts of a loaded or generated case
+  function automatic bit index_case(string name);
+    int leaf_sum = 0;
+    int handoff_sum = 0;
+    int visit_sum = 0;
+    int split_sum = 0;
+    int overflow_sum = 0;
     for (int beam = 0; beam < beam_count; beam++) begin
       leaf_first[beam] = leaf_sum;
       handoff_first[beam] = handoff_sum;
@@ -204,6 +209,389 @@ package btu_tb_case_pkg;
     $display("NOTE case %s: quad_limit %0d, ray_limit %0d, node latency %0d to %0d", name, quad_limit, ray_limit, latency_min,
              latency_max);
     return 1;
+  endfunction
+
+  // Generated geometry case
+  // Every beam gets a root node of its own and ends after one visit, or after one visit per quadrant
+  // when it splits. The children are all leaves unless every visit of the beam is a ray split, which
+  // hands internal survivors off instead of visiting them. We can then work out the records from the
+  // traversal arithmetic alone, and we draw planes, apex and boxes close to where a test flips.
+  localparam longint OFFSET_LOW = -(64'sd1 <<< 30);
+  localparam longint OFFSET_HIGH = (64'sd1 <<< 30) - 1;
+  localparam longint D_LOW = -(64'sd1 <<< 47);
+  localparam longint D_HIGH = (64'sd1 <<< 47) - 1;
+  localparam longint WORLD_LOW = -(64'sd1 <<< 31);
+  localparam longint WORLD_HIGH = (64'sd1 <<< 31) - 1;
+
+  int unsigned geometry_state = 1;
+
+  longint geo_origin [3];
+  int geo_exponent;
+  int geo_low [CHILD_COUNT][3];
+  int geo_high [CHILD_COUNT][3];
+  bit geo_valid [CHILD_COUNT];
+  bit geo_leaf [CHILD_COUNT];
+  longint geo_normal [4][3];
+  longint geo_offset [4];
+  longint geo_apex [3];
+  int geo_direction [3];
+  longint geo_tmax;
+
+  function automatic int unsigned geometry_random();
+    geometry_state ^= geometry_state << 13;
+    geometry_state ^= geometry_state >> 17;
+    geometry_state ^= geometry_state << 5;
+    return geometry_state;
+  endfunction
+
+  // Calls are kept in separate statements, because the order of two calls in one expression is left
+  // to the simulator and the case would differ between simulators.
+  function automatic logic [63:0] geometry_wide();
+    logic [63:0] value;
+    value[63:32] = geometry_random();
+    value[31:0] = geometry_random();
+    return value;
+  endfunction
+
+  function automatic longint geometry_pick(longint low, longint high);
+    longint span;
+    longint draw;
+    if (high <= low)
+      return low;
+    span = high - low + 1;
+    draw = geometry_wide() & 64'h7FFF_FFFF_FFFF_FFFF;
+    return low + draw % span;
+  endfunction
+
+  function automatic int quadrant_ray(int quadrant);
+    int row = int'(geometry_pick(0, 3));
+    int column = int'(geometry_pick(0, 3));
+    return 8 * (4 * (quadrant >> 1) + row) + 4 * (quadrant & 1) + column;
+  endfunction
+
+  function automatic longint clamp(longint value, longint low, longint high);
+    return value < low ? low : (value > high ? high : value);
+  endfunction
+
+  function automatic longint magnitude(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  // Node and beam of one generated beam
+  function automatic void draw_geometry();
+    int kind;
+    int target;
+    logic [3:0] close;
+    int shift;
+    longint anchor [3];
+    longint reach;
+    kind = int'(geometry_pick(0, 9));
+    geo_exponent = kind < 4 ? int'(geometry_pick(0, 4)) : (kind < 8 ? int'(geometry_pick(5, 12)) : int'(geometry_pick(13, 31)));
+    for (int i = 0; i < 3; i++) begin
+      longint width = geometry_pick(0, 30);
+      geo_origin[i] = clamp(geometry_pick(-(64'sd1 <<< width), 64'sd1 <<< width), WORLD_LOW, WORLD_HIGH);
+    end
+    for (int c = 0; c < CHILD_COUNT; c++) begin
+      geo_valid[c] = geometry_pick(0, 99) < 85;
+      for (int i = 0; i < 3; i++) begin
+        geo_low[c][i] = int'(geometry_pick(0, 255));
+        geo_high[c][i] = int'(clamp(geo_low[c][i] + geometry_pick(0, 64'sd1 <<< geometry_pick(0, 8)), 0, 255));
+      end
+    end
+
+    // Planes through one child's corner, well inside the node or anywhere
+    // Most beams get one or two planes through the corner and the rest inside, so that the corner
+    // decides whether the child survives.
+    target = int'(geometry_pick(0, CHILD_COUNT - 1));
+    if (geometry_pick(0, 3) == 0) begin
+      close = 4'(geometry_random());
+    end else begin
+      close = 4'b1 << geometry_pick(0, 3);
+      close |= 4'b1 << geometry_pick(0, 3);
+    end
+    for (int p = 0; p < 4; p++) begin
+      longint dot = 0;
+      longint spread = 1;
+      kind = close[p] ? int'(geometry_pick(0, 10)) : int'(geometry_pick(11, 19));
+      for (int i = 0; i < 3; i++) begin
+        if (geometry_pick(0, 99) < 15) begin
+          geo_normal[p][i] = 0;
+        end else begin
+          geo_normal[p][i] = geometry_pick(0, 64'sd1 <<< geometry_pick(0, 15));
+          if (geometry_pick(0, 1) == 1)
+            geo_normal[p][i] = -geo_normal[p][i];
+          geo_normal[p][i] = clamp(geo_normal[p][i], -32768, 32767);
+        end
+        if (kind < 5)
+          anchor[i] = geo_origin[i] + (geometry_pick(-16, 271) <<< geo_exponent);
+        else
+          anchor[i] = geo_origin[i] + (longint'(geo_normal[p][i] >= 0 ? geo_high[target][i] : geo_low[target][i]) <<< geo_exponent);
+        dot += geo_normal[p][i] * anchor[i];
+        spread += magnitude(geo_normal[p][i]);
+      end
+      shift = geo_exponent + int'(geometry_pick(-3, 2));
+      reach = clamp(shift < 0 ? spread >>> -shift : spread <<< shift, 0, 64'sd1 <<< 46);
+      if (kind < 11)
+        geo_offset[p] = -dot + geometry_pick(-reach, reach);
+      else if (kind < 19)
+        geo_offset[p] = -dot + (spread <<< 8) * (64'sd1 <<< geo_exponent) + geometry_pick(0, 1000);
+      else
+        geo_offset[p] = geometry_pick(D_LOW, D_HIGH);
+      geo_offset[p] = clamp(geo_offset[p], D_LOW, D_HIGH);
+    end
+
+    // Apex, on the grid now and then, and direction classes
+    kind = int'(geometry_pick(0, 3));
+    for (int i = 0; i < 3; i++) begin
+      longint fraction = (kind == 0) ? 0 : geometry_pick(0, (64'sd1 <<< geo_exponent) - 1);
+      geo_apex[i] = clamp(geo_origin[i] + (geometry_pick(-300, 555) <<< geo_exponent) + fraction, WORLD_LOW, WORLD_HIGH);
+      geo_direction[i] = geometry_pick(0, 2) == 0 ? int'(geometry_pick(0, 3)) : (geometry_pick(0, 1) == 1 ? 0 : 3);
+    end
+    kind = int'(geometry_pick(0, 19));
+    geo_tmax = kind < 7 ? 65535 : (kind < 14 ? geometry_pick(0, 3000) : geometry_pick(0, 65535));
+  endfunction
+
+  function automatic logic [63:0] draw_mask();
+    logic [63:0] mask = '0;
+    int kind = int'(geometry_pick(0, 12));
+    int quadrant = int'(geometry_pick(0, 3));
+    case (kind)
+      0, 1, 2: mask = '1;
+      3: mask = '0;
+      4, 5, 6:
+        repeat (int'(geometry_pick(1, 16)))
+          mask[geometry_pick(0, 63)] = 1'b1;
+      7, 8:
+        repeat (int'(geometry_pick(1, 16)))
+          mask[quadrant_ray(quadrant)] = 1'b1;
+      9, 10, 11:
+        for (int q = 0; q < 4; q++)
+          if (geometry_pick(0, 1) == 1)
+            repeat (int'(geometry_pick(1, 3)))
+              mask[quadrant_ray(q)] = 1'b1;
+      default: mask = geometry_wide();
+    endcase
+    return mask;
+  endfunction
+
+  // Survivors of one visit in order, with their near distances
+  function automatic int visit_survivors(int level, int quadrant, logic [63:0] mask, output int order [CHILD_COUNT],
+                                         output longint near [CHILD_COUNT]);
+    int x0 = level == 0 ? 0 : 4 * (quadrant & 1);
+    int x1 = level == 0 ? 8 : x0 + 4;
+    int y0 = level == 0 ? 0 : 4 * (quadrant >> 1);
+    int y1 = level == 0 ? 8 : y0 + 4;
+    longint weight [4][2];
+    int source [4][2];
+    longint plane_normal [4][3];
+    longint plane_offset [4];
+    longint apex_grid [3];
+    longint child_near [CHILD_COUNT];
+    bit survive [CHILD_COUNT];
+    int count = 0;
+
+    // Sub-tile planes, each a weighted difference of two beam planes
+    weight[0] = '{8 - x0, x0};
+    source[0] = '{0, 1};
+    weight[1] = '{x1, 8 - x1};
+    source[1] = '{1, 0};
+    weight[2] = '{8 - y0, y0};
+    source[2] = '{2, 3};
+    weight[3] = '{y1, 8 - y1};
+    source[3] = '{3, 2};
+    for (int p = 0; p < 4; p++) begin
+      longint total;
+      for (int i = 0; i < 3; i++)
+        plane_normal[p][i] = weight[p][0] * geo_normal[source[p][0]][i] - weight[p][1] * geo_normal[source[p][1]][i];
+      total = weight[p][0] * geo_offset[source[p][0]] - weight[p][1] * geo_offset[source[p][1]];
+      for (int i = 0; i < 3; i++)
+        total += plane_normal[p][i] * geo_origin[i];
+      plane_offset[p] = clamp(total >>> geo_exponent, OFFSET_LOW, OFFSET_HIGH);
+    end
+    for (int i = 0; i < 3; i++)
+      apex_grid[i] = clamp((geo_apex[i] - geo_origin[i]) >>> geo_exponent, -2048, 2047);
+
+    for (int c = 0; c < CHILD_COUNT; c++) begin
+      longint grid_near = 0;
+      bit culled = 0;
+      survive[c] = geo_valid[c] && mask != 0;
+      for (int p = 0; p < 4; p++) begin
+        longint value = plane_offset[p];
+        for (int i = 0; i < 3; i++)
+          value += plane_normal[p][i] * (plane_normal[p][i] >= 0 ? geo_high[c][i] : geo_low[c][i]);
+        if (value < 0)
+          survive[c] = 0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        longint distance = 0;
+        if (geo_direction[i] == 1) begin
+          culled |= geo_high[c][i] < apex_grid[i];
+          distance = geo_low[c][i] - apex_grid[i] - 1;
+        end else if (geo_direction[i] == 2) begin
+          culled |= geo_low[c][i] > apex_grid[i];
+          distance = apex_grid[i] - geo_high[c][i];
+        end
+        if (distance > grid_near)
+          grid_near = distance;
+      end
+      child_near[c] = clamp((grid_near <<< geo_exponent) >>> 8, 0, 65535);
+      if (culled || child_near[c] > geo_tmax)
+        survive[c] = 0;
+    end
+
+    // Survivor order by near distance, then child index
+    forever begin
+      int best = -1;
+      for (int c = 0; c < CHILD_COUNT; c++)
+        if (survive[c] && (best < 0 || child_near[c] < child_near[best]))
+          best = c;
+      if (best < 0)
+        break;
+      order[count] = best;
+      near[count] = child_near[best];
+      survive[best] = 0;
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic logic [63:0] quadrant_mask(int quadrant);
+    logic [31:0] half = (quadrant & 1) ? 32'hF0F0_F0F0 : 32'h0F0F_0F0F;
+    return (quadrant & 2) ? {half, 32'h0} : {32'h0, half};
+  endfunction
+
+  function automatic bit make_geometry_case(string name, int unsigned seed, int count);
+    int leaf_sum = 0;
+    int handoff_sum = 0;
+    int visit_sum = 0;
+    case_name = name;
+    geometry_state = 32'h6A09_E667 ^ (seed * 32'd2246822519);
+    if (count > MAX_BEAMS || count > MAX_NODES)
+      count = MAX_BEAMS;
+    beam_count = count;
+    node_count = count;
+    quad_limit = 16;
+    ray_limit = 3;
+    latency_min = 1;
+    latency_max = 150;
+
+    for (int beam = 0; beam < count; beam++) begin
+      logic [511:0] node = '0;
+      logic [767:0] record = '0;
+      logic [41:0] base;
+      logic [2:0] tris [CHILD_COUNT];
+      logic [63:0] mask;
+      int kind;
+      int quadrants [$];
+      int visits;
+      bit rays_only;
+      int first_leaf = leaf_sum;
+      int first_handoff = handoff_sum;
+
+      // One visit of the whole tile, or one per quadrant with rays in ascending order
+      draw_geometry();
+      mask = draw_mask();
+      if (mask != 0 && popcount64(mask) <= quad_limit) begin
+        for (int q = 0; q < 4; q++)
+          if ((mask & quadrant_mask(q)) != 0)
+            quadrants.push_back(q);
+      end
+      visits = quadrants.size() > 0 ? quadrants.size() : 1;
+      rays_only = quadrants.size() > 0;
+      foreach (quadrants[visit])
+        if (popcount64(mask & quadrant_mask(quadrants[visit])) > ray_limit)
+          rays_only = 0;
+      kind = int'(geometry_pick(0, 3));
+      base = kind == 0 ? 42'h3FF_FFFF_FFFF - 42'(geometry_pick(0, 7)) : (kind == 1 ? 42'(geometry_pick(0, 4095)) :
+             42'(geometry_wide()));
+
+      // Node
+      for (int c = 0; c < CHILD_COUNT; c++) begin
+        tris[c] = 3'(geometry_random());
+        geo_leaf[c] = !rays_only || geometry_pick(0, 1) == 1;
+        for (int i = 0; i < 3; i++) begin
+          node[48*c + 8*i +: 8] = 8'(geo_low[c][i]);
+          node[48*c + 24 + 8*i +: 8] = 8'(geo_high[c][i]);
+        end
+        node[288 + 8*c] = geo_valid[c];
+        node[288 + 8*c + 1] = geo_leaf[c];
+        if (geo_leaf[c])
+          node[288 + 8*c + 2 +: 3] = tris[c];
+      end
+      for (int i = 0; i < 3; i++)
+        node[336 + 32*i +: 32] = 32'(geo_origin[i]);
+      node[432 +: 5] = 5'(geo_exponent);
+      node[440 +: 42] = base;
+      nodes[beam] = node;
+
+      // Beam, rooted at its own node
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 3; i++)
+          record[96*p + 16*i +: 16] = 16'(geo_normal[p][i]);
+        record[96*p + 48 +: 48] = 48'(geo_offset[p]);
+      end
+      for (int i = 0; i < 3; i++) begin
+        record[384 + 32*i +: 32] = 32'(geo_apex[i]);
+        record[384 + 234 + 2*i +: 2] = 2'(geo_direction[i]);
+      end
+      record[384 + 96 +: 64] = mask;
+      record[384 + 160 +: 42] = 42'(beam);
+      record[384 + BEAT1_ID +: 16] = 16'(beam);
+      record[384 + 218 +: 16] = 16'(geo_tmax);
+      beams[beam] = record;
+
+      // Records of each visit
+      for (int visit = 0; visit < visits; visit++) begin
+        int visit_first = leaf_sum;
+        int order [CHILD_COUNT];
+        longint near [CHILD_COUNT];
+        int level = quadrants.size() > 0 ? 1 : 0;
+        int quadrant = level ? quadrants[visit] : 0;
+        logic [63:0] visit_mask = level ? mask & quadrant_mask(quadrant) : mask;
+        int survivors = visit_survivors(level, quadrant, visit_mask, order, near);
+        for (int rank = 0; rank < survivors; rank++) begin
+          int child = order[rank];
+          if (geo_leaf[child]) begin
+            logic [159:0] leaf = '0;
+            leaf[41:0] = base + 42'(child);
+            leaf[44:42] = tris[child];
+            leaf[LEAF_MASK +: 64] = visit_mask;
+            leaf[LEAF_NEAR +: 16] = 16'(near[rank]);
+            leaf[LEAF_BEAM +: 16] = 16'(beam);
+            leaf[LEAF_SUBTILE +: 6] = level ? 6'(16 + quadrant) : 6'd0;
+            leaves[leaf_sum++] = leaf;
+          end else begin
+            for (int ray = 0; ray < 64; ray++) begin
+              logic [127:0] handoff = '0;
+              if (!visit_mask[ray])
+                continue;
+              handoff[41:0] = base + 42'(child);
+              handoff[HANDOFF_RAY +: 6] = 6'(ray);
+              handoff[HANDOFF_NEAR +: 16] = 16'(near[rank]);
+              handoff[HANDOFF_BEAM +: 16] = 16'(beam);
+              handoffs[handoff_sum++] = handoff;
+            end
+          end
+        end
+        visit_sum++;
+
+        // The final visit marks its last record, or adds an empty one
+        if (visit == visits - 1) begin
+          if (leaf_sum == visit_first) begin
+            leaves[leaf_sum] = '0;
+            leaves[leaf_sum][LEAF_EMPTY] = 1'b1;
+            leaves[leaf_sum][LEAF_BEAM +: 16] = 16'(beam);
+            leaf_sum++;
+          end
+          leaves[leaf_sum - 1][LEAF_LAST] = 1'b1;
+        end
+      end
+      counts[beam] = {16'(visits), 16'(handoff_sum - first_handoff), 16'(leaf_sum - first_leaf)};
+    end
+    leaf_total = leaf_sum;
+    handoff_total = handoff_sum;
+    visit_total = visit_sum;
+    return index_case(name);
   endfunction
 
 endpackage

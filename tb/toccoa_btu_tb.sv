@@ -757,6 +757,12 @@ module toccoa_btu_tb;
         case_choice = "split";
         stray_percent = 10;
       end
+      "geometry": begin
+        case_choice = "geometry";
+        leaf_mode = READY_RANDOM;
+        handoff_mode = READY_RANDOM;
+        ready_percent = 85;
+      end
       default: begin
         bench_error({"unknown test ", test_name});
         finish_run();
@@ -847,6 +853,36 @@ module toccoa_btu_tb;
     wait_status(32'h1, 32'h1, 20, "core reset seen");
     #0.52ns rst_n = 1;
     wait_status(32'h3, 32'h0, 40, "core out of reset");
+  endtask
+
+  // Core resets that land at each point of a counter read's handshake. The read must still end within
+  // twelve wait states, with the value held before the reset or with pslverr and zero data.
+  localparam int SWEEP_STEPS = 16;
+
+  task automatic apb_read_reset_sweep();
+    logic [31:0] held;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int failed = 0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      apb_read(ADDR_BEAMS_IN, held, error, waits);
+      apb_begin(0, ADDR_BEAMS_IN, '0);
+      #(0.3ns + step * 0.6ns) rst_n = 0;
+      apb_end(data, error, waits, 12);
+      if (error && data !== 32'd0)
+        bench_error($sformatf("BEAMS_IN read with reset %0d steps in: pslverr with data %08h", step, data));
+      if (!error && data !== held)
+        bench_error($sformatf("BEAMS_IN read with reset %0d steps in: %08h, held value %08h", step, data, held));
+      failed += int'(error);
+      wait_status(32'h1, 32'h1, 20, "core reset seen");
+      repeat (16) @(posedge clk);
+      #0.37ns rst_n = 1;
+      wait_status(32'h3, 32'h0, 40, "core out of reset");
+    end
+    bench_note($sformatf("%0d of %0d reads overtaken by a core reset ended with pslverr", failed, SWEEP_STEPS));
+    if (failed == 0 || failed == SWEEP_STEPS)
+      bench_error("the reset sweep never split the reads between values and pslverr");
   endtask
 
   // Core reset in mid-traffic
@@ -944,7 +980,7 @@ module toccoa_btu_tb;
       cache_latency_min = value;
     if ($value$plusargs("latency_max=%d", value))
       cache_latency_max = value;
-    if (!load_case(case_choice))
+    if (case_choice == "geometry" ? !make_geometry_case(case_choice, seed, 6000) : !load_case(case_choice))
       finish_run();
     if (beam_first >= beam_count)
       beam_first = 0;
@@ -1006,6 +1042,7 @@ module toccoa_btu_tb;
       check_visits();
       check_counters();
       apb_read_into_reset();
+      apb_read_reset_sweep();
     end
     if (test_name == "workload" || test_name == "dense")
       print_figures();
