@@ -2,9 +2,12 @@
 include = "signoff/btu_slice.limits.toml"
 design = "designs/btu_slice.json"
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/synth/btu_slice/btu_slice.v"
-def = "build/flow/btu_slice/results/asap7/btu_slice/base/6_final.def"
+def = "build/flow/btu_slice/results/asap7/btu_slice/base/$stage.def"
 gds = "build/flow/btu_slice/results/asap7/btu_slice/base/6_final.gds"
 
 [[macro]]

@@ -3,9 +3,12 @@ include = "signoff/toccoa_btu.limits.toml"
 design = "designs/toccoa_btu.json"
 patience = 3
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/synth/toccoa_btu/toccoa_btu.v"
-def = "build/flow/toccoa_btu/results/asap7/toccoa_btu/base/6_final.def"
+def = "build/flow/toccoa_btu/results/asap7/toccoa_btu/base/$stage.def"
 gds = "build/flow/toccoa_btu/results/asap7/toccoa_btu/base/6_final.gds"
 
 [[macro]]
@@ -29,6 +32,52 @@ sdc = ["constraints/toccoa_btu.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/toccoa_btu.shift.sdc"]
+
+# Clock-domain crossings between clk and pclk, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stage_q"]
+reason = "the core reset pin is asserted asynchronously and synchronized before any use"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_sync.stage_q"]
+reason = "the APB reset pin is asserted asynchronously and synchronized before any use"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_flag_n"]
+reason = "the core-in-reset flag reaches the APB side through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.config_ack_q", "u_apb_regs.config_req_q", "u_apb_regs.config_wanted_q", "u_apb_regs.read_ack_q", "u_apb_regs.read_req_q"]
+reason = "four-phase request and acknowledge of the configuration update and of the counter read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.read_index_q"]
+to = ["u_apb_regs.snapshot_q"]
+reason = "the counter index is held while the read request is up, and the core samples it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snapshot_valid_q", "u_apb_regs.snapshot_q"]
+to = ["u_apb_regs.read_data_q", "u_apb_regs.read_error_q"]
+reason = "the snapshot is held until the request drops, and the APB side samples it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_hold_q"]
+to = ["u_apb_regs.core_config_q"]
+reason = "the configuration is held while its request is up, and the core samples it on the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[7]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "CONFIG has no bits there: writes ignore them and reads return 0"
 
 [[inserted]]
 hold = { scan_en = 0 }
