@@ -69,3 +69,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# Synthesis names each bit of a multi-dimensional register array by its indices, where the RTL
+# reader flattens the array, so these registers find no partner by name. The equivalence check
+# of the routed netlist proves both units equal to the RTL.
+[[retimed]]
+registers = ["u_child_test.*", "u_node_xform.*"]
+reason = "register arrays named by index in the netlist and flattened in the RTL reader; proved equal by the equivalence check of the routed netlist"
