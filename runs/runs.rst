@@ -30,6 +30,7 @@ btu_slice route, run 10   6_final    +1.7      0         -0.5       0 (b)     0 
 btu_slice grt, run 11     5_1_grt    -23.7     -52.0     +2.4       0 (b)
 btu_slice route, run 12   6_final    -13.3     -13.3     +5.9       0 (b)     0    17,701, 58%
 btu_slice route, run 13   6_final    -2.4      -2.4      -0.0       0 (b)     0    17,549, 58%
+btu_slice route, run 14   6_final    +26.8     0         +5.4       0 (b)     0    17,470, 58%
 toccoa_btu synth, s00     synthesis  -224 (e)                                       8,677
 toccoa_btu synth, s01     synthesis  -242 (e)                                       8,692
 toccoa_btu synth, s02     synthesis  -189 (e)                                       8,711
@@ -63,13 +64,39 @@ toccoa_btu place, p18     3_place    -66       -1,758                           
 toccoa_btu place, p19     3_place    -251      -14,431                             12,607
 toccoa_btu place, p20     3_place    -131      -3,190                              12,543
 toccoa_btu place, p21     3_place    -213      -4,466                              12,617
+toccoa_btu synth, s03     synthesis  -85 (e)                                        8,910
+toccoa_btu place, p22     3_place    +2.4      0                                   13,033, 88%
+toccoa_btu place, p23     3_4        -267      -10,193
+toccoa_btu place, p24     3_4        -220      -7,837
+toccoa_btu place, p25     3_4        -116      -6,062
+toccoa_btu place, p26     3_place    +29.5     0
+toccoa_btu cts, p26       4_cts      -256      -4,177    -92
+toccoa_btu place, p27     3_place    +25.7     0                                   12,965, 87%
+toccoa_btu place, p28     3_place    -94.7     -638
+toccoa_btu cts, c01       4_cts      -17.6     -401      +6.0
+toccoa_btu cts, c02       4_cts      -10.5     -233      +4.9
+toccoa_btu cts, c06       4_cts      -355      -268,764  -403
+toccoa_btu cts, c07       4_cts      -23.6     -198      +5.7
+toccoa_btu cts, c08       4_cts      -23.6     -198      +5.7
+toccoa_btu cts, c09       4_cts      -23.6     -198      +5.7
+toccoa_btu grt, g01       5_1_grt                                   92 (c)
+toccoa_btu grt, g02       5_1_grt                                   68 (c)
+toccoa_btu grt, g03       5_1_grt                                   57 (c)
+toccoa_btu grt, g04       5_1_grt                                   63 (c)
+toccoa_btu grt, g05       5_1_grt                                   590 (c)
+toccoa_btu grt, g06       5_1_grt    -208      -81,223   -24.6      0 (c)          16,881
+toccoa_btu grt, g07       5_1_grt                                   223 (c)
+toccoa_btu grt, g08       5_1_grt                                   12 (c)
+toccoa_btu place, p29     3_place    +15.6     0                                   12,972, 87%
+toccoa_btu cts, c10       4_cts      -34.7     -100      +6.0
+toccoa_btu grt, g09       5_1_grt    -227      -58,115              0 (c)          16,818
 ========================  =========  ========  ========  =========  ========  ===  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
 from an earlier state of the RTL (92,030 cells), run 5 from the RTL of the lane
 copies (89,842 cells) with the settings of run 4.
 
-Slice runs 5 to 10 were laid out from that netlist, runs 11 to 13 from the
+Slice runs 5 to 10 were laid out from that netlist, runs 11 to 14 from the
 slice RTL with its slot clock gates (89,355 cells). Final slacks are the flow's,
 from its extracted wires. (a) tracks of overflow, and global routing failed.
 (b) no gcell edge short of real tracks, though 430 to 1,830 edges use some of
@@ -79,8 +106,9 @@ Records: ``btu_slice_synth_trial.rst``, ``btu_slice_place_run1.rst`` and
 ``btu_slice_place_run2.rst`` (runs 2 to 4). The picture of run 5 is
 ``btu_slice_place_run5.png``. Routing: ``btu_slice_route_run6.rst`` (run 5's
 global route and run 6), ``btu_slice_route_run7.rst`` and
-``btu_slice_route_run12.rst`` (runs 8 to 13). The picture of run 13, the
-current slice, is ``btu_slice_route_run13.png``.
+``btu_slice_route_run12.rst`` (runs 8 to 13) and
+``btu_slice_route_run14.rst`` (run 14, the current slice). The picture of run
+13 is ``btu_slice_route_run13.png``.
 
 The top's runs p01 to p08 (top-p01 and so on in the records) used a
 placeholder slice of 195 x 160 um, and the runs marked m and all from p09 on
@@ -93,3 +121,16 @@ to p05 and p14n were not kept. Records: ``top_synth.rst``,
 ``top_outline.rst``, ``top_place_legalization.rst`` (p01 to p05),
 ``top_place_fences.rst`` (p06 to p14), ``top_place_final.rst`` (p14 to p21)
 and ``check_floorplan.rst``. The picture of p17 is ``toccoa_btu_place.png``.
+
+From s03 on the top has the registered arbiter grant. Runs p22 to p28 place it
+on the routed slice's views, p23 to p25 stopped in legalization and give the
+resize step's figures, and p27 (a 54 um spine) set the flow's outline. The
+clock tree runs c01 to c06 start from p22 and c07 to c09 from p27, and the
+global routes g01 to g04 take c02's tree, g05 a tree on p28 and g06 to g08
+c07's. Runs p29, c10 and g09 are the flow as it stands, rerun from the netlist
+of s03 on the slice's views as written after its latest route, and theirs are
+the saved databases. (c) gcell edges short of free tracks after global
+routing's last pass. No run of the top has reached detailed routing. Records:
+``top_place_grant.rst`` (s03, p22), ``top_outline_spine.rst`` (p22 to p27),
+``top_clock_tree.rst`` (c01 to c09) and ``top_global_route.rst`` (p28, p29,
+c10, g01 to g09). The picture of p29 is ``toccoa_btu_place_p29.png``.

@@ -27,9 +27,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/btu_slice_fast.lib
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*
 
 # Outline from the slice's size: three slices and two channels across, two slices,
-# the spine and the port strip up
+# the spine and the port strip up. A spine of 48.6 um placed but failed global
+# routing, short of horizontal tracks at its west end.
 SLICE_CHANNEL_UM = 10
-SPINE_UM         = 48.6
+SPINE_UM         = 54
 PORT_STRIP_UM    = 16.2
 SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_VIEWS)/btu_slice.lef)
 BLOCK_SIZE := $(shell echo $(SLICE_SIZE) | awk '{ \
@@ -80,11 +81,25 @@ export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/common/repair_place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/release_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_legal.tcl
 
+# Clock tree
+# LVT buffers from the clock pin. The slices' views carry their own insertion, so
+# the builder balances the top's registers against the slices' flops. Timing is
+# repaired only once the constraints have been read again against the built tree.
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L -max_skew 60 -distance_between_buffers 150 \
+  -sink_clustering_size 40 -sink_clustering_max_diameter 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export TOP_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 6
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
 
-# Final report
+# Final stage
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/btu_slice/results/asap7/btu_slice/base/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 export NUM_CORES = 4

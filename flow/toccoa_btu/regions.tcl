@@ -16,43 +16,73 @@ proc span {um} {
 
 # The placer keeps every other cell out of a fence, and a fence that cut a unit's logic off
 # the registers it reads cost 100 to 300 ps in trials. So each fence holds only registers
-# that must sit at one spot, and the logic follows its nets. The request queues and
-# stages 3 and 4 find the spine's centre and their columns by themselves.
-# The end fences stand back 5 um from the pins, where the port buffers go. The arbiter's
-# pick and counters stay in the spine with the queues they read, where the placer would
-# otherwise pull them up to their output registers in the port strip. The ready fence
-# keeps the tag FIFO heads and the ready logic next to the response ports, so that
-# nodeb_rsp_ready does not cross the north row twice.
+# that must sit at one spot, and the logic follows its nets. The request queues, the tag
+# FIFO's storage and stages 3 and 4 find the spine's centre and their columns by themselves.
+# The end fences stand back 5 um from the pins, where the port buffers go. The arbiter
+# fence holds the pick, its counters and the grant register at the centre, between the
+# queues they read and the request port registers in the port strip. The ready fence keeps
+# the tag FIFO's registered heads and the ready mux next to the response ports.
 set fences [list \
-  west_end [list [expr {$block_west + [span 5]}] $spine_low [expr {$block_west + [span 30]}] $spine_high] {
-    {^u_dispatch\.(in_|hold_|held_q|second_q|target_q|credit|total_q|ready_q|u_pick)}
+  west_end [list [list [expr {$block_west + [span 5]}] $spine_low [expr {$block_west + [span 30]}] $spine_high]] {
+    {^u_dispatch\.(in_|hold_|held_q|second_q|target_q|credit|total_q|ready_q|send_|u_pick)}
     {^u_collect\.u_handoff\.(out_|skid_|u_pick)}
   } \
-  east_end [list [expr {$block_east - [span 20]}] $spine_low [expr {$block_east - [span 5]}] $spine_high] {
+  east_end [list [list [expr {$block_east - [span 20]}] $spine_low [expr {$block_east - [span 5]}] $spine_high]] {
     {^u_collect\.u_leaf\.(out_|skid_|u_pick)}
   } \
-  apb [list [expr {$west_channel - [span 30]}] $spine_low $west_channel $spine_high] {
+  apb [list [list [expr {$west_channel - [span 30]}] $spine_low $west_channel $spine_high]] {
     {^u_apb_regs\.(?!cfg_|increment_q|split_q|overflow_q)}
   } \
-  arbiter [list [expr {$centre - [span 15]}] $spine_low [expr {$centre + [span 15]}] $spine_high] {
-    {^g_bank\[\d\]\.u_node_arb\.(u_pick|credit_q|tag_count_q)}
+  arbiter [list [list [expr {$centre - [span 15]}] $spine_low [expr {$centre + [span 15]}] $spine_high]] {
+    {^g_bank\[\d\]\.u_node_arb\.(u_pick|grant_|credit_q|credit_left_q|tag_used_q|tag_room_q)}
   } \
-  ready [list [expr {$centre - [span 15]}] $strip_low [expr {$centre + [span 15]}] $strip_high] {
-    {^g_bank\[\d\]\.u_node_arb\.(head_|next_)}
-    {^u_node_ret\.(rsp_valid_q|ready_q|backlog_q|turn_q|running_q)}
+  ready [list [list [expr {$centre - [span 15]}] $strip_low [expr {$centre + [span 15]}] $strip_high]] {
+    {^g_bank\[\d\]\.u_node_arb\.u_tags\.(head_|next_|third_)}
+    {^g_bank\[\d\]\.u_node_arb\.(node_req_valid|tag_in_|credit_in_q)}
+    {^u_node_ret\.(rsp_valid_q|ready_q|ready_ahead_q|backlog_q|turn_q|running_q)}
   }]
 
+# Each slice's beat register and reset register stand in the spine at the slice's own
+# pins (bm_data near its west corner, rst_n near its middle), so that the wires across
+# the spine's length come from the dispatcher's send register and the reset fan-out.
+set beat_pins [list [span 1] [span 53]]
+set reset_pins [list [span 140] [span 155]]
+set fence_depth [span 6]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "btu_slice" || ![regexp {(\d+)$} [$inst getName] -> index]} {
+    continue
+  }
+  set x [[$inst getBBox] xMin]
+  if {$index < 3} {
+    set y0 $spine_low
+    set y1 [expr {$spine_low + $fence_depth}]
+  } else {
+    set y0 [expr {$spine_high - $fence_depth}]
+    set y1 $spine_high
+  }
+  set boxes {}
+  foreach pins [list $beat_pins $reset_pins] {
+    lappend boxes [list [expr {$x + [lindex $pins 0]}] $y0 [expr {$x + [lindex $pins 1]}] $y1]
+  }
+  lappend fences slice$index $boxes [list \
+    "^u_dispatch\\.g_slice\\\[$index\\\]\\.data_q" \
+    "^u_dispatch\\.bm_(valid|last)\\\[$index\\\]" \
+    "^u_reset\\.slice_rst_n\\\[$index\\\]"]
+}
+
 set members [dict create]
-foreach {name box patterns} $fences {
+foreach {name boxes patterns} $fences {
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}$box
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
   dict set members $name [odb::dbGroup_create $region $name]
 }
 
 foreach inst [$block getInsts] {
   set inst_name [string map {\\ {}} [$inst getName]]
   set group ""
-  foreach {name box patterns} $fences {
+  foreach {name boxes patterns} $fences {
     foreach pattern $patterns {
       if {$group eq "" && [regexp $pattern $inst_name]} {
         set group [dict get $members $name]

@@ -1,0 +1,30 @@
+# After the clock tree: constraints against the built tree, then timing repair
+
+# Port budgets
+# The port delays count from the registers' mean clock arrival, which exists only
+# once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# scan_en tree
+# scan_en is held by case analysis in both modes, so no repair sees its nets
+# while sign-off still checks their slew. We lift the case analysis for one
+# repair_design.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+# Repair
+repair_timing_helper
+source [file join [file dirname [info script]] release_buffers.tcl]
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
