@@ -149,3 +149,22 @@ utilization-btu_slice:
 .PHONY: equivalence-btu_slice
 equivalence-btu_slice:
 	FLOW_HOME=$(FLOW_HOME) tools/eqcheck_slice.sh $(SLICE_FINAL)/6_final.v $(BUILD)/eqcheck/btu_slice
+
+# Flat timing of the routed top with its six slices, one mode and corner a session
+TOP_FINAL ?= $(call flow_results,toccoa_btu)
+TOP_CHECKS := $(BUILD)/check/toccoa_btu
+
+.PHONY: flat-timing-toccoa_btu
+flat-timing-toccoa_btu:
+	mkdir -p $(TOP_CHECKS)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	      FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+	      FLAT_SLICE_NETLIST=$(SLICE_FINAL)/6_final.v FLAT_SLICE_SPEF=$(SLICE_FINAL)/6_final.spef \
+	      $(LAYPNR) -threads 4 -exit scripts/flat_timing.tcl > $(TOP_CHECKS)/flat_$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(TOP_CHECKS)/flat_$${mode}_$$corner.log; exit 1; }; \
+	    grep -A2 "^mode" $(TOP_CHECKS)/flat_$${mode}_$$corner.log; \
+	  done; \
+	done
+	grep -A12 "^clock insertion" $(TOP_CHECKS)/flat_func_slow.log $(TOP_CHECKS)/flat_func_fast.log
