@@ -33,6 +33,58 @@ sdc = ["constraints/toccoa_btu.func.sdc"]
 name = "shift"
 sdc = ["constraints/toccoa_btu.shift.sdc"]
 
+# Scan ports in the functional mode, and every port in scan shift, where the
+# functional ports keep their budgets
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.260]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.260]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["beam_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = ["handoff_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.465]
+
+[[timing.port]]
+name = ["node0_*", "node1_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["leaf_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # Clock-domain crossings between clk and pclk, and the asynchronous resets
 [[crossing]]
 scheme = "reset"
