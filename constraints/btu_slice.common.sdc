@@ -41,6 +41,8 @@ set_load 10 [all_outputs]
 # register with some margin (30 ps): 70 ps.
 # Scan ports enter at the block's south edge and cross up to about 600 um of
 # the top, which we allow 300 ps on top of the block's own scan budget.
+# In the functional mode the scan ports are held still and only bound the
+# setup of the first flops' scan inputs, so that budget is kept small.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

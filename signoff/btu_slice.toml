@@ -41,12 +41,12 @@ output_ns = [0.0, 0.070]
 
 [[timing.port]]
 name = ["scan_in*"]
-input_ns = [0.0, 0.560]
+input_ns = [0.0, 0.350]
 modes = ["func"]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 0.560]
+output_ns = [0.0, 0.350]
 modes = ["func"]
 
 [[timing.port]]

@@ -38,12 +38,12 @@ sdc = ["constraints/toccoa_btu.shift.sdc"]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.260]
+input_ns = [0.0, 0.050]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.260]
+output_ns = [0.0, 0.050]
 
 [[timing.port]]
 name = ["scan_in*"]
