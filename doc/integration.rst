@@ -2,7 +2,7 @@
 Integrating toccoa-btu
 =======================
 
-toccoa-btu is a hard block of 771.39 um by 508.68 um, long east-west, with six
+toccoa-btu is a hard block of 771.39 um by 514.08 um, long east-west, with six
 hardened ``btu_slice`` partitions of 250.398 um by 221.94 um inside. The outline
 follows from the slice's measured size and is fixed at RTL freeze. The GPU
 places one per shader cluster. Its ports, records and registers are

@@ -738,11 +738,12 @@ current abstract of 250.398 x 221.94 um.
      - 3 slices of 250.398 and 2 channels of 10.098 (limit 12)
      - 771.390
    * - north-south
-     - 2 slices of 221.94, the spine of 48.6 and the port strip of 16.2
-     - 508.680
+     - 2 slices of 221.94, the spine of 54.0 and the port strip of 16.2
+     - 514.080
 
-The block is 771.39 um by 508.68 um, a ratio of 1.52, long east-west. Its area
-is 392,391 um2, of which the slices take 333,440 (85%). The top's 8,700 um2 of
+The block is 771.39 um by 514.08 um, a ratio of 1.50, long east-west, which
+misses the specification's ratio of about 1.6. Its area is 396,556 um2, of
+which the slices take 333,440 (84%). The top's 8,700 um2 of
 cells fill under a fifth of the spine and strip.
 
 The spine's height is set by its east-west wiring, not by its cells. The
@@ -750,9 +751,16 @@ densest cut lies between the west and middle columns. It carries both response
 buses to the west column's stage 4 (about 1,040 wires), the beam beats to the
 four eastern slices (about 390), the hand-off streams of those four slices
 (about 520), the leaf streams of the two western slices (about 320), and those
-slices' requests (about 200), about 2,500 wires in all. M4 and M6 in a 48.6 um
-spine give about 1,780 tracks, so over a quarter of these wires run on M6 over
+slices' requests (about 200), about 2,500 wires in all. M4 and M6 in a 54 um
+spine give about 1,980 tracks, so over a quarter of these wires run on M6 over
 the front of the slices, which route only up to M5.
+
+A 48.6 um spine placed well but left 57 to 92 gcell edges short at global
+route, at its west end and beside the west channel, and narrower spines did not
+place within the slack goal. 54 um is the narrowest spine that routed
+(``runs/top_global_route.rst``, ``runs/top_outline_spine.rst``). Reaching 1.6:1
+would need fewer buses along the spine, which is an architecture change, so the
+ratio stays an open item.
 
 The node response buses climb from the north port strip to the spine centre
 over ``u_slice4`` on M7. With the requests going the other way that is about
@@ -802,7 +810,7 @@ Pins
      - on M7
 
 We count pin places at twice the track pitch. The west pins use 517 of about
-900 places in the spine's 48.6 um, and the north pins 1,128 of about 7,700 in
+1,000 places in the spine's 54 um, and the north pins 1,128 of about 7,700 in
 their 240 um span. The south pins fit the two 8 um usable channel widths, which
 hold about 510.
 
