@@ -7,22 +7,22 @@ time). It took 68 minutes. The verdict was SIGNOFF FAIL, with 24 checks passed
 and three failed. The lines it printed are kept in
 ``runs/signoff/btu_slice_first_whole.txt``.
 
-=============  =======================================================
-Check          Result
-=============  =======================================================
-slack          pass, 36 items, both modes, SS and FF: +23.6 ps setup,
-               +5.3 ps hold
-electrical     pass
-routing, lvs   pass (router markers none, every pin traced)
-drc            pass on 120 of 598 windows, stock rules aside
-equiv, gatesim pass
-power, ir      pass, 84.0 mW on the workload (an estimate, since the
-               SRAM views are typical only)
-rtl            fail: 2,204 registers with no partner by name
-clocks         fail: clock-pin slew 77.3 ps at TT on 89 pins, limit 60
-record         error: no row in runs/signoff.csv yet
-mutants        open: 24 of 30 with the benches of that time
-=============  =======================================================
+===============  =======================================================
+Check            Result
+===============  =======================================================
+slack            pass, 36 items, both modes, SS and FF: +23.6 ps setup,
+                 +5.3 ps hold
+electrical       pass
+routing, lvs     pass (router markers none, every pin traced)
+drc              pass on 120 of 598 windows, stock rules aside
+equiv, gatesim   pass
+power, ir        pass, 84.0 mW on the workload (an estimate, since the
+                 SRAM views are typical only)
+rtl              fail: 2,204 registers with no partner by name
+clocks           fail: clock-pin slew 77.3 ps at TT on 89 pins, limit 60
+record           error: no row in runs/signoff.csv yet
+mutants          open: 24 of 30 with the benches of that time
+===============  =======================================================
 
 Causes and what followed
 ------------------------
