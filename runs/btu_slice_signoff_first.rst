@@ -2,8 +2,8 @@ Slice sign-off, first whole run
 ===============================
 
 We ran ``signoff run signoff/btu_slice.toml -j 4`` on the routed slice of run 13
-(commit ``0af2bd9`` for the layout and constraints, with the benches of that
-time). It took 68 minutes. The verdict was SIGNOFF FAIL, with 24 checks passed
+(laid out with the scripts of commit ``fe69923``), from commit ``0af2bd9``, with
+the benches of that time. It took 68 minutes. The verdict was SIGNOFF FAIL, with 24 checks passed
 and three failed. The lines it printed are kept in
 ``runs/signoff/btu_slice_first_whole.txt``.
 
