@@ -31,6 +31,7 @@ btu_slice grt, run 11     5_1_grt    -23.7     -52.0     +2.4       0 (b)
 btu_slice route, run 12   6_final    -13.3     -13.3     +5.9       0 (b)     0    17,701, 58%
 btu_slice route, run 13   6_final    -2.4      -2.4      -0.0       0 (b)     0    17,549, 58%
 btu_slice route, run 14   6_final    +26.8     0         +5.4       0 (b)     0    17,470, 58%
+btu_slice route, run 15   6_final    +18.6     0         +2.6       0 (b)     0    17,302, 58%
 toccoa_btu synth, s00     synthesis  -224 (e)                                       8,677
 toccoa_btu synth, s01     synthesis  -242 (e)                                       8,692
 toccoa_btu synth, s02     synthesis  -189 (e)                                       8,711
@@ -96,7 +97,7 @@ toccoa_btu grt, g09       5_1_grt    -227      -58,115              0 (c)       
 from an earlier state of the RTL (92,030 cells), run 5 from the RTL of the lane
 copies (89,842 cells) with the settings of run 4.
 
-Slice runs 5 to 10 were laid out from that netlist, runs 11 to 14 from the
+Slice runs 5 to 10 were laid out from that netlist, runs 11 to 15 from the
 slice RTL with its slot clock gates (89,355 cells). Final slacks are the flow's,
 from its extracted wires. (a) tracks of overflow, and global routing failed.
 (b) no gcell edge short of real tracks, though 430 to 1,830 edges use some of
@@ -107,8 +108,8 @@ Records: ``btu_slice_synth_trial.rst``, ``btu_slice_place_run1.rst`` and
 ``btu_slice_place_run5.png``. Routing: ``btu_slice_route_run6.rst`` (run 5's
 global route and run 6), ``btu_slice_route_run7.rst`` and
 ``btu_slice_route_run12.rst`` (runs 8 to 13) and
-``btu_slice_route_run14.rst`` (run 14, the current slice). The picture of run
-13 is ``btu_slice_route_run13.png``.
+``btu_slice_route_run14.rst`` (runs 14 and 15). Run 15 is the current slice,
+and the picture of run 13 is ``btu_slice_route_run13.png``.
 
 The top's runs p01 to p08 (top-p01 and so on in the records) used a
 placeholder slice of 195 x 160 um, and the runs marked m and all from p09 on

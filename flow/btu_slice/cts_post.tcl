@@ -55,7 +55,14 @@ if {![llength $leaves]} {
   error "cts_post: no register sits on an ungated leaf of the clock tree"
 }
 
-# Each SRAM joins the leaf net of the register nearest its clock pin.
+# SRAM clock buffers
+# An SRAM clock pin loads 25 fF, as much as about 40 flops, and on a leaf net
+# sized for its registers it took their clock pins to 78 ps of slew at TT. Each
+# SRAM therefore gets a buffer of its own beside the leaf buffer of its nearest
+# register, fed from the same net, so that it keeps the registers' depth in the
+# tree and leaves their net as the tree builder sized it.
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_index 0
 foreach inst_name $::sram_clock_pins {
   set iterm [[$block findInst $inst_name] findITerm clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -69,10 +76,33 @@ foreach inst_name $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts_post: %s clock on %s, %.1f um from its nearest register" \
-    $inst_name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  set leaf_buffer ""
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_buffer [$leaf_iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    error "cts_post: [$best getName] is not driven by a buffer, so $inst_name can't share its feed"
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_index]
+  set net [odb::dbNet_create $block sram_clock_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  incr sram_index
+
+  puts [format "cts_post: %s clock from %s beside %s, %.1f um from its nearest register" \
+    $inst_name [$buffer getName] [$leaf_buffer getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+global_connect
 
 # Chain ends
 source $::env(BTU_FLOW)/btu_slice/scan_ends.tcl
@@ -95,6 +125,30 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
+
+# Every later repair sees scan_en held again and may shrink its drivers for
+# area. One INVx11 of the tree came back from global routing as an INVx4, with
+# 84 pins over the limit, so the buffers and inverters of the tree are
+# dont_touch from here on.
+set frontier [list [[$block findBTerm scan_en] getNet]]
+set scan_en_cells 0
+while {[llength $frontier]} {
+  set frontier [lassign $frontier net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match {[BI][UN][FV]*} [[$inst getMaster] getName]]} continue
+    if {[$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    incr scan_en_cells
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+}
+puts "cts_post: $scan_en_cells buffers and inverters of the scan_en tree kept as sized"
 
 # Repair
 repair_timing_helper
