@@ -1,0 +1,24 @@
+// Functional ports of the block, inputs at rest
+logic beam_valid = 0;
+logic beam_last = 0;
+logic [383:0] beam_data = '0;
+logic handoff_ready = 0;
+logic leaf_ready = 0;
+logic node0_req_credit = 0;
+logic node0_rsp_valid = 0;
+logic [511:0] node0_rsp_data = '0;
+logic node1_req_credit = 0;
+logic node1_rsp_valid = 0;
+logic [511:0] node1_rsp_data = '0;
+logic apb_psel = 0;
+logic apb_penable = 0;
+logic apb_pwrite = 0;
+logic [11:0] apb_paddr = '0;
+logic [31:0] apb_pwdata = '0;
+wire beam_ready, handoff_valid, leaf_valid;
+wire node0_req_valid, node0_rsp_ready, node1_req_valid, node1_rsp_ready;
+wire apb_pready, apb_pslverr;
+wire [127:0] handoff_data;
+wire [159:0] leaf_data;
+wire [47:0] node0_req_addr, node1_req_addr;
+wire [31:0] apb_prdata;
