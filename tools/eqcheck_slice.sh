@@ -21,35 +21,8 @@ gatesyn ref --top btu_slice --remove-port scan_out -o "$work/in/ref.v" \
   --blackbox fakeram7_64x256 --blackbox fakeram_256x128 \
   --findings "$work/in/findings.txt" $sources > "$work/ref.log" 2>&1
 
-# Netlist, scan_out made an inner net
-python3 - "$netlist" "$work/in/net.v" <<'PY'
-import re, sys
-text = open(sys.argv[1]).read()
-head_end = text.index(");") + 2
-head = re.sub(r",\s*scan_out\b", "", text[:head_end])
-head = re.sub(r"\bscan_out\s*,\s*", "", head)
-body = re.sub(r"^(\s*)output (\[19:0\]) scan_out;", r"\1wire \2 scan_out;", text[head_end:], count=1, flags=re.M)
-if "wire [19:0] scan_out;" not in body:
-    sys.exit("eqcheck_slice: no scan_out port in the netlist")
-open(sys.argv[2], "w").write(head + body)
-PY
-
-# Libraries
-libs=""
-for vt in LVT RVT SLVT; do
-  for group in AO_${vt}_SS_nldm_211120 INVBUF_${vt}_SS_nldm_220122 OA_${vt}_SS_nldm_211120 SIMPLE_${vt}_SS_nldm_211120; do
-    gzip -dc "$lib_dir/asap7sc7p5t_$group.lib.gz" > "$work/in/$group.lib"
-    libs="$libs 'in/$group.lib',"
-  done
-  cp "$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib" "$work/in/"
-  libs="$libs 'in/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib',"
-done
-
-# Synthesis stages as hints, each given the SRAM boxes that it leaves undefined
-cp -r "$root/build/synth/btu_slice/stages" "$work/in/stages"
-for stage in "$work"/in/stages/*.v; do
-  cat "$work/in/ref.v.boxes" >> "$stage"
-done
+top=btu_slice
+. "$root/tools/eqcheck_inputs.sh"
 
 cat > "$work/job.yaml" <<JOB
 input_paths:

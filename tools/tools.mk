@@ -108,11 +108,11 @@ scan-shift-btu_slice: $(SLICE_CHECKS)/cells.f
 	  || { cat $(SLICE_CHECKS)/scan_chains.log; exit 1; }
 	tail -2 $(SLICE_CHECKS)/scan_chains.log
 	$(POPPY) sim -nospecify -f $(SLICE_CHECKS)/cells.f $(SLICE_FINAL)/6_final.v scripts/scan_shift_tb.sv \
-	  +incdir+$(SLICE_CHECKS) --top scan_shift_tb --seed 1 --threads 4 > $(SLICE_CHECKS)/scan_shift.log 2>&1 \
+	  +incdir+$(SLICE_CHECKS) +incdir+scripts --top scan_shift_tb --seed 1 --threads 4 > $(SLICE_CHECKS)/scan_shift.log 2>&1 \
 	  || { tail -25 $(SLICE_CHECKS)/scan_shift.log; exit 1; }
 	tail -1 $(SLICE_CHECKS)/scan_shift.log
 	if $(POPPY) sim -nospecify -f $(SLICE_CHECKS)/cells.f $(SLICE_CHECKS)/broken.v scripts/scan_shift_tb.sv \
-	  +incdir+$(SLICE_CHECKS) --top scan_shift_tb --seed 1 --threads 4 > $(SLICE_CHECKS)/scan_shift_broken.log 2>&1; then \
+	  +incdir+$(SLICE_CHECKS) +incdir+scripts --top scan_shift_tb --seed 1 --threads 4 > $(SLICE_CHECKS)/scan_shift_broken.log 2>&1; then \
 	  echo "scan shift passed with chain $(BROKEN_CHAIN) cut"; exit 1; fi
 	grep -q "^chain $(BROKEN_CHAIN): .* [1-9][0-9]* of 256 bits wrong" $(SLICE_CHECKS)/scan_shift_broken.log
 	grep "bits wrong" $(SLICE_CHECKS)/scan_shift_broken.log | grep -v " 0 of"
@@ -168,3 +168,84 @@ flat-timing-toccoa_btu:
 	  done; \
 	done
 	grep -A12 "^clock insertion" $(TOP_CHECKS)/flat_func_slow.log $(TOP_CHECKS)/flat_func_fast.log
+
+# Checks of the top netlist with the six routed slices
+TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
+TOP_BROKEN_CHAIN ?= 131
+TOP_HELD_PORT ?= leaf_valid
+top_sim = $(POPPY) sim -nospecify -f $(SLICE_CHECKS)/cells.f $(SLICE_FINAL)/6_final.v
+
+# A pattern through all 144 chains in shift mode, then the same with one of the
+# top's own chains cut, which has to fail.
+.PHONY: scan-shift-toccoa_btu
+scan-shift-toccoa_btu: $(SLICE_CHECKS)/cells.f
+	mkdir -p $(TOP_CHECKS)
+	python3 scripts/scan_chains.py $(TOP_NETLIST) 144 $(TOP_CHECKS)/scan_chains.svh \
+	  --partition btu_slice $(SLICE_FINAL)/6_final.v \
+	  --break $(TOP_BROKEN_CHAIN) $(TOP_CHECKS)/broken.v > $(TOP_CHECKS)/scan_chains.log \
+	  || { cat $(TOP_CHECKS)/scan_chains.log; exit 1; }
+	tail -2 $(TOP_CHECKS)/scan_chains.log
+	$(top_sim) $(TOP_NETLIST) scripts/scan_shift_top_tb.sv +incdir+$(TOP_CHECKS) +incdir+scripts \
+	  --top scan_shift_top_tb --seed 1 --threads 4 > $(TOP_CHECKS)/scan_shift.log 2>&1 \
+	  || { grep -v " 0 of 256" $(TOP_CHECKS)/scan_shift.log | tail -25; exit 1; }
+	tail -1 $(TOP_CHECKS)/scan_shift.log
+	if $(top_sim) $(TOP_CHECKS)/broken.v scripts/scan_shift_top_tb.sv +incdir+$(TOP_CHECKS) +incdir+scripts \
+	  --top scan_shift_top_tb --seed 1 --threads 4 > $(TOP_CHECKS)/scan_shift_broken.log 2>&1; then \
+	  echo "scan shift passed with chain $(TOP_BROKEN_CHAIN) cut"; exit 1; fi
+	grep -q "^chain $(TOP_BROKEN_CHAIN): .* [1-9][0-9]* of 256 bits wrong" $(TOP_CHECKS)/scan_shift_broken.log
+	grep "bits wrong" $(TOP_CHECKS)/scan_shift_broken.log | grep -v " 0 of"
+
+# Control outputs known after both resets from an unknown start, then the same
+# with the register behind one control output holding its state, which has to fail
+.PHONY: reset-x-toccoa_btu
+reset-x-toccoa_btu: $(SLICE_CHECKS)/cells.f
+	mkdir -p $(TOP_CHECKS)
+	$(top_sim) $(TOP_NETLIST) scripts/reset_x_top_tb.sv +incdir+scripts \
+	  --top reset_x_top_tb --seed 1 --threads 4 > $(TOP_CHECKS)/reset_x.log 2>&1 \
+	  || { tail -25 $(TOP_CHECKS)/reset_x.log; exit 1; }
+	tail -1 $(TOP_CHECKS)/reset_x.log
+	python3 scripts/hold_register.py $(TOP_NETLIST) $(TOP_HELD_PORT) $(TOP_CHECKS)/held.v
+	if $(top_sim) $(TOP_CHECKS)/held.v scripts/reset_x_top_tb.sv +incdir+scripts \
+	  --top reset_x_top_tb --seed 1 --threads 4 > $(TOP_CHECKS)/reset_x_held.log 2>&1; then \
+	  echo "reset check passed with $(TOP_HELD_PORT) held"; exit 1; fi
+	grep -q ": $(TOP_HELD_PORT) is x" $(TOP_CHECKS)/reset_x_held.log
+	grep "unknown control outputs" $(TOP_CHECKS)/reset_x_held.log
+
+# Equivalence of the top netlist to the RTL, slices compared at their pins
+TOP_EQCHECK ?= $(BUILD)/eqcheck/toccoa_btu
+.PHONY: equivalence-toccoa_btu
+equivalence-toccoa_btu:
+	FLOW_HOME=$(FLOW_HOME) tools/eqcheck_top.sh $(TOP_NETLIST) $(TOP_EQCHECK)
+
+# Hand-off views of both levels into build/handoff/LEVEL
+# The top's abstract comes from its routed database with the extracted wires,
+# one corner a session, as the slice's does. TOP_FINAL points at another
+# results folder of the top.
+HANDOFF := $(BUILD)/handoff
+TOP_VIEWS := $(BUILD)/flow/toccoa_btu/views
+
+$(TOP_VIEWS)/toccoa_btu.lef: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef flow/toccoa_btu/final_views.tcl \
+  $(SLICE_VIEWS)/btu_slice.lef
+	mkdir -p $(@D)
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/6_final.spef VIEW_DIR=$(@D) \
+	    SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit flow/toccoa_btu/final_views.tcl \
+	    > $(@D)/$$corner.log 2>&1 || { tail -5 $(@D)/$$corner.log; exit 1; }; \
+	done
+
+.PHONY: views-toccoa_btu
+views-toccoa_btu: $(TOP_VIEWS)/toccoa_btu.lef
+
+define handoff_level
+.PHONY: handoff-$(1)
+handoff-$(1): $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(2)/6_final.sdc $(3)/$(1).lef
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(2)/6_final.sdc $(HANDOFF)/$(1)/$(1).sdc
+	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typical.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
+	ls -l $(HANDOFF)/$(1)
+endef
+$(eval $(call handoff_level,btu_slice,$(SLICE_FINAL),$(SLICE_VIEWS)))
+$(eval $(call handoff_level,toccoa_btu,$(TOP_FINAL),$(TOP_VIEWS)))
