@@ -793,9 +793,13 @@ A pulse is one cycle high for each event, and every port without a ready uses
 credits:
 
 * The dispatcher holds 64 slot credits per slice after reset and spends one per
-  beam. It sends beat 0 and beat 1 on consecutive cycles and only while it
-  holds a credit, so the slice has no ready. ``bm_credit`` returns the credit
-  when the beam ends.
+  beam when it picks the beam's slice. It sends beat 0 and beat 1 on consecutive
+  cycles and only while it holds a credit, so the slice has no ready.
+  ``bm_credit`` returns the credit when the beam ends.
+* When the block takes beat 1 of a beam at its port in cycle ``t``, beat 0 is
+  on the ``bm_*`` ports of slice ``s`` in cycle ``t + 3 + (s mod 3)`` and beat 1
+  in the cycle after. The slices of one column (``s`` and ``s + 3``) get the
+  same ``bm_data`` and ``bm_last``, and only ``bm_valid`` tells them apart.
 * The slice starts with 4 request credits per bank (``REQ_QUEUE_DEPTH``) and
   spends one per request. Each slot has at most one request outstanding.
 * Both response ports can be valid in the same cycle, and the slice must take

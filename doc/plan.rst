@@ -291,8 +291,8 @@ Top units
    * - ``btu_dispatch``
      - Holds 64 slot credits per slice, picks a slice round-robin among those
        with a credit, and forwards both beats on consecutive cycles through a
-       send register at the west end. It applies the beam_last rules of
-       *toccoa-btu interface*.
+       send register at the west end and one beat register per slice column.
+       It applies the beam_last rules of *toccoa-btu interface*.
    * - ``btu_node_arb``
      - For each bank, a credit counter, a round-robin pick among the six
        slices' request queues, one grant per cycle, a grant register in the
@@ -436,6 +436,56 @@ cycle into the hand-off port, so a job of ``n`` rays holds it for ``n + 1``
 cycles when credits are there. A slot never waits for its own hand-offs,
 because its jobs were reserved before the visit started. ``ev_overflow``
 pulses once for each overflow job, after the sequencer sends its last ray.
+
+
+Beam send path
+==============
+
+The beats of a beam go east along the spine through a chain of registers. The
+send register at the west end feeds the beat register of column 0, and each
+column's register feeds the next column's. A column register drives
+``bm_data`` and ``bm_last`` of both slices of its column directly, since their
+beat pins face each other across the spine at the same x. It also holds one
+valid bit for each slice at its column or further east, and the bits of its
+own two slices are their ``bm_valid``. So every ``bm_*`` pin comes straight
+from a register, and no wire of the path is longer than one column pitch
+(about 260 um). The single send register that drove all six slices' registers
+from the west end missed the clock by 227 ps at global route, on the 560 um
+wire to the east column.
+
+Beat 0 leaves the dispatcher's hold register for the send register in the cycle
+after the block takes beat 1 at its port, and beat 1 follows a cycle behind.
+Each beat then moves one column per cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Slices
+     - Beat register
+     - Beat 0 at the slice pins
+   * - 0 (west)
+     - ``u_slice0``, ``u_slice3``
+     - ``u_dispatch.g_column[0]``
+     - ``t + 3``
+   * - 1
+     - ``u_slice1``, ``u_slice4``
+     - ``u_dispatch.g_column[1]``
+     - ``t + 4``
+   * - 2 (east)
+     - ``u_slice2``, ``u_slice5``
+     - ``u_dispatch.g_column[2]``
+     - ``t + 5``
+
+Here ``t`` is the cycle in which beat 1 was taken at the block port. The
+column's clock gate opens only when the stage before it holds a beat for the
+column or one further east, so a beam for the west column toggles none of the
+768 flops beyond it. Its enable is an OR of the valid bits of the stage before.
+
+Slot credits are spent when the beam is launched, not when it arrives, so the
+extra cycles to the east columns change neither the credit count nor
+``beam_ready``. The chain never stalls and takes at most one beat per cycle, so
+the two beats of a beam still reach their slice on consecutive cycles.
 
 
 Node response path
@@ -594,10 +644,10 @@ The target is 1,950 visits per 1,000 cycles in the workload's steady window,
 asked equally often through the whole run. The first workload layout balanced
 the banks only in total, so its steady window sent 51.6% of the visits to one
 bank, and the block measured 1,935. The bank-balanced layout of the case sets
-measures 1,997, with bank 0 answering in all 9,963 cycles of the window and
-bank 1 in 9,935 (``signoff run signoff/toccoa_btu.toml --only design,bench``,
+measures 1,993, with bank 0 answering in 9,863 and bank 1 in 9,838 of the
+window's 9,885 cycles (``signoff run signoff/toccoa_btu.toml --only design,bench``,
 figure ``bench_visits_per_kcycle``). The dense set shows the east port as the
-limit: 999 leaf records and 435 visits per 1,000 cycles (figures
+limit: 993 leaf records and 434 visits per 1,000 cycles (figures
 ``bench_dense_leaf_per_kcycle`` and ``bench_dense_visits_per_kcycle``).
 
 The one-entry backlog keeps the two banks from holding each other up. Without
@@ -773,9 +823,11 @@ column's centre, and the APB registers near the south-west.
 The arbiter's pick and grant registers stay at the centre with the request
 queues they read, and its port registers and the tag FIFO heads stand in the
 port strip next to the node pins, so the request crosses the north row in a
-cycle of its own. Registers that feed one slice (its beat register, its last
-reset register and its response stage 4) stand next to that slice's pins, and
-each is driven only by registers at the spine's ends or centre.
+cycle of its own. Each column's beat register and response stage 4 stand
+between the pins of the column's two slices, and each slice's last reset
+register stands next to its own pins. Stage 4 is driven from stage 3 at the
+centre, and each beat register from the send register or the column to its
+west.
 
 Pins
 ----
@@ -1065,7 +1117,7 @@ Budgets
      - exactly ``12 + PASSES``, 15 from the slice's input port
    * - visits per 1,000 cycles in the workload
      - at least 1,950
-     - 1,997 measured
+     - 1,993 measured
    * - slice budget looser than its worst context
      - 85 ps
      - rebudgeted once from flat timing

@@ -1,9 +1,10 @@
 // The dispatcher pairs the two beats of a beam and sends the beam to a slice
 // with a free slot. The first beat waits here, and the beat that completes it
 // picks a slice round-robin among those that hold a slot credit. Both beats
-// then go to that slice on consecutive cycles through a send register at the
-// west end, and beam_ready stays low unless a credit is sure to be left for
-// every beat that may already be on its way.
+// then leave on consecutive cycles through a send register at the west end and
+// run east along the spine through one register per slice column, so a beam
+// reaches column c of the slices c cycles after column 0. beam_ready stays low
+// unless a credit is sure to be left for every beat that may be on its way.
 module btu_dispatch (
   input  logic                                                    clk,
   input  logic                                                    rst_n,
@@ -25,6 +26,8 @@ module btu_dispatch (
 
   import btu_pkg::*;
 
+  localparam int COLUMNS = 3;
+  localparam int ROWS = NUM_SLICES / COLUMNS;
   localparam int CREDIT_BITS = $clog2(SLOTS + 1);
   localparam int TOTAL_BITS = $clog2(NUM_SLICES * SLOTS + 1);
 
@@ -50,6 +53,10 @@ module btu_dispatch (
   logic                  send_last_q;
   logic                  send_clk;
   logic [BEAT_BITS-1:0]  send_data_q;
+
+  logic [COLUMNS-1:0][COLUMNS-1:0][ROWS-1:0] feed_valid;
+  logic [COLUMNS-1:0]                        feed_last;
+  logic [COLUMNS-1:0][BEAT_BITS-1:0]         feed_data;
 
   logic [NUM_SLICES-1:0][CREDIT_BITS-1:0] credit_q;
   logic [NUM_SLICES-1:0]                  credit_in_q;
@@ -130,8 +137,7 @@ module btu_dispatch (
   // Send register
   //
   // The pick and the held beat stay at the west end, and only registers drive
-  // the long wires to the slices, so each slice's beat register can stand at
-  // its pins.
+  // the wires along the spine.
   btu_clock_gate u_send_gate (
     .clk    (clk),
     .en     (load != '0),
@@ -153,32 +159,59 @@ module btu_dispatch (
     end
   end
 
-  // Slice beat registers
-  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
-    logic                 slice_clk;
-    logic [BEAT_BITS-1:0] data_q;
+  // Column registers
+  //
+  // A beat for the slice in row r of column c + d sits in feed_valid[c][d][r]
+  // on its way into column c. Column c keeps the bits of its own slices and of
+  // those further east, and its register loads only when one of them is set.
+  assign feed_data[0] = send_data_q;
+  assign feed_last[0] = send_last_q;
 
-    btu_clock_gate u_beat_gate (
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_send_column
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      assign feed_valid[0][c][r] = send_valid_q[r * COLUMNS + c];
+    end
+  end
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    localparam int REACH = COLUMNS - c;
+
+    logic                       column_clk;
+    logic [BEAT_BITS-1:0]       data_q;
+    logic [REACH-1:0][ROWS-1:0] valid_q;
+    logic                       last_q;
+
+    btu_clock_gate u_column_gate (
       .clk    (clk),
-      .en     (send_valid_q[s]),
+      .en     (feed_valid[c] != '0),
       .test_en(scan_en),
-      .gclk   (slice_clk)
+      .gclk   (column_clk)
     );
 
-    always_ff @(posedge slice_clk) begin
-      data_q <= send_data_q;
+    always_ff @(posedge column_clk) begin
+      data_q <= feed_data[c];
     end
-
-    assign bm_data[s] = data_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        bm_valid[s] <= 1'b0;
-        bm_last[s] <= 1'b0;
+        valid_q <= '0;
+        last_q <= 1'b0;
       end else begin
-        bm_valid[s] <= send_valid_q[s];
-        bm_last[s] <= send_last_q;
+        valid_q <= feed_valid[c][REACH-1:0];
+        last_q <= feed_last[c];
       end
+    end
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      assign bm_valid[r * COLUMNS + c] = valid_q[0][r];
+      assign bm_last[r * COLUMNS + c] = last_q;
+      assign bm_data[r * COLUMNS + c] = data_q;
+    end
+
+    if (c + 1 < COLUMNS) begin : g_next
+      assign feed_valid[c + 1] = (COLUMNS * ROWS)'(valid_q[REACH-1:1]);
+      assign feed_last[c + 1] = last_q;
+      assign feed_data[c + 1] = data_q;
     end
   end
 
@@ -229,5 +262,19 @@ module btu_dispatch (
   // Checks
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) launch |-> has_credit != '0);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(launch && second_q));
+
+  // A beam launched for slice s in cycle t shows its first beat on the slice
+  // outputs in cycle t + 2 + (s mod 3) and its second beat in the cycle after.
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_check_slice
+    localparam int DELAY = 2 + s % COLUMNS;
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      $past(rst_n, DELAY + 1) |->
+        bm_valid[s] == ($past(launch && pick[s], DELAY) || $past(launch && pick[s], DELAY + 1)));
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      bm_valid[s] |-> bm_last[s] == $past(launch && pick[s], DELAY + 1) &&
+                      bm_data[s] == $past(hold_data_q, DELAY));
+  end
 
 endmodule

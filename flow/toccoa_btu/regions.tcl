@@ -42,9 +42,9 @@ set fences [list \
     {^u_node_ret\.(rsp_valid_q|ready_q|ready_ahead_q|backlog_q|turn_q|running_q)}
   }]
 
-# Each slice's beat register and reset register stand in the spine at the slice's own
-# pins (bm_data near its west corner, rst_n near its middle), so that the wires across
-# the spine's length come from the dispatcher's send register and the reset fan-out.
+# Each column's beat register stands across the spine at its two slices' beat pins
+# (near the column's west corner), and each slice's reset register at the middle of
+# its own pin edge. The long wires along the spine then run between registers.
 set beat_pins [list [span 1] [span 53]]
 set reset_pins [list [span 140] [span 155]]
 set fence_depth [span 6]
@@ -60,14 +60,13 @@ foreach inst [$block getInsts] {
     set y0 [expr {$spine_high - $fence_depth}]
     set y1 $spine_high
   }
-  set boxes {}
-  foreach pins [list $beat_pins $reset_pins] {
-    lappend boxes [list [expr {$x + [lindex $pins 0]}] $y0 [expr {$x + [lindex $pins 1]}] $y1]
+  set box [list [expr {$x + [lindex $reset_pins 0]}] $y0 [expr {$x + [lindex $reset_pins 1]}] $y1]
+  lappend fences slice$index [list $box] [list "^u_reset\\.slice_rst_n\\\[$index\\\]"]
+
+  if {$index < 3} {
+    set box [list [expr {$x + [lindex $beat_pins 0]}] $spine_low [expr {$x + [lindex $beat_pins 1]}] $spine_high]
+    lappend fences column$index [list $box] [list "^u_dispatch\\.g_column\\\[$index\\\]\\.(data_q|last_q|valid_q)"]
   }
-  lappend fences slice$index $boxes [list \
-    "^u_dispatch\\.g_slice\\\[$index\\\]\\.data_q" \
-    "^u_dispatch\\.bm_(valid|last)\\\[$index\\\]" \
-    "^u_reset\\.slice_rst_n\\\[$index\\\]"]
 }
 
 set members [dict create]
