@@ -58,7 +58,7 @@ def next_link(net, cells, loads, chain, partition):
                 found.append(("partition", (name, int(pin[8:-1])), inversions))
             elif master.startswith(("BUF", "HB")) and pin == "A":
                 frontier.append((connections["Y"], inversions))
-            elif master.startswith("INV") and pin == "A":
+            elif master.startswith(("INV", "CKINV")) and pin == "A":
                 frontier.append((connections["Y"], inversions + 1))
     if len(found) != 1:
         sys.exit(f"scan_chains: chain {chain} branches or ends at {net}: {found}")
