@@ -39,6 +39,9 @@ early-%: def-%-3_place
 check-floorplan-%: def-%-3_place
 	FLOORPLAN_LEVEL=$* $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
+# Hand-off views of both levels, from their final stages
+handoff: handoff-btu_slice handoff-toccoa_btu
+
 # Whole sign-off, slice first since the top takes its views
 signoff:
 	$(MAKE) finish-btu_slice

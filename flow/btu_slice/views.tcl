@@ -6,32 +6,14 @@
 
 set corner $::env(VIEW_CORNER)
 set dir $::env(VIEW_DIR)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set kit_corner [dict get {slow SS typical TT fast FF} $corner]
-
-foreach vt {LVT RVT SLVT} {
-  foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$date.lib$suffix
-  }
-}
-read_liberty $lib_dir/fakeram7_64x256.lib
-read_liberty $lib_dir/fakeram_256x128.lib
+source flow/common/views.tcl
+read_cell_liberty $corner
+read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 read_db $::env(VIEW_DB)
 
-set source_lines {}
-foreach file {constraints/btu_slice.func.sdc constraints/btu_slice.common.sdc} {
-  set channel [open $file]
-  foreach line [split [read $channel] \n] {
-    if {![regexp {^\s*(set_driving_cell|source constraints/)} $line]} {
-      lappend source_lines $line
-    }
-  }
-  close $channel
-}
 set view_sdc $dir/btu_slice.view.sdc
-set channel [open $view_sdc w]
-puts $channel [join $source_lines \n]
-close $channel
+write_view_sdc {constraints/btu_slice.func.sdc constraints/btu_slice.common.sdc} $view_sdc
 
 set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
 if {$routed} {

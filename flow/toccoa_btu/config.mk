@@ -85,9 +85,20 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_legal.tcl
 # LVT buffers from the clock pin. The slices' views carry their own insertion, so
 # the builder balances the top's registers against the slices' flops. Timing is
 # repaired only once the constraints have been read again against the built tree.
+# TOP_CLOCK_TRUNK = 1 builds our own trunk on M6 and M7 first (cts_trunk.tcl), which
+# met insertion and skew on the placement estimate but has not been routed yet.
+TOP_CLOCK_TRUNK ?= 0
+ifeq ($(TOP_CLOCK_TRUNK),1)
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_trunk.tcl
+export CTS_ARGS = -buf_list {INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 60 \
+  -distance_between_buffers 250 -sink_clustering_size 40 -sink_clustering_max_diameter 50 \
+  -no_tree_balance
+else
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L -max_skew 60 -distance_between_buffers 150 \
   -sink_clustering_size 40 -sink_clustering_max_diameter 50
+endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export TOP_SDC = $(SDC_FILE)
@@ -97,9 +108,10 @@ export HOLD_SLACK_MARGIN = 6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_close.tcl
 
 # Final stage
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/btu_slice/results/asap7/btu_slice/base/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 
-export NUM_CORES = 4
+export NUM_CORES = 8

@@ -1,5 +1,14 @@
 # After the clock tree: constraints against the built tree, then timing repair
 
+# Trunk
+# The builder marks the pin's net a signal net when it builds below the trunk, and the
+# estimate and the router then take it for a signal wire. It is a clock net again here.
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+$clock_net setSigType CLOCK
+if {[info exists ::clock_flavours]} {
+  unset_dont_use $::clock_flavours
+}
+
 # Port budgets
 # The port delays count from the registers' mean clock arrival, which exists only
 # once the tree is built.

@@ -4,3 +4,17 @@
 # the route overflowed again once the repair after it had added its hold buffers.
 set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0
+
+# Fences end here
+# Every register stands where its fence put it. Buffers that the repair after global
+# route adds would join their driver's fence, and the small fences at the slices' pins
+# have no room for them, so the fences go before that repair's legalization.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL" && $region ne ""} {
+    odb::dbRegion_destroy $region
+  }
+}
+utl::info FLW 951 "Fences removed ahead of global routing: [llength [$block getRegions]] regions left."

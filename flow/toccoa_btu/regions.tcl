@@ -23,7 +23,7 @@ proc span {um} {
 # queues they read and the request port registers in the port strip. The ready fence keeps
 # the tag FIFO's registered heads and the ready mux next to the response ports.
 set fences [list \
-  west_end [list [list [expr {$block_west + [span 5]}] $spine_low [expr {$block_west + [span 30]}] $spine_high]] {
+  west_end [list [list [expr {$block_west + [span 5]}] $spine_low [expr {$block_west + [span 40]}] $spine_high]] {
     {^u_dispatch\.(in_|hold_|held_q|second_q|target_q|credit|total_q|ready_q|send_|u_pick)}
     {^u_collect\.u_handoff\.(out_|skid_|u_pick)}
   } \
@@ -64,7 +64,11 @@ foreach inst [$block getInsts] {
   lappend fences slice$index [list $box] [list "^u_reset\\.slice_rst_n\\\[$index\\\]"]
 
   if {$index < 3} {
-    set box [list [expr {$x + [lindex $beat_pins 0]}] $spine_low [expr {$x + [lindex $beat_pins 1]}] $spine_high]
+    # Column 0's pins face the west end, whose logic needs the room beside its fence,
+    # so that column's register stands a little further east.
+    set x0 [expr {max($x + [lindex $beat_pins 0], $block_west + [span 60])}]
+    set x1 [expr {max($x + [lindex $beat_pins 1], $x0 + [span 25])}]
+    set box [list $x0 $spine_low $x1 $spine_high]
     lappend fences column$index [list $box] [list "^u_dispatch\\.g_column\\\[$index\\\]\\.(data_q|last_q|valid_q)"]
   }
 }

@@ -1,0 +1,22 @@
+# Further detailed routes from the wires already laid
+# At the top the first call stops with a few hundred markers where the fences in the
+# spine meet the pins of their registers, because its count no longer falls there.
+# Each further call starts from those wires and only reroutes around the markers.
+proc route_markers {report} {
+  if {![file exists $report]} {
+    return -1
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+set calls 0
+while {[route_markers $report] != 0 && $calls < 3} {
+  incr calls
+  utl::info FLW 941 "Detailed route again ($calls) from [route_markers $report] markers."
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+}
+utl::info FLW 942 "Detailed route left [route_markers $report] markers after $calls more calls."
