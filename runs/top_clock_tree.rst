@@ -34,7 +34,12 @@ top-c06    own trunk of BUFx24 in the spine, tree built      see below         -
 top-c07    as top-c02, on ``top-p27`` (spine 54 um)          435 to 790        -23.6     -198      +5.7
 top-c08    as top-c07, the platform's clock wire values      435 to 790        -23.6     -198      +5.7
 top-c09    as top-c07, clock wires priced as M3              435 to 790        -23.6     -198      +5.7
+top-c11    own trunk on M6 and M7, gate copies, one          564 to 621        -156      -784      +6.2
+           register tap (``cts_trunk.tcl``), on ``top-p29``
 =========  ================================================  ================  ========  ========  =========
+
+The latency of ``top-c11`` is from flat timing (below), not from the builder's
+report.
 
 ``top-c02`` is the flow's tree. Measured on its database with the placement
 estimate of the wires and no derates, the slice pins are reached at 510 to
@@ -77,5 +82,93 @@ unannotated (``scripts/flat_timing.tcl``) reads::
 So about 350 ps of the estimate is wire delay on the top's clock nets. With
 the wires of the global route the top's registers end up 60 to 150 ps after
 the slices' flops and the latest at 1,035 ps (record *Top global route*), so
-the tree has to be rebuilt before detailed routing. The flow keeps
-``top-c02``'s settings until then.
+the tree has to be rebuilt before detailed routing.
+
+Own trunk
+---------
+
+We traced the slowest paths of the flow's tree and found three causes. The
+builder's trunk runs along the spine in stages of 100 um or less, and at the
+slow corner a BUFx24 alone takes about 31 ps, so the wire to the far column
+cost about 0.5 ps per um. The pin's net crosses ``u_slice0`` for 224 um behind
+the BUFx4 that the constraints put at every input, which cost 85 to 160 ps
+depending on how the net was priced. And the response path's stage gates each
+drive 512 registers from the port strip down to the spine, so the trees behind
+them took 270 to 300 ps, and the builder delayed everything else to match.
+
+``cts_trunk.tcl`` now builds the trunk before the tree. The root stands at the
+spine's edge above the pin, one BUFx24 at the middle of column 0, then one
+BUFx24 per column at the centre, each driving a whole column's branch, and a
+BUFx16f between the two slice pins of each column. Column 1 takes a BUFx12 for
+the branch it lacks. Trunk nets route on M6 and M7 (``set_routing_layers
+-clock``) at three times the width and twice the spacing, which brings a
+260 um stage down to about 60 ps. Every clock gate gets a copy for each column
+and for the strip or spine part of its registers (26 copies), so no gated tree
+spans the north row. All of the top's registers hang on one tap at the centre,
+fed beside the column branches. The builder first builds the gated trees and
+``pclk``, and then the tap's tree, so that it balances the tap against the
+trees already standing below the gates. With several taps, or with the gated
+trees built in the same pass, the gated registers came out up to 450 ps apart
+from the rest. The builder took SLVT cells for the gated trees' leaves, so
+the other flavours are barred until the tree stands.
+
+Flat timing of ``top-c11`` after the tree and its repair, with the slices'
+extracted wires and the top's placement estimate::
+
+  clock insertion from the clk pin, no derates (pins, least, mean, most in ps)
+    top flops         24087   563.6   588.8   619.7
+    u_slice0 flops    18916   570.3   586.0   620.0
+    u_slice1 flops    18916   564.5   580.1   614.1
+    u_slice2 flops    18916   571.3   586.9   620.9
+    insertion at most 620.9 ps, skew across both levels 57.3 ps
+
+==========================  ============  ============  ============
+Figure                      ``top-c02``   ``top-c11``   ``top-c11``
+                            placement     placement     global route
+==========================  ============  ============  ============
+slice pins (ps)             510 to 522    278 to 295    355 to 399
+top registers (ps)          800 to 900    564 to 620    669 to 915
+slice flops (ps)            496 to 547    564 to 621    635 to 725
+insertion, most (ps)        900           621           915
+skew, both levels (ps)      139           57            280
+setup WNS, TNS (ps)         -34.7, -100   -156, -784    -353, -33,058
+hold after repair (ps)      +6.0          +6.2          93 ends fail
+hold buffers                15,249        16,450        11,967
+==========================  ============  ============  ============
+
+The ``top-c02`` column for the placement is the builder's report and the flat
+run without the top's wires, and its global-route figures are in record *Top
+global route*. Insertion and skew of ``top-c11`` are from
+``scripts/flat_timing.tcl`` at the slow corner, slacks from the flow's
+reports. At the fast corner after the tree the insertion was 404 ps and the
+skew 51 ps, and flat hold was met at both corners (+13.5 and +2.6 ps).
+
+Open items
+----------
+
+- The tree meets the specification's 650 ps and 120 ps on the placement
+  estimate only. On the global route's estimate the trunk is about 100 ps
+  slower and the tap's tree up to 300 ps, although the tree is the same (the
+  placement estimate on the routed database still gives 654 ps at the latest
+  register). The trunk's routes lie on M6 and M7 as asked, so we suspect that
+  the global route's estimate does not take the rule's triple width. The
+  leaves of the tap's tree route on M2 to M4 in the spine. Moving every clock
+  net to M4 to M7 (``set_net_routing`` on the database after the tree, run
+  ``top-c13``) kept them there but gave -318 ps and -56,262 ps, worse than
+  ``top-c11``. Only the extracted wires of a detailed route will say which
+  estimate holds, and that was not run.
+- Setup after the tree is worse than with the flow's old tree: stage 3 of the
+  response path in the port strip to stage 4 in the spine (-156 ps, 750 ps of
+  buffered wire) and stage 4 into ``u_slice2`` and ``u_slice5`` (-110 ps).
+  The gate copies put these registers on different trees, 50 ps apart before
+  derates. At global route the slack is better than ``top-g09`` (-353 against
+  -227 ps worst, -33,058 against -58,115 ps total) but no closer to closing.
+- The gate copies are a netlist change made in the layout. Equivalence of the
+  netlist with them was not checked.
+- The input ports' hold is repaired with about 12,000 to 16,000 buffers in
+  both trees, because a minimum input delay of 0 against the mean arrival
+  leaves 5% of 600 ps of derate on every port register.
+
+The flow keeps the builder's tree for the first full pass, since the trunk has
+not been through a detailed route. ``TOP_CLOCK_TRUNK=1`` on make's command line
+builds ``top-c11``'s tree instead.

@@ -1,0 +1,99 @@
+Top detailed route
+==================
+
+Run ``top-r01`` takes the top from the clock tree of ``top-c10`` (placement
+``top-p29``) through global and detailed routing, on M2 to M7 with 15% of M2
+to M5 kept back and nothing of M6 and M7. It does not close. The router leaves
+53 markers, and fill, the final report, the GDS merge and the hand-off views
+of the top were not run.
+
+Runs
+----
+
+=============================  ========  =============  ===========  ========  ========
+Step                           Time      Edges short    Markers      Antenna   WNS (ps)
+=============================  ========  =============  ===========  ========  ========
+global route and its repair    6 min 42  0              \            0         -228.5
+detailed route, first call     57 min    \              266          0
+three further calls            6 min     \              58, 49, 53   0
+=============================  ========  =============  ===========  ========  ========
+
+Global routing ends with no gcell edge short of free tracks, but 958 tracks on
+658 edges run into the share kept back on M2 and M4, as in ``top-g09``. The
+repair after it added 1,877 hold buffers and still left hold at -111 ps, so
+the timing figures above only show where the clock tree stands. Antenna
+checks find nothing at either step, as ASAP7's technology LEF has no antenna
+rules.
+
+The first detailed route fell from 96,045 markers to about 600 by the tenth
+pass and then stopped falling::
+
+  [WARNING DRT-9910] 266 violations are left after 23 rounds; this call does not close the route.
+  Violations left: 88 Lef58EolKeepOut on M2, 45 Lef58SpacingEndOfLine on M2, 37 Lef58EolKeepOut on M4, 23 Short on M6, ...
+    23 at ( 29.15 252.00 ) - ( 29.98 253.41 ): more nets than tracks
+    15 at ( 217.66 263.63 ) - ( 218.50 264.76 ): more nets than tracks
+
+Further calls from the same wires (``flow/toccoa_btu/route_close.tcl``) took
+that to 58 in the first call and then held between 49 and 53.
+
+Causes
+------
+
+The markers that stay fall into two groups.
+
+Twenty-one are shorts on M6 between north-edge pins (``node0_rsp_data``,
+``node1_rsp_data``, ``node0_req_addr``) and ``VDD``, all at y = 513.7 to
+514.0 um, just under the die's top edge at 514.08 um. The M6 straps of the
+grid have a pitch of 5.4 um from an offset of 0.513 um, so the last ``VDD``
+strap lies at 513.51 to 513.80 um and its ``VSS`` partner reaches past the
+edge. The pins on M5 and M7 are entered through M6 right there, so these
+shorts come from the grid and not from congestion. The fix is to stop the M6
+straps short of the port strip's edge, or to move their offset, in
+``pdn.tcl``. The grid is built with the floorplan, so this needs the whole
+flow again from the floorplan on.
+
+The rest lie along the east edge of the west-end fence (x = 28.9 to 30 um)
+and a few at the arbiter's centre (x = 362 um) and beside the APB fence
+(x = 218 to 220 um). The router calls them places with more nets than tracks,
+and the cells under them are the fences' scan flops (``SDFHx1``) packed
+against the fence boundary. These are a matter of the fences' density, and
+the global route's own estimate points the same way (9% of the die over what
+detailed routing can fill, up to 164%).
+
+Sign-off layout checks
+----------------------
+
+The placement, macros, grid, routing and antenna checks ran on a DEF of the
+detailed route (``5_2_route``), since no final stage exists. Only the macros
+passed::
+
+  FAIL  placement    check_placement: region placement (244): hold261045, hold261197 and 242 more
+  FAIL  grid         2028 supply pins are on no net of their kind: scan_en_tree_0_0_buffer/VDD, ...
+  FAIL  routing      3 of 13 items passed
+        rules/Short/M6: 21, VDD and node0_req_addr[23] at 358.536 513.808 um, ...
+        shorts: 35 shorts, net265441 to net266009 on M2 at 29.421 256.113 um, ...
+  N/A   antenna      the kit has no antenna rules
+
+The routing items are the markers above. The 244 cells that break their
+region are hold buffers of the repair at global route that joined a fence
+(``hold261045`` is in ``slice3``). Why the check rejects them was not found.
+The grid item concerns buffers that the repair added after the grid was
+connected, and the final stage's ``global_connect`` ties them, so it should
+pass on a ``6_final`` DEF, which was not checked.
+
+Unchecked
+---------
+
+- Fill, the final report with extraction and the drop analysis, the GDS merge
+  with the slice's GDS, and the hand-off views of the top were not run,
+  because the route did not close and the whole flow would have to be run
+  again from the floorplan for the grid fix.
+- The further calls ran in a session of their own on the saved detailed
+  route, with the flow's settings, and not inside the flow's detailed route
+  stage. The flow now names ``route_close.tcl`` after its detailed route, but
+  no run has gone through the stage with it.
+- Timing after detailed routing was not looked at.
+- The picture below is drawn from the detailed route's DEF, as no final stage
+  exists.
+
+.. image:: toccoa_btu_route.png
