@@ -35,10 +35,11 @@ mkdir -p build/ci
 
 # Model and sources
 step model python3 -m pytest -q model
-step signoff-slice-function signoff_step build/ci/slice_function signoff/btu_slice.toml --only lock,design,bench,mutants
-step signoff-top-function signoff_step build/ci/top_function signoff/toccoa_btu.toml --only lock,design,bench,mutants
+step signoff-slice-function signoff_step build/ci/slice_function signoff/btu_slice.toml --only lock,design,bench,coverage,mutants
+step signoff-top-function signoff_step build/ci/top_function signoff/toccoa_btu.toml --only lock,design,bench,coverage,mutants
 
-# Slice at full size through detailed routing, then the top as far as it goes
+# Slice at full size through detailed routing, then the top through placement. The
+# top's detailed route alone takes over 90 minutes on 8 cores, too long for CI.
 slice_results=build/flow/btu_slice/results/asap7/btu_slice/base
 top_results=build/flow/toccoa_btu/results/asap7/toccoa_btu/base
 step flow-slice make -s finish-btu_slice
@@ -47,6 +48,8 @@ step early-slice signoff_step build/ci/slice_early signoff/btu_slice.toml --earl
 step floorplan-slice make -s check-floorplan-btu_slice
 step layout-slice signoff_step build/ci/slice_layout signoff/btu_slice.toml --only placement,macros,grid,routing,slack
 step equivalence-slice make -s equivalence-btu_slice
+step scan-shift-slice make -s scan-shift-btu_slice
+step reset-x-slice make -s reset-x-btu_slice
 step views-slice make -s views-btu_slice
 step flow-top make -s place-toccoa_btu
 step def-top make -s def-toccoa_btu-3_place
