@@ -77,8 +77,8 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
      - Two visits per cycle needs at most 0.5 leaf records per visit, and the
        throughput workload states its own figure. A visit starts only with
        room reserved in the output queues (see S2).
-     - top workload run (1,997 visits per 1,000 cycles at 0.437 leaf records
-       per visit) and dense run (999 leaf records per 1,000 cycles). The slice
+     - top workload run (1,993 visits per 1,000 cycles at 0.437 leaf records
+       per visit) and dense run (993 leaf records per 1,000 cycles). The slice
        loop run (15 cycles from the input port) and the visit-loop assertions
        of ``btu_slice`` check that the wait for room stays outside the loop.
    * - R6

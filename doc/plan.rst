@@ -42,7 +42,7 @@ live in the package ``btu_pkg``.
    * - top
      - ``toccoa_btu``
      - 1
-     - about 46,900 of its own (planned 35,000)
+     - 45,728 of its own (planned 35,000)
    * - slice
      - ``btu_slice``
      - ``u_slice0`` to ``u_slice5``
@@ -715,11 +715,10 @@ The 64 slots' current entries and split decisions, with the output queues
 no lane count changes them. Six lanes would also exceed the 100,000 cells that
 the slice's sign-off is planned for.
 
-The top's own logic is about 46,900 cells and 8,700 um2 of standard cells
-(``make synth-toccoa_btu``, planned 35,000 cells). Of its 23,648 registers the
-collector's queues and output stages hold 9,340 and the response path's 512-bit
-stages 6,256. The dispatcher holds 3,159, the two arbiters with their tag
-FIFOs 4,376 and the APB registers 502.
+The top's own logic is 45,728 cells with 23,049 registers
+(``make synth-toccoa_btu`` on the RTL at freeze, planned 35,000 cells). The
+collector's queues and output stages and the response path's 512-bit stages
+hold most of the registers.
 
 
 Floorplan
@@ -811,6 +810,38 @@ place within the slack goal. 54 um is the narrowest spine that routed
 (``runs/top_global_route.rst``, ``runs/top_outline_spine.rst``). Reaching 1.6:1
 would need fewer buses along the spine, which is an architecture change, so the
 ratio stays an open item.
+
+Outlines at 62% utilization
+---------------------------
+
+At RTL freeze the outlines are measured again from the routed slice (run 16,
+``make utilization-btu_slice``). It holds 17,617 um2 of standard cells, 159 um2
+of taps and 13,398.4 um2 of SRAMs, 31,174 um2 in all, with fill and decap left
+out. On the present core of 53,552 um2 that is 58.2%.
+
+At 62% the core takes 31,174 / 0.62 = 50,281 um2. Keeping the core's present
+ratio of 1.131 and rounding up to whole sites (0.054 um) and rows (0.27 um)
+gives a core of 238.464 x 210.87 um (62.0%), and with the 2.16 um margin a
+slice of 242.784 x 215.19 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - Size (um)
+   * - east-west
+     - 3 slices of 242.784 and 2 channels of 10.098
+     - 748.548
+   * - north-south
+     - 2 slices of 215.19, the spine of 54.0 and the port strip of 16.2
+     - 500.58
+
+That block is 748.55 x 500.58 um (374,708 um2), a ratio of 1.50. The smaller
+slice does not change the ratio, which the spine and strip set. These outlines
+are computed, not placed. The slice's nine SRAMs and its pins have
+not been laid out on the smaller core, and the layouts still use the outline
+of the table above.
 
 The node response buses climb from the north port strip to the spine centre
 over ``u_slice4`` on M7. With the requests going the other way that is about

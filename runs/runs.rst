@@ -91,6 +91,10 @@ toccoa_btu grt, g08       5_1_grt                                   12 (c)
 toccoa_btu place, p29     3_place    +15.6     0                                   12,972, 87%
 toccoa_btu cts, c10       4_cts      -34.7     -100      +6.0
 toccoa_btu grt, g09       5_1_grt    -227      -58,115              0 (c)          16,818
+btu_slice route, run 16   6_final    +22.8     0         +2.1       0 (b)     0    17,617, 58%
+toccoa_btu place, p30     3_place    -88.1     -324.7
+toccoa_btu cts, c12       4_cts      -169.7    -2,064    +1.6
+toccoa_btu grt, g10       5_1_grt    -197.2    -60,137              1 (c)
 ========================  =========  ========  ========  =========  ========  ===  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -135,3 +139,12 @@ routing's last pass. No run of the top has reached detailed routing. Records:
 ``top_place_grant.rst`` (s03, p22), ``top_outline_spine.rst`` (p22 to p27),
 ``top_clock_tree.rst`` (c01 to c09) and ``top_global_route.rst`` (p28, p29,
 c10, g01 to g09). The picture of p29 is ``toccoa_btu_place_p29.png``.
+
+Slice run 16 and the top's runs p30, c12 and g10 are the committed flow rebuilt
+from an empty build folder, the top from the RTL with the dispatcher's column
+registers. Run 16 repeats run 15's settings and does not repeat its figures
+exactly. p30 has the west-end fence at 40 um and the grid's M6 straps clear of
+the north pins. Its worst path at placement runs from ``node1_rsp_data`` into
+the response path's first stage (``u_node_ret.rsp_data_q``), and after the
+tree from the same port group at -169.7 ps. The top's detailed route of this
+pass (r02) is recorded in ``top_route.rst``.
