@@ -1,6 +1,44 @@
 Top detailed route
 ==================
 
+Run ``top-r02``
+---------------
+
+``top-r02`` is the first full pass of the committed flow, from an empty build
+folder: placement ``top-p30`` (the grid's M6 straps 3 um inside the north
+edge, the west-end fence to 40 um), the builder's tree ``top-c12``, global route
+``top-g10`` with the fences removed before it, and the detailed route with up to
+three further calls (``route_close.tcl``), on 8 cores.
+
+=============================  ==========  ===========
+Step                           Time        Markers
+=============================  ==========  ===========
+detailed route, first call     100 min     81
+further calls                  5, 7, 6 min  49, 44, 25
+=============================  ==========  ===========
+
+The 21 M6 shorts at the north pins of ``top-r01`` are gone, and no marker is
+left at the west-end fence. Of the 25 that stay, 20 are shorts on M7 between
+signal nets in one spot, x = 482 to 510 um at y = 276.0 to 277.4 um. That is
+the spine's north edge below the middle column's north slice, just west of the
+east channel, where the slice's pins on the spine edge meet the buses that run
+east along M7. The other five are one short each on M2, M3 and M6 and two
+end-of-line keep-outs on M5::
+
+  [INFO FLW-0942] Detailed route left 25 markers after 3 more calls.
+  Violations left: 20 Short on M7, 2 Lef58EolKeepOut on M5, 1 Short on M2, 1 Short on M3, 1 Short on M6.
+
+The final report stops at extraction, which refuses a layout with shorts::
+
+  [ERROR RCX-0577] 44 faults of the layout; no parasitics are kept.
+
+So the flow writes ``6_final.odb``, ``.def`` and ``.v`` but no SPEF, and the
+GDS was merged by the flow's own GDS step run alone
+(``make flow-toccoa_btu-do-gds``, 417 MB with the six slices). Without
+parasitics there is no routed timing of the top and no flat timing. Clearing
+the M7 spot needs either an ECO that reroutes those nets or fewer wires across
+that edge, which was not tried in this pass.
+
 Run ``top-r01`` takes the top from the clock tree of ``top-c10`` (placement
 ``top-p29``) through global and detailed routing, on M2 to M7 with 15% of M2
 to M5 kept back and nothing of M6 and M7. It does not close. The router leaves
@@ -97,3 +135,11 @@ Unchecked
   exists.
 
 .. image:: toccoa_btu_route.png
+
+Sign-off of ``top-r02`` on its layout checks alone (placement, macros, grid,
+routing, slack, electrical; ``runs/signoff/toccoa_btu_layout_r02.txt``) passes
+placement, grid and macros and fails routing (the markers above), slack and
+electrical. Setup misses by 196.8 ps in func at SS (622 endpoints, 45.4 ns in
+all, worst from ``u_slice3/lf_data`` into the collector), hold by 23.7 ps at FF
+(145 endpoints), and 184 pins exceed the slew limit at SS. The picture above is
+now drawn from ``top-r02``'s final DEF.
