@@ -278,7 +278,7 @@ package btu_tb_case_pkg;
   endfunction
 
   // Node and beam of one generated beam
-  function automatic void draw_geometry();
+  function automatic void draw_geometry(bit sparse);
     int kind;
     int target;
     logic [3:0] close;
@@ -312,7 +312,7 @@ package btu_tb_case_pkg;
     for (int p = 0; p < 4; p++) begin
       longint dot = 0;
       longint spread = 1;
-      kind = close[p] ? int'(geometry_pick(0, 10)) : int'(geometry_pick(11, 19));
+      kind = sparse ? int'(geometry_pick(11, 18)) : (close[p] ? int'(geometry_pick(0, 10)) : int'(geometry_pick(11, 19)));
       for (int i = 0; i < 3; i++) begin
         if (geometry_pick(0, 99) < 15) begin
           geo_normal[p][i] = 0;
@@ -345,15 +345,21 @@ package btu_tb_case_pkg;
     for (int i = 0; i < 3; i++) begin
       longint fraction = (kind == 0) ? 0 : geometry_pick(0, (64'sd1 <<< geo_exponent) - 1);
       geo_apex[i] = clamp(geo_origin[i] + (geometry_pick(-300, 555) <<< geo_exponent) + fraction, WORLD_LOW, WORLD_HIGH);
-      geo_direction[i] = geometry_pick(0, 2) == 0 ? int'(geometry_pick(0, 3)) : (geometry_pick(0, 1) == 1 ? 0 : 3);
+      if (sparse)
+        geo_direction[i] = geometry_pick(0, 1) == 1 ? 0 : 3;
+      else
+        geo_direction[i] = geometry_pick(0, 2) == 0 ? int'(geometry_pick(0, 3)) : (geometry_pick(0, 1) == 1 ? 0 : 3);
     end
     kind = int'(geometry_pick(0, 19));
-    geo_tmax = kind < 7 ? 65535 : (kind < 14 ? geometry_pick(0, 3000) : geometry_pick(0, 65535));
+    if (sparse)
+      geo_tmax = 65535;
+    else
+      geo_tmax = kind < 7 ? 65535 : (kind < 14 ? geometry_pick(0, 3000) : geometry_pick(0, 65535));
   endfunction
 
-  function automatic logic [63:0] draw_mask();
+  function automatic logic [63:0] draw_mask(bit sparse);
     logic [63:0] mask = '0;
-    int kind = int'(geometry_pick(0, 12));
+    int kind = sparse ? int'(geometry_pick(9, 11)) : int'(geometry_pick(0, 12));
     int quadrant = int'(geometry_pick(0, 3));
     case (kind)
       0, 1, 2: mask = '1;
@@ -460,7 +466,10 @@ package btu_tb_case_pkg;
     return (quadrant & 2) ? {half, 32'h0} : {32'h0, half};
   endfunction
 
-  function automatic bit make_geometry_case(string name, int unsigned seed, int count);
+  // Beams from sparse_first on get masks of a few rays per quadrant, planes that hold the whole
+  // node and mixed direction classes, so that nearly every visit is a ray split. Their even roots
+  // have only internal children, which all become hand-off jobs, and their odd roots only leaves.
+  function automatic bit make_geometry_case(string name, int unsigned seed, int count, int sparse_first = -1);
     int leaf_sum = 0;
     int handoff_sum = 0;
     int visit_sum = 0;
@@ -485,12 +494,14 @@ package btu_tb_case_pkg;
       int quadrants [$];
       int visits;
       bit rays_only;
+      bit sparse;
       int first_leaf = leaf_sum;
       int first_handoff = handoff_sum;
 
       // One visit of the whole tile, or one per quadrant with rays in ascending order
-      draw_geometry();
-      mask = draw_mask();
+      sparse = sparse_first >= 0 && beam >= sparse_first;
+      draw_geometry(sparse);
+      mask = draw_mask(sparse);
       if (mask != 0 && popcount64(mask) <= quad_limit) begin
         for (int q = 0; q < 4; q++)
           if ((mask & quadrant_mask(q)) != 0)
@@ -508,7 +519,10 @@ package btu_tb_case_pkg;
       // Node
       for (int c = 0; c < CHILD_COUNT; c++) begin
         tris[c] = 3'(geometry_random());
-        geo_leaf[c] = !rays_only || geometry_pick(0, 1) == 1;
+        if (sparse)
+          geo_leaf[c] = !rays_only || beam % 2 == 1;
+        else
+          geo_leaf[c] = !rays_only || geometry_pick(0, 1) == 1;
         for (int i = 0; i < 3; i++) begin
           node[48*c + 8*i +: 8] = 8'(geo_low[c][i]);
           node[48*c + 24 + 8*i +: 8] = 8'(geo_high[c][i]);

@@ -19,6 +19,7 @@ module btu_tb_node_cache #(
   input  bit           credit_on_answer,
   input  bit           fast_first,
   input  bit           hold,
+  input  bit           credit_hold,
   input  int unsigned  seed,
   output longint       accepted,
   output int           outstanding,
@@ -142,7 +143,9 @@ module btu_tb_node_cache #(
         free_pointer = head;
 
       // Credit pulses, the first sixteen only while the block is ready
-      if (initial_credits > 0) begin
+      if (credit_hold) begin
+        req_credit <= 0;
+      end else if (initial_credits > 0) begin
         req_credit <= rsp_ready;
         if (rsp_ready)
           initial_credits--;

@@ -25,6 +25,9 @@ module toccoa_btu_tb;
   localparam int CORE_CLOSE_EDGES = 12;
   localparam int APB_CLOSE_EDGES = 6;
   localparam int WATCHDOG_CYCLES = 6000;
+  localparam int GEOMETRY_BEAMS = 6000;
+  localparam int SPARSE_BEAMS = 1400;
+  localparam int HANDOFF_STALL_CYCLES = 2500;
 
   // Clocks and resets
   logic clk = 0;
@@ -148,11 +151,13 @@ module toccoa_btu_tb;
   bit cache_credit_on_answer = 0;
   bit cache_fast_first = 0;
   bit cache_hold = 0;
+  bit cache_credit_hold = 0;
   int hold_on_cycles = 0;
   int hold_off_cycles = 0;
 
   btu_tb_scoreboard scoreboard;
   bit traffic_active = 0;
+  bit handoff_stall = 0;
   bit drive_enable = 0;
   longint run_cycles = 0;
   longint max_cycles = 2_000_000;
@@ -240,6 +245,7 @@ module toccoa_btu_tb;
     .credit_on_answer (cache_credit_on_answer),
     .fast_first       (cache_fast_first),
     .hold             (cache_hold),
+    .credit_hold      (cache_credit_hold),
     .seed             (seed),
     .accepted         (bank_accepted[0]),
     .outstanding      (bank_outstanding[0]),
@@ -262,6 +268,7 @@ module toccoa_btu_tb;
     .credit_on_answer (cache_credit_on_answer),
     .fast_first       (cache_fast_first),
     .hold             (cache_hold),
+    .credit_hold      (cache_credit_hold),
     .seed             (seed + 7),
     .accepted         (bank_accepted[1]),
     .outstanding      (bank_outstanding[1]),
@@ -287,6 +294,7 @@ module toccoa_btu_tb;
   bit stray_lone_second = 0;
   bit stray_on_bus = 0;
   longint strays_accepted = 0;
+  int flight_limit = 0;
 
   always @(posedge clk) begin
     bit accepted;
@@ -332,7 +340,8 @@ module toccoa_btu_tb;
 
     if (beam_valid && !accepted) begin
       beam_valid <= 1;
-    end else if (drive_enable && drive_next < drive_limit && !pause_second && gap_left == 0) begin
+    end else if (drive_enable && drive_next < drive_limit && !pause_second && gap_left == 0
+                 && (drive_second || flight_limit == 0 || scoreboard.in_flight() < flight_limit)) begin
       beam_valid <= 1;
       stray_on_bus = !drive_second && !stray_done;
       if (stray_on_bus && stray_lone_second) begin
@@ -396,7 +405,7 @@ module toccoa_btu_tb;
     end
     if (!rst_n)
       handoffs_seen <= 0;
-    handoff_ready <= next_ready(handoff_mode, handoff_phase_left, handoff_phase_high);
+    handoff_ready <= !handoff_stall && next_ready(handoff_mode, handoff_phase_left, handoff_phase_high);
   end
 
   always @(posedge clk) begin
@@ -496,6 +505,110 @@ module toccoa_btu_tb;
       bank_taken[1] <= bank_taken[1] + longint'(node1_rsp_valid && node1_rsp_ready);
       bank_refused[1] <= bank_refused[1] + longint'(node1_rsp_valid && !node1_rsp_ready);
       bank_idle[1] <= bank_idle[1] + longint'(!node1_rsp_valid);
+    end
+  end
+
+  // Response holds
+  logic [1:0] ready_before = 2'b11;
+
+  always @(posedge clk) begin
+    if (core_open && rst_n) begin
+      if (!node0_rsp_ready && !node1_rsp_ready)
+        bench_error("node0_rsp_ready and node1_rsp_ready low in one cycle");
+      if (!node0_rsp_ready && !ready_before[0])
+        bench_error("node0_rsp_ready low in two cycles running");
+      if (!node1_rsp_ready && !ready_before[1])
+        bench_error("node1_rsp_ready low in two cycles running");
+    end
+    ready_before <= (core_open && rst_n) ? {node1_rsp_ready, node0_rsp_ready} : 2'b11;
+  end
+
+  // Responses by slice
+  // In the geometry run every node is the root of one beam. Its first part keeps at most 56 beams in
+  // flight, so every slice always holds a slot credit and the dispatcher deals the beams out in turn.
+  // A beam's place in the sending order, modulo six, then stands for its slice, and we mirror each
+  // slice's backlog from the responses taken.
+  localparam int FAIR_BEAMS = 8 * NUM_SLICES;
+  localparam int FAIR_REQUESTS = 4 * NUM_SLICES;
+
+  bit slice_known = 0;
+  bit fair_open = 0;
+  int beam_position [];
+  int next_slice [2][$];
+  int slice_backlog [NUM_SLICES];
+  int fair_slices [2][$];
+  longint holds_judged = 0;
+  longint same_slice_cycles = 0;
+
+  function automatic int request_slice(logic [47:0] address);
+    longint index = longint'(address[47:6]);
+    if (index >= longint'(beam_count) || beam_position[index] < 0)
+      return -1;
+    return beam_position[index] % NUM_SLICES;
+  endfunction
+
+  always @(posedge clk) begin
+    bit valid [2];
+    bit ready [2];
+    bit request [2];
+    logic [47:0] address [2];
+    int head [2];
+    int taken [NUM_SLICES];
+    valid = '{node0_rsp_valid, node1_rsp_valid};
+    ready = '{node0_rsp_ready, node1_rsp_ready};
+    request = '{node0_req_valid, node1_req_valid};
+    address = '{node0_req_addr, node1_req_addr};
+    if (!rst_n || !slice_known) begin
+      foreach (next_slice[bank])
+        next_slice[bank].delete();
+      foreach (slice_backlog[slice])
+        slice_backlog[slice] = 0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (!request[bank])
+          continue;
+        next_slice[bank].push_back(request_slice(address[bank]));
+        if (fair_open && fair_slices[bank].size() < FAIR_REQUESTS)
+          fair_slices[bank].push_back(request_slice(address[bank]));
+      end
+
+      // A bank may be held only when both next responses are for one slice with a backlog
+      for (int bank = 0; bank < 2; bank++)
+        head[bank] = next_slice[bank].size() > 0 ? next_slice[bank][0] : -1;
+      if (core_open && head[0] >= 0 && head[1] >= 0 && head[0] == head[1])
+        same_slice_cycles++;
+      if (core_open) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          if (ready[bank])
+            continue;
+          holds_judged++;
+          if (next_slice[0].size() == 0 || next_slice[1].size() == 0)
+            bench_error($sformatf("bank %0d held while bank %0d has no response due", bank,
+                                  next_slice[0].size() == 0 ? 0 : 1));
+          else if (head[0] != head[1] || head[0] < 0)
+            bench_error($sformatf("bank %0d held while the next responses are for slices %0d and %0d", bank, head[0], head[1]));
+          else if (slice_backlog[head[0]] == 0)
+            bench_error($sformatf("bank %0d held while both next responses are for slice %0d, whose backlog is empty",
+                                  bank, head[0]));
+        end
+      end
+
+      // Acceptances against the mirrored backlog
+      foreach (taken[slice])
+        taken[slice] = 0;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (!(valid[bank] && ready[bank]) || next_slice[bank].size() == 0)
+          continue;
+        head[bank] = next_slice[bank].pop_front();
+        if (head[bank] >= 0)
+          taken[head[bank]]++;
+      end
+      foreach (taken[slice]) begin
+        if (taken[slice] > 2 - slice_backlog[slice])
+          bench_error($sformatf("%0d responses accepted for slice %0d with a backlog of %0d", taken[slice], slice,
+                                slice_backlog[slice]));
+        slice_backlog[slice] = (slice_backlog[slice] + taken[slice] > 1) ? slice_backlog[slice] + taken[slice] - 1 : 0;
+      end
     end
   end
 
@@ -707,6 +820,23 @@ module toccoa_btu_tb;
     end
   endtask
 
+  // Roots are the beams' own nodes, so an even beam asks bank 0 first and an odd one bank 1. Each
+  // slice gets the two kinds in turn, so that both banks serve every slice.
+  task automatic order_both_banks(input int first, input int last);
+    int even [$];
+    int odd [$];
+    for (int beam = first; beam < last; beam++)
+      if (beam % 2 == 0)
+        even.push_back(beam);
+      else
+        odd.push_back(beam);
+    for (int position = 0; even.size() > 0 || odd.size() > 0; position++)
+      if (odd.size() == 0 || (even.size() > 0 && (position / NUM_SLICES + position % NUM_SLICES) % 2 == 0))
+        beam_order.push_back(even.pop_front());
+      else
+        beam_order.push_back(odd.pop_front());
+  endtask
+
   // Run settings by name
   task automatic choose_run();
     case (test_name)
@@ -762,6 +892,9 @@ module toccoa_btu_tb;
         leaf_mode = READY_RANDOM;
         handoff_mode = READY_RANDOM;
         ready_percent = 85;
+        beam_limit = GEOMETRY_BEAMS;
+        flight_limit = 56;
+        cache_credit_hold = 1;
       end
       default: begin
         bench_error({"unknown test ", test_name});
@@ -940,6 +1073,70 @@ module toccoa_btu_tb;
     wait_status(32'h3, 32'h0, 40, "after APB reset");
   endtask
 
+  // Geometry run, first part. The node cache keeps its credits back until every slice has its
+  // requests for both banks queued in the top, and the order in which the two arbiters then grant
+  // them is checked once the traffic is done.
+  task automatic geometry_credit_rounds();
+    while (drive_next < FAIR_BEAMS)
+      @(posedge clk);
+    repeat (300) @(posedge clk);
+    fair_open = 1;
+    cache_credit_hold = 0;
+    drive_limit = beam_order.size();
+  endtask
+
+  task automatic check_request_rounds();
+    for (int bank = 0; bank < 2; bank++) begin
+      if (fair_slices[bank].size() < FAIR_REQUESTS) begin
+        bench_error($sformatf("bank %0d: only %0d requests after the credits arrived", bank, fair_slices[bank].size()));
+        continue;
+      end
+      for (int first = 0; first + NUM_SLICES <= FAIR_REQUESTS; first++) begin
+        bit [NUM_SLICES-1:0] seen = '0;
+        for (int step = first; step < first + NUM_SLICES; step++)
+          if (fair_slices[bank][step] >= 0)
+            seen[fair_slices[bank][step]] = 1'b1;
+        if (seen != '1) begin
+          bench_error($sformatf("bank %0d: requests %0d to %0d came from slices %p, not from all six in turn", bank, first,
+                                first + NUM_SLICES - 1, fair_slices[bank][first:first + NUM_SLICES - 1]));
+          break;
+        end
+      end
+    end
+    bench_note($sformatf("%0d holds judged by slice, both next responses for one slice in %0d cycles", holds_judged,
+                         same_slice_cycles));
+  endtask
+
+  // Geometry run, second part. Beams of a few rays per quadrant, half of whose visits write
+  // hand-off jobs. A long stall of the west port fills every job queue, and the beams that need
+  // room then wait in their slots while the others pass, until every slot of every slice holds
+  // one. None of them may start while the port stalls, or its jobs overwrite others in the queue.
+  task automatic geometry_busy_slots();
+    int full_cycles = 0;
+    slice_known = 0;
+    flight_limit = 0;
+    cache_latency_min = 50;
+    cache_latency_max = 150;
+    order_both_banks(GEOMETRY_BEAMS, beam_count);
+    start_traffic(beam_order.size());
+    repeat (500) @(posedge clk);
+
+    handoff_stall = 1;
+    repeat (HANDOFF_STALL_CYCLES) begin
+      @(posedge clk);
+      if (!beam_ready)
+        full_cycles++;
+    end
+    handoff_stall = 0;
+    bench_note($sformatf("beam_ready low in %0d of %0d cycles of the hand-off stall", full_cycles, HANDOFF_STALL_CYCLES));
+    if (full_cycles == 0)
+      bench_error("the hand-off stall never took every slot");
+
+    wait_traffic_done();
+    check_visits();
+    check_counters();
+  endtask
+
   // Figures
   task automatic print_figures();
     longint span;
@@ -980,13 +1177,16 @@ module toccoa_btu_tb;
       cache_latency_min = value;
     if ($value$plusargs("latency_max=%d", value))
       cache_latency_max = value;
-    if (case_choice == "geometry" ? !make_geometry_case(case_choice, seed, 6000) : !load_case(case_choice))
+    if (case_choice == "geometry" ? !make_geometry_case(case_choice, seed, GEOMETRY_BEAMS + SPARSE_BEAMS, GEOMETRY_BEAMS)
+                                  : !load_case(case_choice))
       finish_run();
     if (beam_first >= beam_count)
       beam_first = 0;
     beam_end = (beam_limit < 0 || beam_first + beam_limit > beam_count) ? beam_count : beam_first + beam_limit;
     if (test_name == "cache_late")
       order_one_slice();
+    else if (test_name == "geometry")
+      order_both_banks(beam_first, beam_end);
     else
       for (int beam = beam_first; beam < beam_end; beam++)
         beam_order.push_back(beam);
@@ -994,6 +1194,12 @@ module toccoa_btu_tb;
       cache_latency_min = latency_min;
     if (cache_latency_max < 0)
       cache_latency_max = latency_max;
+    beam_position = new[beam_count];
+    foreach (beam_position[beam])
+      beam_position[beam] = -1;
+    foreach (beam_order[position])
+      beam_position[beam_order[position]] = position;
+    slice_known = test_name == "geometry" && case_choice == "geometry";
     scoreboard = new();
     $display("NOTE test %s, case %s, %0d beams from %0d, seed %0d, clk %0.3f ns", test_name, case_choice, beam_order.size(),
              beam_first, seed, period_ns);
@@ -1014,11 +1220,17 @@ module toccoa_btu_tb;
     window_target = 0;
     foreach (beam_order[position])
       window_target += longint'(visit_count[beam_order[position]]);
-    start_traffic(test_name == "apb" ? beam_order.size() / 2 : beam_order.size());
+    if (test_name == "apb")
+      start_traffic(beam_order.size() / 2);
+    else if (test_name == "geometry")
+      start_traffic(FAIR_BEAMS);
+    else
+      start_traffic(beam_order.size());
 
     case (test_name)
       "core_reset": core_reset_sequence();
       "apb_reset": apb_reset_sequence();
+      "geometry": geometry_credit_rounds();
       "apb": begin
         repeat (3) begin
           repeat (600) @(posedge clk);
@@ -1043,6 +1255,10 @@ module toccoa_btu_tb;
       check_counters();
       apb_read_into_reset();
       apb_read_reset_sweep();
+    end
+    if (test_name == "geometry") begin
+      check_request_rounds();
+      geometry_busy_slots();
     end
     if (test_name == "workload" || test_name == "dense")
       print_figures();
