@@ -5,11 +5,13 @@ patience = 3
 
 [vars]
 stage = "6_final"
+# Results folder of the layout flow (FLOW_VARIANT), base unless a run names another
+variant = "base"
 
 [files]
 synth = "build/synth/toccoa_btu/toccoa_btu.v"
-def = "build/flow/toccoa_btu/results/asap7/toccoa_btu/base/$stage.def"
-gds = "build/flow/toccoa_btu/results/asap7/toccoa_btu/base/6_final.gds"
+def = "build/flow/toccoa_btu/results/asap7/toccoa_btu/$variant/$stage.def"
+gds = "build/flow/toccoa_btu/results/asap7/toccoa_btu/$variant/6_final.gds"
 
 [[macro]]
 name = "btu_slice"

@@ -109,9 +109,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_close.tcl
+export ROUTE_REPAIR_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
 
 # Final stage
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/btu_slice/results/asap7/btu_slice/base/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+export FINAL_EXTRACTION_TCL = $(PROJECT_DIR)/tools/extract_faults.tcl
 
 export NUM_CORES = 8

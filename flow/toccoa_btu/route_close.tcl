@@ -20,3 +20,7 @@ while {[route_markers $report] != 0 && $calls < 3} {
   detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
 }
 utl::info FLW 942 "Detailed route left [route_markers $report] markers after $calls more calls."
+
+# Repair on the extracted wires and the last markers, by the router's own commands
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_calls.odb
+source $::env(ROUTE_REPAIR_TCL)
