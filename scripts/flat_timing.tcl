@@ -28,9 +28,6 @@ read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier toccoa_btu
 
-set ::clock_tree_built 1
-read_sdc constraints/toccoa_btu.$mode.sdc
-
 # Parasitics
 # The top's file covers the nets of the top level. Each slice copy takes the slice's
 # own file under its instance name.
@@ -38,6 +35,12 @@ read_spef $::env(FLAT_TOP_SPEF)
 for {set index 0} {$index < 6} {incr index} {
   read_spef -path u_slice$index $::env(FLAT_SLICE_SPEF)
 }
+
+# Constraints
+# The port budgets count from the registers' mean clock arrival, which the constraints
+# measure as they are read, so the wires must be known by then.
+set ::clock_tree_built 1
+read_sdc constraints/toccoa_btu.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Slack
