@@ -17,7 +17,7 @@ help:
 	@echo "make early-LEVEL         early sign-off of LEVEL on its placed DEF"
 	@echo "make check-floorplan-LEVEL  floorplan and scan targets of LEVEL"
 	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
-	@echo "make signoff             every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff             every level from a clean checkout to GDS, the own checks, then sign-off"
 
 ci:
 	bash scripts/ci_steps.sh
@@ -42,11 +42,16 @@ check-floorplan-%: def-%-3_place
 # Hand-off views of both levels, from their final stages
 handoff: handoff-btu_slice handoff-toccoa_btu
 
-# Whole sign-off, slice first since the top takes its views
+# Whole sign-off, slice first since the top takes its views. Every check runs, and
+# any that fails fails the target.
 signoff:
 	$(MAKE) finish-btu_slice
 	$(MAKE) def-btu_slice-6_final views-btu_slice
 	$(MAKE) finish-toccoa_btu
-	$(MAKE) def-toccoa_btu-6_final
-	signoff run signoff/btu_slice.toml -j 4
-	signoff run signoff/toccoa_btu.toml -j 4
+	$(MAKE) def-toccoa_btu-6_final views-toccoa_btu
+	status=0; \
+	$(MAKE) -k utilization-btu_slice clock-btu_slice scan-shift-btu_slice reset-x-btu_slice equivalence-btu_slice \
+	  flat-timing-toccoa_btu scan-shift-toccoa_btu reset-x-toccoa_btu equivalence-toccoa_btu || status=1; \
+	signoff run signoff/btu_slice.toml -j 4 || status=1; \
+	signoff run signoff/toccoa_btu.toml -j 6 || status=1; \
+	exit $$status
