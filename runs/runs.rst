@@ -95,6 +95,8 @@ btu_slice route, run 16   6_final    +22.8     0         +2.1       0 (b)     0 
 toccoa_btu place, p30     3_place    -88.1     -324.7
 toccoa_btu cts, c12       4_cts      -169.7    -2,064    +1.6
 toccoa_btu grt, g10       5_1_grt    -197.2    -60,137              1 (c)
+toccoa_btu route, r03     6_final    -194.1    -45,796   -14.0      1 (c)     25   16,260
+toccoa_btu grt, g11       5_1_grt    -182.5    -34,441              1 (c)
 ========================  =========  ========  ========  =========  ========  ===  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -148,3 +150,13 @@ the north pins. Its worst path at placement runs from ``node1_rsp_data`` into
 the response path's first stage (``u_node_ret.rsp_data_q``), and after the
 tree from the same port group at -169.7 ps. The top's detailed route of this
 pass (r02) is recorded in ``top_route.rst``.
+
+The committed flow was rebuilt again from an empty build folder on another
+machine. Slice run 16 came out with the same figures to the tenth of a
+picosecond, and the top repeated p30, c12 and g10 exactly. r03 is that
+pass's detailed route with the route repair and the final report
+(``top_route.rst``), the first run of the top with extracted wires, and the
+flat timing of both levels in that record is from it. g11 is the same
+placement with the trunk tree of ``TOP_CLOCK_TRUNK=1`` (c14), whose detailed
+route left 2,463 markers (``top_clock_tree.rst``).
+

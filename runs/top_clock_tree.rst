@@ -172,3 +172,33 @@ Open items
 The flow keeps the builder's tree for the first full pass, since the trunk has
 not been through a detailed route. ``TOP_CLOCK_TRUNK=1`` on make's command line
 builds ``top-c11``'s tree instead.
+
+Routed
+------
+
+The builder's tree (``top-c12``) went through detailed routing in
+``top-r03``, and flat timing on the extracted wires of both levels gives
+its real figures (no derates, from the ``clk`` pin):
+
+======================  ============  ============
+Figure                  Slow corner   Fast corner
+======================  ============  ============
+top registers (ps)      736 to 813    471 to 548
+slice flops (ps)        708 to 788    458 to 518
+insertion, most (ps)    813           548
+skew, both levels (ps)  105           90
+======================  ============  ============
+
+So the extracted wires are faster than the global route's estimate
+(1,035 ps and 257 ps for ``top-g09``), and the skew is within the
+specification's 120 ps. Insertion is still 163 ps over 650 ps. The latest
+registers are the top's own, behind the gated branches of the response path.
+
+The trunk was tried once more through routing, on the same placement
+(``top-c14``, ``TOP_CLOCK_TRUNK=1``, 4 threads). It reached global route at
+-182.5 ps and -34,441 ps, better than ``top-g10`` (-197.2 and -60,137), with
+90 hold ends left, but the first call of the detailed route stopped after six
+rounds with 2,463 markers (505 end-of-line keep-outs on M4, 320 on M2,
+120 M6 and 97 M7 shorts, 104 dead ends), against 81 for the builder's tree.
+The further calls raised that to 2,866. We did not look further into the
+cause, and the flow keeps the builder's tree.

@@ -1,6 +1,83 @@
 Top detailed route
 ==================
 
+Run ``top-r03``
+---------------
+
+``top-r03`` is the committed flow rebuilt from an empty build folder on a
+faster machine, 8 threads. Placement, tree and global route repeat ``top-p30``,
+``top-c12`` and ``top-g10`` to the hundredth of a picosecond (-88.14, -169.72
+and -197.22 ps), and the detailed route repeats ``top-r02``: 81 markers after
+the first call (about 55 minutes), then 49, 44 and 25 after the further calls.
+
+Two steps are new. After the further calls the stage saves
+``5_2_route_calls.odb`` and runs the route repair hook, which repairs timing on
+extracted wires and reroutes, then works on the markers. The final report now
+extracts the layout with its markers kept, so the flow writes ``6_final.spef``
+and the GDS (417 MB with the six slices) in one ``make finish-toccoa_btu``.
+
+=============================  =========  ========  ===========  =========  ===========
+Step                           WNS (ps)   TNS (ns)  Hold (ps)    Markers    Slew, load
+=============================  =========  ========  ===========  =========  ===========
+further calls, extracted       -193.9     -45.5     -15.6        25         430 pins
+route repair, 4 rounds         -194.1     -46.5     -14.0        25         298 pins
+flow's final report            -194.1     -45.8     7 ends fail  25         128 slew
+=============================  =========  ========  ===========  =========  ===========
+
+The repair took 10 minutes and mended slew and load limits only. Its log
+gives the reason::
+
+  [INFO RCX-0936] The wires are crowded: each round changes few cells, near by, and keeps little in hand.
+  [INFO RCX-0953] The route left 766 more violation(s). Round these, 1115 cell(s) are put back as they were, with their wires; 259 stay changed.
+
+The router's ``finish_route`` solved 33 of its windows round the markers and
+gave up on 64, and left 25. The 20 M7 shorts sit where they sat in
+``top-r02``, in x = 482 to 510 um just inside the south edge of ``u_slice4``
+(y = 275.94 um). There every M7 track over the slice's edge carries a wire,
+most of them short vertical pieces that step between M6 and M7 on their way
+from the north pins down into the spine, and the slice's own pins on M3 along
+the same edge take the tracks below. The router also warns that four slice
+pins there (``u_slice4/lf_data[64]`` and three more) are not entered half a
+wire width deep, so the merged GDS may not join them.
+
+Two tries that did not help are not in the flow. Taking the marked nets' wires
+up and routing them again from their guides, three rounds, went from 25
+markers to 38, 44 and then 703. A tree built on our own trunk
+(``TOP_CLOCK_TRUNK=1``, record *Top clock tree*) left 2,463 markers after the
+first call of the detailed route and was dropped.
+
+Timing
+------
+
+Flat timing of the routed top with the six slices' extracted wires
+(``make flat-timing-toccoa_btu``, ``runs/signoff/toccoa_btu_flat_r03.txt``)::
+
+  mode func, corner slow     setup  WNS   -189.8 ps  TNS   -34945.5 ps   hold  WNS   -0.2 ps
+  mode func, corner fast     setup  WNS     99.7 ps                      hold  WNS  -14.0 ps  TNS -763.7 ps
+  mode shift, corner slow    setup  WNS    177.8 ps                      hold  WNS   -0.2 ps
+  mode shift, corner fast    setup  WNS    512.9 ps                      hold  WNS  -14.0 ps  TNS -763.6 ps
+
+The setup misses are the slices' leaf and hand-off outputs into the collector.
+From ``u_slice3``'s ``lf_data`` to ``u_collect.u_leaf.in_data_q`` the wire
+takes 12 buffers and about 700 ps, half of it in BUFx2 to BUFx5 cells that the
+repair could not size up in the crowded spine. The hold misses are the scan
+path from the dispatcher's column registers into the response stage
+(``u_dispatch.g_column[2].data_q`` to ``u_node_ret.g_bank[1].stage2_data_q``
+SI) and a few ``beam_data`` inputs.
+
+Clock insertion from the ``clk`` pin on the extracted wires, without derates,
+is 708.3 to 813.0 ps at the slow corner, skew 104.8 ps across both levels
+(top flops 736.2 to 813.0 ps, slice flops 708.3 to 787.8 ps), and 457.6 to
+547.7 ps at the fast corner, skew 90.1 ps. Skew is within the 120 ps of the
+specification, and insertion is 163 ps over its 650 ps.
+
+Top checks on ``6_final.v`` with the six routed slices: scan shift through all
+144 chains passes and fails as it must with chain 131 cut, the four-state reset
+run passes and fails as it must with ``leaf_valid``'s register held, and the
+equivalence check proves the netlist equal to the RTL (slices boxed). The
+top's LEF and its Liberty at each corner were written from this database and
+SPEF, one corner a session (``make views-toccoa_btu``).
+
 Run ``top-r02``
 ---------------
 
