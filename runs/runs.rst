@@ -96,6 +96,7 @@ toccoa_btu place, p30     3_place    -88.1     -324.7
 toccoa_btu cts, c12       4_cts      -169.7    -2,064    +1.6
 toccoa_btu grt, g10       5_1_grt    -197.2    -60,137              1 (c)
 toccoa_btu route, r03     6_final    -194.1    -45,796   -14.0      1 (c)     25   16,260
+btu_slice route, u62      6_final    +13.0     0         +0.5       0 (b)     0    17,832, 62%
 toccoa_btu grt, g11       5_1_grt    -182.5    -34,441              1 (c)
 ========================  =========  ========  ========  =========  ========  ===  ===============
 
@@ -159,4 +160,7 @@ pass's detailed route with the route repair and the final report
 flat timing of both levels in that record is from it. g11 is the same
 placement with the trunk tree of ``TOP_CLOCK_TRUNK=1`` (c14), whose detailed
 route left 2,463 markers (``top_clock_tree.rst``).
+
+u62 is the slice flow at the outline that 62% utilization gives
+(``btu_slice_route_u62.rst``), a trial that the flow has not taken over.
 

@@ -4,11 +4,13 @@ design = "designs/btu_slice.json"
 
 [vars]
 stage = "6_final"
+# Results folder of the layout flow (FLOW_VARIANT), base unless a run names another
+variant = "base"
 
 [files]
 synth = "build/synth/btu_slice/btu_slice.v"
-def = "build/flow/btu_slice/results/asap7/btu_slice/base/$stage.def"
-gds = "build/flow/btu_slice/results/asap7/btu_slice/base/6_final.gds"
+def = "build/flow/btu_slice/results/asap7/btu_slice/$variant/$stage.def"
+gds = "build/flow/btu_slice/results/asap7/btu_slice/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
