@@ -107,8 +107,14 @@ module btu_beam_table
   end
 
 `ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start with it
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
   // Checks
-  a_read_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_read_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(read_valid && admit));
 `endif
 

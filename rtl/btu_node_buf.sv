@@ -173,10 +173,16 @@ module btu_node_buf
   end
 
 `ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start with it
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
   // Checks
-  a_backlog_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_backlog_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     32'(backlog_valid) + 32'(port0_valid) + 32'(port1_valid) <= 2);
-  a_read_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_read_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(read_valid && write_valid));
 `endif
 

@@ -334,16 +334,22 @@ module btu_out_queue
   end
 
 `ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start with it
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
   // Checks
-  a_leaf_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_leaf_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     leaf_write |-> 32'(leaf_fill) + 32'(leaf_count) <= LEAF_QUEUE_DEPTH);
-  a_job_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_job_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     job_write |-> 32'(job_fill) + 32'(job_count) <= JOB_QUEUE_DEPTH);
-  a_job_rays: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_job_rays: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     ray_send |-> (rays_left != '0));
-  a_leaf_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_leaf_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     leaf_credits <= CREDIT_BITS'(OUT_QUEUE_DEPTH));
-  a_job_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_job_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     job_credits <= CREDIT_BITS'(OUT_QUEUE_DEPTH));
 `endif
 

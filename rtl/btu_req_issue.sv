@@ -81,11 +81,17 @@ module btu_req_issue
   end
 
 `ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start with it
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
   // Checks
   for (genvar b = 0; b < 2; b++) begin : g_check
-    a_credit_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_credit_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       send[b] |-> credit_ok[b]);
-    a_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       credits[b] <= CREDIT_BITS'(REQ_QUEUE_DEPTH));
   end
 `endif

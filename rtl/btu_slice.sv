@@ -481,6 +481,12 @@ module btu_slice
   end
 
 `ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start with it
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
   // Visit loop bound
   // A visit is uncontended when its response is written into the node buffer in the cycle it sits in
   // the port register, the visit starts in the next cycle, and at retire its next request goes
@@ -545,17 +551,17 @@ module btu_slice
     end
   end
 
-  a_visit_loop_bank0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_visit_loop_bank0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rq0_valid && direct_sent[0] && uncontended[rq0_slot] |-> cycle - arrival[rq0_slot] <= LOOP_BOUND);
-  a_visit_loop_bank1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_visit_loop_bank1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rq1_valid && direct_sent[1] && uncontended[rq1_slot] |-> cycle - arrival[rq1_slot] <= LOOP_BOUND);
 
   // Stack use
-  a_push_or_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_push_or_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (stack_read || $past(stack_read)) |-> (stack_write == '0));
-  a_windows_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_windows_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     stack_window |=> !stack_window);
-  a_access_in_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_access_in_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (stack_read || (stack_write != '0)) |-> stack_window || $past(stack_window));
 `endif
 

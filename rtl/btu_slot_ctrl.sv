@@ -516,14 +516,20 @@ module btu_slot_ctrl
   end
 
 `ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start with it
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
   // Checks
-  a_admit_has_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_admit_has_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     admit |-> (free_slots != '0));
-  a_pending_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_pending_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     pending_load |-> !pending_valid);
-  a_response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rsp_write |-> (slot_state[rsp_slot] == WAIT_RSP));
-  a_retire_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_retire_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     retire_valid |-> (slot_state[retire_slot] == BUSY));
 `endif
 

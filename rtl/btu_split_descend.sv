@@ -512,14 +512,20 @@ module btu_split_descend
   assign retire_depth = r_depth;
 
 `ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start with it
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
   // Checks
-  a_push_or_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_push_or_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     visit_at[WINDOW_AT] |-> !(w_pop && (w_push_length != '0)));
-  a_push_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_push_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     visit_at[WINDOW_AT] |-> 5'(w_push_length) <= 5'(STACK_DEPTH) - window_ctx.depth);
-  a_leaf_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_leaf_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     visit_at[WINDOW_AT] |-> (w_records <= window_ctx.reserve_leaf));
-  a_job_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_job_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     visit_at[WINDOW_AT] |-> (w_jobs <= window_ctx.reserve_job));
 `endif
 

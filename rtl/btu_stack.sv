@@ -72,12 +72,18 @@ module btu_stack
   end
 
 `ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start with it
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
   // Checks
   for (genvar m = 0; m < 4; m++) begin : g_check
-    a_write_macro: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_write_macro: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       write[m] |-> (write_index[4*m +: 2] == 2'(m)));
   end
-  a_read_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_read_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     read |-> (write == '0));
 `endif
 

@@ -192,6 +192,13 @@ module toccoa_btu_tb;
   assign core_open = core_high_edges >= CORE_CLOSE_EDGES;
   assign apb_closed = apb_low_edges >= APB_CLOSE_EDGES;
 
+  // The ports hold whatever state the block powers up in until the first reset has
+  // closed them, so no handshake counts before that.
+  bit ports_defined = 0;
+  always @(posedge clk)
+    if (core_closed)
+      ports_defined <= 1;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     run_cycles <= run_cycles + 1;
@@ -385,7 +392,7 @@ module toccoa_btu_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (leaf_valid && leaf_ready) begin
+    if (ports_defined && leaf_valid && leaf_ready) begin
       scoreboard.leaf(leaf_data);
       if (rst_n)
         leaves_seen <= leaves_seen + 1;
@@ -397,7 +404,7 @@ module toccoa_btu_tb;
   end
 
   always @(posedge clk) begin
-    if (handoff_valid && handoff_ready) begin
+    if (ports_defined && handoff_valid && handoff_ready) begin
       scoreboard.handoff(handoff_data);
       if (rst_n)
         handoffs_seen <= handoffs_seen + 1;
