@@ -78,6 +78,42 @@ equivalence check proves the netlist equal to the RTL (slices boxed). The
 top's LEF and its Liberty at each corner were written from this database and
 SPEF, one corner a session (``make views-toccoa_btu``).
 
+Sign-off
+--------
+
+The whole sign-off of ``top-r03`` (``signoff run signoff/toccoa_btu.toml -j 6``,
+2 hours 5 minutes, ``runs/signoff/toccoa_btu_whole_r03.txt``) passes 22 checks
+and fails eight:
+
+===========  ====================================================================
+Check        What fails
+===========  ====================================================================
+routing      the router's markers at ``u_slice4``'s pin edge (19 M7 shorts, 7 more)
+lvs          119 shorts in the merged GDS, among them nets at the slices' pins
+drc          406 markers in five rules (260 of them V4 spacing), on 812 of 4,056
+             windows, nearly all along the slices' pin edges (y = 221.7, 276 um)
+slack        setup -196.9 ps (func, SS, 633 endpoints); hold -23.6 ps (FF, 74)
+electrical   141 pins over the slew limit at SS
+ir           5.47% static drop on VDD, 5.40% on VSS, limit 2%
+gatesim      all 20 runs stop at 0.000 ns on slice assertions (cured, see below)
+record       no row of the top's figures in ``runs/signoff.csv`` yet
+===========  ====================================================================
+
+The DRC and LVS markers lie on the slices' pin edges, where the top's wires
+reach the slices' pins. The slice abstract may leave metal of the slice's
+GDS uncovered there, so that the router places wires and vias that only
+the merged GDS shows in conflict. We have not confirmed this. The drop is
+highest inside ``u_slice1`` and ``u_slice4`` at x = 385.7 um, the middle of
+the block, and the top's grid was never sized against it.
+
+The gate-level runs failed because the slice's assertions judged the
+arbitrary state before the first reset: in the netlist the slice's ``rst_n``
+comes from the top's reset synchronizer, which powers up high in the random
+and all-ones starts. With the assertions starting at the first reset, and
+the bench's leaf and hand-off monitors counting handshakes only once the
+first reset has closed the ports, as the interface specifies, the top's
+gate-level runs pass 20 of 20 (``--only gatesim``).
+
 Run ``top-r02``
 ---------------
 
