@@ -466,10 +466,11 @@ package btu_tb_case_pkg;
     return (quadrant & 2) ? {half, 32'h0} : {32'h0, half};
   endfunction
 
-  // Beams from sparse_first on get masks of a few rays per quadrant, planes that hold the whole
-  // node and mixed direction classes, so that nearly every visit is a ray split. Their even roots
-  // have only internal children, which all become hand-off jobs, and their odd roots only leaves.
-  function automatic bit make_geometry_case(string name, int unsigned seed, int count, int sparse_first = -1);
+  // Beams from sparse_first up to sparse_last get masks of a few rays per quadrant, planes that hold
+  // the whole node and mixed direction classes, so that nearly every visit is a ray split. Their even
+  // roots have only internal children, which all become hand-off jobs, and their odd roots only leaves.
+  function automatic bit make_geometry_case(string name, int unsigned seed, int count, int sparse_first = -1,
+                                            int sparse_last = -1);
     int leaf_sum = 0;
     int handoff_sum = 0;
     int visit_sum = 0;
@@ -499,7 +500,7 @@ package btu_tb_case_pkg;
       int first_handoff = handoff_sum;
 
       // One visit of the whole tile, or one per quadrant with rays in ascending order
-      sparse = sparse_first >= 0 && beam >= sparse_first;
+      sparse = sparse_first >= 0 && beam >= sparse_first && (sparse_last < 0 || beam < sparse_last);
       draw_geometry(sparse);
       mask = draw_mask(sparse);
       if (mask != 0 && popcount64(mask) <= quad_limit) begin

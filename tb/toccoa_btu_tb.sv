@@ -28,6 +28,8 @@ module toccoa_btu_tb;
   localparam int GEOMETRY_BEAMS = 6000;
   localparam int SPARSE_BEAMS = 1400;
   localparam int HANDOFF_STALL_CYCLES = 2500;
+  localparam int ROOM_SPARSE_BEAMS = 60;
+  localparam int ROOM_DENSE_BEAMS = 1200;
 
   // Clocks and resets
   logic clk = 0;
@@ -158,6 +160,7 @@ module toccoa_btu_tb;
   btu_tb_scoreboard scoreboard;
   bit traffic_active = 0;
   bit handoff_stall = 0;
+  bit leaf_stall = 0;
   bit drive_enable = 0;
   longint run_cycles = 0;
   longint max_cycles = 2_000_000;
@@ -400,7 +403,7 @@ module toccoa_btu_tb;
     end
     if (!rst_n)
       leaves_seen <= 0;
-    leaf_ready <= next_ready(leaf_mode, leaf_phase_left, leaf_phase_high);
+    leaf_ready <= !leaf_stall && next_ready(leaf_mode, leaf_phase_left, leaf_phase_high);
   end
 
   always @(posedge clk) begin
@@ -1124,7 +1127,7 @@ module toccoa_btu_tb;
     flight_limit = 0;
     cache_latency_min = 50;
     cache_latency_max = 150;
-    order_both_banks(GEOMETRY_BEAMS, beam_count);
+    order_both_banks(GEOMETRY_BEAMS, GEOMETRY_BEAMS + SPARSE_BEAMS);
     start_traffic(beam_order.size());
     repeat (500) @(posedge clk);
 
@@ -1138,6 +1141,101 @@ module toccoa_btu_tb;
     bench_note($sformatf("beam_ready low in %0d of %0d cycles of the hand-off stall", full_cycles, HANDOFF_STALL_CYCLES));
     if (full_cycles == 0)
       bench_error("the hand-off stall never took every slot");
+
+    wait_traffic_done();
+    check_visits();
+    check_counters();
+  endtask
+
+  // Geometry run, third part. The east port stalls, and every slice gets 18 leaf records from
+  // single visits that reserve at most two records more than they write. The top holds 4 to 6
+  // of them (the slice's 4 leaf credits and the port's output and skid registers), so 2 to 4
+  // records of room stay in the slice's 16-record queue. Nine beams per slice whose node has six
+  // leaf children must then wait, while a tenth, whose node has none, needs one record of room
+  // per visit. Its visits all fit, so its hand-offs must leave before the east port runs again.
+  localparam int ROOM_FILL_RECORDS = 18;
+  localparam int ROOM_WAITING = 9;
+  localparam int ROOM_LIMIT_CYCLES = 3000;
+
+  function automatic int leaf_children(int beam);
+    logic [511:0] node = nodes[int'(beams[beam][544 +: 42])];
+    int total = 0;
+    for (int c = 0; c < CHILD_COUNT; c++)
+      total += int'(node[288 + 8*c] && node[288 + 8*c + 1]);
+    return total;
+  endfunction
+
+  task automatic geometry_leaf_room();
+    int first = GEOMETRY_BEAMS + SPARSE_BEAMS;
+    int filling [$];
+    int group [$];
+    int waiting [$];
+    int probes [$];
+    int fill_left = ROOM_FILL_RECORDS;
+    int fill_beams = 0;
+    int fill_visits;
+    int probe_handoffs = 0;
+    int probe_seen;
+    int limit;
+
+    // Beams by role
+    for (int beam = first; beam < first + ROOM_SPARSE_BEAMS; beam++)
+      if (leaf_children(beam) == 0 && handoff_count[beam] > 0 && probes.size() < NUM_SLICES) begin
+        probes.push_back(beam);
+        probe_handoffs += handoff_count[beam];
+      end
+    for (int beam = first + ROOM_SPARSE_BEAMS; beam < beam_count; beam++) begin
+      if (visit_count[beam] != 1)
+        continue;
+      if (leaf_children(beam) == CHILD_COUNT && waiting.size() < ROOM_WAITING * NUM_SLICES)
+        waiting.push_back(beam);
+      else if (leaf_count[beam] <= CHILD_COUNT && leaf_children(beam) <= leaf_count[beam] + 2)
+        filling.push_back(beam);
+    end
+
+    // Rounds of six equal beams, one for each slice
+    for (int records = CHILD_COUNT; records > 0; records--) begin
+      group.delete();
+      foreach (filling[index])
+        if (leaf_count[filling[index]] == records)
+          group.push_back(filling[index]);
+      for (int taken = 0; fill_left >= records && taken + NUM_SLICES <= group.size(); taken += NUM_SLICES) begin
+        for (int index = taken; index < taken + NUM_SLICES; index++)
+          beam_order.push_back(group[index]);
+        fill_left -= records;
+        fill_beams += NUM_SLICES;
+      end
+    end
+    bench_note($sformatf("leaf room: %0d filling beams, %0d waiting, %0d probes", fill_beams, waiting.size(), probes.size()));
+    if (fill_left != 0 || waiting.size() < ROOM_WAITING * NUM_SLICES || probes.size() < NUM_SLICES) begin
+      bench_error("the geometry case lacks beams for the leaf room test");
+      return;
+    end
+
+    leaf_stall = 1;
+    cache_latency_min = 4;
+    cache_latency_max = 40;
+    fill_visits = int'(visits_seen) + fill_beams;
+    start_traffic(beam_order.size());
+    while (visits_seen < longint'(fill_visits))
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+
+    foreach (waiting[index])
+      beam_order.push_back(waiting[index]);
+    foreach (probes[index])
+      beam_order.push_back(probes[index]);
+    probe_seen = int'(handoffs_seen);
+    start_traffic(beam_order.size());
+    for (limit = 0; limit < ROOM_LIMIT_CYCLES && handoffs_seen < longint'(probe_seen + probe_handoffs); limit++)
+      @(posedge clk);
+    bench_note($sformatf("%0d of %0d probe hand-offs in %0d cycles of the east port stall",
+                         handoffs_seen - probe_seen, probe_handoffs, limit));
+    foreach (probes[index])
+      if (scoreboard.handoff_seen[probes[index]] != handoff_count[probes[index]])
+        bench_error($sformatf("beam %0d needs one leaf record of room per visit, but sent %0d of %0d hand-offs while the east port stalled with room left",
+                              probes[index], scoreboard.handoff_seen[probes[index]], handoff_count[probes[index]]));
+    leaf_stall = 0;
 
     wait_traffic_done();
     check_visits();
@@ -1184,7 +1282,9 @@ module toccoa_btu_tb;
       cache_latency_min = value;
     if ($value$plusargs("latency_max=%d", value))
       cache_latency_max = value;
-    if (case_choice == "geometry" ? !make_geometry_case(case_choice, seed, GEOMETRY_BEAMS + SPARSE_BEAMS, GEOMETRY_BEAMS)
+    if (case_choice == "geometry" ? !make_geometry_case(case_choice, seed, GEOMETRY_BEAMS + SPARSE_BEAMS + ROOM_SPARSE_BEAMS
+                                                        + ROOM_DENSE_BEAMS, GEOMETRY_BEAMS,
+                                                        GEOMETRY_BEAMS + SPARSE_BEAMS + ROOM_SPARSE_BEAMS)
                                   : !load_case(case_choice))
       finish_run();
     if (beam_first >= beam_count)
@@ -1266,6 +1366,7 @@ module toccoa_btu_tb;
     if (test_name == "geometry") begin
       check_request_rounds();
       geometry_busy_slots();
+      geometry_leaf_room();
     end
     if (test_name == "workload" || test_name == "dense")
       print_figures();
