@@ -99,6 +99,9 @@ gatesim      all 20 runs stop at 0.000 ns on slice assertions (cured, see below)
 record       no row of the top's figures in ``runs/signoff.csv`` yet
 ===========  ====================================================================
 
+The top's figures were recorded afterwards by a run of the design, size,
+bench, power, slack, constrained and exceptions checks with ``--record``.
+
 The DRC and LVS markers lie on the slices' pin edges, where the top's wires
 reach the slices' pins. The slice abstract may leave metal of the slice's
 GDS uncovered there, so that the router places wires and vias that only
