@@ -23,3 +23,7 @@ uncertainty_ns = [0.008, 0.025]
 
 [power]
 macro_mw = { fakeram7_64x256 = 3.0, fakeram_256x128 = 5.0 }
+
+[[goal]]
+figure = "die_area_um2"     # the slice outline at 62% utilization (cells and macros over the core), 1% allowed for the grid
+max = 52800

@@ -65,3 +65,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_visits_per_kcycle"   # node visits per 1,000 cycles in the workload's steady window
 min = 1950
+
+[[goal]]
+figure = "die_area_um2"     # six slices at 62% utilization, two 12 um channels, the spine and the port strip, 1% allowed for the grid
+max = 380000
