@@ -749,20 +749,36 @@ The macros add a fixed area to the cells:
      - 9
      - 13,398.4
 
-The first placement put the three-lane netlist on a core of 240.08 x 212.22 um
-(50,950 um2), the size that trial synthesis called for, and reached 61% before
-the clock tree and hold buffers (run record *Slice placement, run 1*). That was
-too close to the 62% target, so the core grew to 246.08 x 217.62 um
-(53,552 um2), with 2.16 um to a die of 250.398 x 221.94 um. The 250.4 um edge
-faces the spine.
+The slice's outline is set by the specification's 62% utilization (cells,
+taps and macros over the core, fill and decap left out) and by the block's
+ratio of about 1.6:1, which the slice's width and height set together with the
+spine and the port strip.
 
-The current placement (run 5 in *Slice placement, run 2*) holds 15,946 um2 of
-cells and the macros, 29,344 um2 or 55% of the core. At 62% the core takes
-33,202 um2, which leaves about 3,860 um2 for the clock tree and hold buffers.
-That placement ends at +24.4 ps worst setup slack at the slow corner with no
-failing endpoint, 8.7% of cells SLVT and every flop LVT. It rests on ideal
-clocks, estimated wires and the SRAMs' typical-only model, so the slack is an
-estimate.
+The routed slice at the 62% outline of the first pass (trial ``u62``,
+``runs/btu_slice_route_u62.rst``) held 31,227 um2 in all, of which 13,398.4 um2
+are the macros. At 62% that asks for a core of 31,227 / 0.62 = 50,366 um2. The
+block's width is three slices and two 10 um channels, and its height two
+slices, the 54 um spine and the 16.2 um port strip, each slice 4.32 um larger
+than its core in both directions:
+
+.. math::
+
+   \frac{3 (w + 4.32) + 20}{2 (h + 4.32) + 70.2} = 1.6, \qquad w h = 50{,}366
+
+gives a core of about 247.9 x 203.3 um. Rounded to whole sites (0.054 um) and
+rows (0.27 um), the core is 4,584 sites by 752 rows, 247.536 x 203.04 um
+(50,260 um2), and the slice 251.856 x 207.36 um (52,225 um2, under the
+specification's 52,800 um2). Its width is also a whole number of the top's
+0.432 um column grid.
+
+Routed at that outline (slice run s1), the slice holds 17,752 um2 of standard
+cells, 149 um2 of taps and the macros, 62.3% of the core.
+
+The slice's long edge faces the spine. Its nine SRAMs keep the arrangement of
+*Macros in the slice*, which needs no change for the lower core: the beam
+table's column of three macros is 142.4 um tall and the stack pairs 84 um,
+which leaves 59.5 um above and below the stack for the east-west wiring.
+
 
 Block outline
 -------------
@@ -774,8 +790,7 @@ Channels between the slices of a row are plain (routing and repeaters only).
 
 The top's layout settings derive the outline from the slice abstract's size.
 The west and east columns sit at the core's edges, and the middle column
-halfway between them on the 0.432 um column grid. The figures below are for the
-current abstract of 250.398 x 221.94 um.
+halfway between them on the 0.432 um column grid.
 
 .. list-table::
    :header-rows: 1
@@ -784,16 +799,17 @@ current abstract of 250.398 x 221.94 um.
      - Parts
      - Size (um)
    * - east-west
-     - 3 slices of 250.398 and 2 channels of 10.098 (limit 12)
-     - 771.390
+     - 3 slices of 251.856 and channels of 9.936 and 10.368 (limit 12)
+     - 775.872
    * - north-south
-     - 2 slices of 221.94, the spine of 54.0 and the port strip of 16.2
-     - 514.080
+     - 2 slices of 207.36, the spine of 54.0 and the port strip of 16.2
+     - 484.92
 
-The block is 771.39 um by 514.08 um, a ratio of 1.50, long east-west, which
-misses the specification's ratio of about 1.6. Its area is 396,556 um2, of
-which the slices take 333,440 (84%). The top's 8,700 um2 of
-cells fill under a fifth of the spine and strip.
+The block is 775.872 x 484.92 um (376,234 um2, under the specification's
+380,000 um2), a ratio of 1.600, long east-west. The first pass's taller slice
+(250.398 x 221.94 um) gave 771.39 x 514.08 um, a ratio of 1.50. Since the spine
+and strip add a fixed 70.2 um to the height, the ratio is set by the slice's own
+shape, and the lower, wider slice brings it to 1.6.
 
 The spine's height is set by its east-west wiring, not by its cells. The
 densest cut lies between the west and middle columns. It carries both response
@@ -807,41 +823,8 @@ the front of the slices, which route only up to M5.
 A 48.6 um spine placed well but left 57 to 92 gcell edges short at global
 route, at its west end and beside the west channel, and narrower spines did not
 place within the slack goal. 54 um is the narrowest spine that routed
-(``runs/top_global_route.rst``, ``runs/top_outline_spine.rst``). Reaching 1.6:1
-would need fewer buses along the spine, which is an architecture change, so the
-ratio stays an open item.
+(``runs/top_global_route.rst``, ``runs/top_outline_spine.rst``).
 
-Outlines at 62% utilization
----------------------------
-
-At RTL freeze the outlines are measured again from the routed slice (run 16,
-``make utilization-btu_slice``). It holds 17,617 um2 of standard cells, 159 um2
-of taps and 13,398.4 um2 of SRAMs, 31,174 um2 in all, with fill and decap left
-out. On the present core of 53,552 um2 that is 58.2%.
-
-At 62% the core takes 31,174 / 0.62 = 50,281 um2. Keeping the core's present
-ratio of 1.131 and rounding up to whole sites (0.054 um) and rows (0.27 um)
-gives a core of 238.464 x 210.87 um (62.0%), and with the 2.16 um margin a
-slice of 242.784 x 215.19 um.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Direction
-     - Parts
-     - Size (um)
-   * - east-west
-     - 3 slices of 242.784 and 2 channels of 10.098
-     - 748.548
-   * - north-south
-     - 2 slices of 215.19, the spine of 54.0 and the port strip of 16.2
-     - 500.58
-
-That block is 748.55 x 500.58 um (374,708 um2), a ratio of 1.50. The smaller
-slice does not change the ratio, which the spine and strip set. These outlines
-are computed, not placed. The slice's nine SRAMs and its pins have
-not been laid out on the smaller core, and the layouts still use the outline
-of the table above.
 
 The node response buses climb from the north port strip to the spine centre
 over ``u_slice4`` on M7. With the requests going the other way that is about

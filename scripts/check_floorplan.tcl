@@ -18,10 +18,12 @@ proc result {name passed figure} {
 }
 
 # Targets
-# A placed slice may stand up to 8 points under the utilization target, which the clock
-# tree and hold repair still fill. Anything over the target fails.
+# Utilization is judged on the routed slice, whose clock tree and hold buffers are in,
+# and must round to the target. The block's outline ratio may stand 0.03 off.
 set utilization_target 62.0
-set utilization_tolerance 8.0
+set utilization_tolerance 0.5
+set ratio_target 1.6
+set ratio_tolerance 0.03
 set max_channel_um 12.0
 # About 1,000 flops a chain, read as 5% over at most
 set max_chain_flops 1050
@@ -83,11 +85,13 @@ foreach inst [concat $cells $macros] {
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 if {$level eq "btu_slice"} {
-  set low [expr {$utilization_target - $utilization_tolerance}]
-  result utilization [expr {$utilization <= $utilization_target && $utilization >= $low}] \
-    [format "%.1f %% (target %.0f %%, accepted %.0f to %.0f %%)" $utilization $utilization_target $low $utilization_target]
+  puts [format "INFO  %-22s %.1f %% of the core as placed" utilization $utilization]
 } else {
   puts [format "INFO  %-22s %.1f %% of the core, slices included" utilization $utilization]
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  result outline_ratio [expr {abs($ratio - $ratio_target) <= $ratio_tolerance}] \
+    [format "%.2f x %.2f um, %.3f:1 (target %.1f:1 within %.2f)" [expr {[$die dx] / double($dbu)}] \
+      [expr {[$die dy] / double($dbu)}] $ratio $ratio_target $ratio_tolerance]
 }
 
 # Macro orientation and keep-outs

@@ -1,4 +1,5 @@
-# Utilization and threshold mix of a slice layout: UTIL_DB; optional UTIL_SLVT_LIMIT in percent
+# Utilization and threshold mix of a slice layout: UTIL_DB; optional UTIL_SLVT_LIMIT in percent,
+# and UTIL_TARGET in percent or "none" for a layout without a utilization target
 
 read_db $::env(UTIL_DB)
 set block [ord::get_db_block]
@@ -32,8 +33,8 @@ set used [expr {[dict get $area cells] + [dict get $area taps] + [dict get $area
 puts [format "core %.0f um2" $core_area]
 puts [format "standard cells %d, %.0f um2; taps %.0f um2; %d macros, %.0f um2" \
   $cells [dict get $area cells] [dict get $area taps] $macros [dict get $area macros]]
-puts [format "utilization %.1f%% (cells, taps and macros over the core, fill and decap left out; target 62%%)" \
-  [expr {100.0 * $used / $core_area}]]
+set utilization [expr {100.0 * $used / $core_area}]
+puts [format "utilization %.1f%% (cells, taps and macros over the core, fill and decap left out)" $utilization]
 dict for {vt count} $counts {
   puts [format "  %-4s %6d cells, %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
 }
@@ -42,4 +43,10 @@ set limit [expr {[info exists ::env(UTIL_SLVT_LIMIT)] ? $::env(UTIL_SLVT_LIMIT) 
 set share [expr {100.0 * [dict get $counts SL] / $cells}]
 if {$share > $limit} {
   error [format "slice_utilization: SLVT holds %.1f%% of the cells, over %s%%" $share $limit]
+}
+
+# Utilization has to round to the target
+set target [expr {[info exists ::env(UTIL_TARGET)] ? $::env(UTIL_TARGET) : 62}]
+if {$target ne "none" && abs($utilization - $target) > 0.5} {
+  error [format "slice_utilization: utilization %.1f%% is more than 0.5 points off the %s%% target" $utilization $target]
 }

@@ -26,9 +26,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DF
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 
 # Floorplan
-# Core 246.08 x 217.62 um (4557 sites, 806 rows) with 2.16 um to the die edge.
-export DIE_AREA = 0 0 250.398 221.94
-export CORE_AREA = 2.16 2.16 248.238 219.78
+# Core 247.536 x 203.04 um (4584 sites, 752 rows) with 2.16 um to the die edge,
+# the outline at 62% utilization that doc/plan.rst derives.
+export DIE_AREA = 0 0 251.856 207.36
+export CORE_AREA = 2.16 2.16 249.696 205.2
 export PRE_FLOORPLAN_TCL = $(BTU_FLOW)/common/dont_use.tcl
 export MACRO_PLACEMENT_TCL = $(BTU_FLOW)/btu_slice/macros.tcl
 export MACRO_ROWS_HALO_X = 2
