@@ -3,7 +3,8 @@
 # SCAN_CHAINS lists, for each clock, the first and last chain it owns, as in
 # "clk 0 19". The flops of a clock are cut into that many stripes of equal count
 # from west to east, and each chain runs down the west half of its stripe and back
-# up the east half, so it starts and ends near the pins on the north edge.
+# up the east half, so it starts and ends near the pins on the north edge. Where
+# the flops stand in separate bands north-south, each band is cut on its own.
 # SCAN_PORT_EDGE south turns each chain over, for a level whose scan pins are on
 # the south edge.
 # SCAN_NOT_LAST holds name patterns of flops that must not end a chain, such as
@@ -103,16 +104,63 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
   dict unset flops $clock
   set chains [expr {$last - $first + 1}]
 
-  set by_x {}
+  # Bands: a stretch of more than 50 um north-south without a flop of this clock,
+  # such as a row of slices between the top's spine and its port strip, splits the
+  # flops into bands, and each band gets chains of its own in proportion to its
+  # flops. A chain then never crosses the stretch, and no functional net of a flop
+  # reaches across it to the next flop's scan input.
+  set by_y {}
   foreach inst $members {
     lassign [centre $inst] x y
-    lappend by_x [list $x $y $inst]
+    lappend by_y [list $x $y $inst]
   }
-  set by_x [lsort -integer -index 0 $by_x]
-  set total [llength $by_x]
+  set by_y [lsort -integer -index 1 $by_y]
+  set gap [expr {50 * [$block getDefUnits]}]
+  set bands {}
+  set band {}
+  set previous ""
+  foreach entry $by_y {
+    if {$previous ne "" && [lindex $entry 1] - $previous > $gap} {
+      lappend bands $band
+      set band {}
+    }
+    lappend band $entry
+    set previous [lindex $entry 1]
+  }
+  lappend bands $band
+  if {[llength $bands] > $chains} {
+    set bands [list $by_y]
+  }
+  set total [llength $by_y]
+
+  set shares {}
+  foreach band $bands {
+    lappend shares [expr {max(1, round(double($chains) * [llength $band] / $total))}]
+  }
+  set largest [lsearch -exact $shares [tcl::mathfunc::max {*}$shares]]
+  lset shares $largest [expr {[lindex $shares $largest] + $chains - [tcl::mathop::+ {*}$shares]}]
+
+  # Stripes of each band, numbered from west to east over all bands
+  set stripes {}
+  foreach band $bands share $shares {
+    set band [lsort -integer -index 0 $band]
+    set count [llength $band]
+    for {set part 0} {$part < $share} {incr part} {
+      set stripe [lrange $band [expr {$part * $count / $share}] [expr {($part + 1) * $count / $share - 1}]]
+      set sum 0
+      foreach entry $stripe {
+        incr sum [lindex $entry 0]
+      }
+      lappend stripes [list [expr {$sum / max(1, [llength $stripe])}] $stripe]
+    }
+  }
+  set stripes [lsort -integer -index 0 $stripes]
+  if {[llength $bands] > 1} {
+    puts "scan_stitch: $clock flops in [llength $bands] bands of [join [lmap band $bands {llength $band}] {, }], with [join $shares {, }] chains"
+  }
 
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set stripe [lrange $by_x [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+    set stripe [lindex $stripes $chain 1]
     set half [expr {[llength $stripe] / 2}]
     set down [lsort -integer -decreasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
     set up [lsort -integer -index 1 [lrange $stripe $half end]]

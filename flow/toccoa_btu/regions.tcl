@@ -42,6 +42,22 @@ set fences [list \
     {^u_node_ret\.(rsp_valid_q|ready_q|ready_ahead_q|backlog_q|turn_q|running_q)}
   }]
 
+# Response stage 1 takes the node data straight from the ports, so each bank's data
+# registers (bits 0 to 511 for bank 0, 512 to 1023 for bank 1) stand in the port
+# strip along that bank's pins (see pins.tcl), beside the ready fence. Left free,
+# the placer pulled them toward stage 2 in the spine, and the port path missed setup
+# by 88 ps after placement. The fences take only the strip's northern 5 um, because
+# the logic of the ready fence next to them has to find room in the strip too.
+set bank_span [span 240]
+set response_low [expr {$strip_high - [span 5]}]
+lappend fences \
+  response0 [list [list [expr {$centre - $bank_span}] $response_low [expr {$centre - [span 15]}] $strip_high]] {
+    {^u_node_ret\.rsp_data_q\[([0-9]|[1-9][0-9]|[1-4][0-9][0-9]|50[0-9]|51[01])\]}
+  } \
+  response1 [list [list [expr {$centre + [span 15]}] $response_low [expr {$centre + $bank_span}] $strip_high]] {
+    {^u_node_ret\.rsp_data_q\[(51[2-9]|5[2-9][0-9]|[6-9][0-9][0-9]|10[01][0-9]|102[0-3])\]}
+  }
+
 # Each column's beat register stands across the spine at its two slices' beat pins
 # (near the column's west corner), and each slice's reset register at the middle of
 # its own pin edge. The long wires along the spine then run between registers.
@@ -97,6 +113,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The register's output is inverted on its way to the slice. Left free, that inverter
+# was put over the slice by global placement and legalized into the port strip, 210 um
+# from both its ends, so it joins the register's fence.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "btu_slice" || ![regexp {(\d+)$} [$inst getName] -> index]} {
+    continue
+  }
+  set net [[$inst findITerm rst_n] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$driver getMaster] getType] eq "CORE" && [$driver getGroup] eq "NULL"} {
+      [dict get $members slice$index] addInst $driver
+    }
+  }
+}
+
 dict for {name group} $members {
-  utl::info FLW 931 "Fence $name holds [llength [$group getInsts]] registers."
+  utl::info FLW 931 "Fence $name holds [llength [$group getInsts]] cells."
 }
