@@ -42,6 +42,17 @@ check-floorplan-%: def-%-3_place
 # Hand-off views of both levels, from their final stages
 handoff: handoff-btu_slice handoff-toccoa_btu
 
+# Picture of a saved stage with each unit's registers in a colour of their own:
+# make unit-picture-btu_slice-6_final PICTURE=runs/NAME.png
+PYTHON_EXE ?= python3
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+unit-picture-%: def-%
+	$(eval level := $(firstword $(subst -, ,$*)))
+	$(eval stage := $(lastword $(subst -, ,$*)))
+	$(PYTHON_EXE) scripts/unit_picture.py $(call flow_results,$(level))/$(stage).def $(PICTURE) 900 \
+	  $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(ASAP7_LEF)/fakeram7_64x256.lef \
+	  $(ASAP7_LEF)/fakeram_256x128.lef $(SLICE_VIEWS)/btu_slice.lef
+
 # Whole sign-off, slice first since the top takes its views. Every check runs, and
 # any that fails fails the target.
 signoff:

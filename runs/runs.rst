@@ -98,6 +98,11 @@ toccoa_btu grt, g10       5_1_grt    -197.2    -60,137              1 (c)
 toccoa_btu route, r03     6_final    -194.1    -45,796   -14.0      1 (c)     25   16,260
 btu_slice route, u62      6_final    +13.0     0         +0.5       0 (b)     0    17,832, 62%
 toccoa_btu grt, g11       5_1_grt    -182.5    -34,441              1 (c)
+btu_slice route, s1       6_final    +25.5     0         +2.9       0 (b)     0    17,752, 62%
+toccoa_btu place, p31     3_place    -909.5    -44,862
+toccoa_btu place, p32     3_place    -168.7    -365
+toccoa_btu place, p33     3_place    -167.1    -417
+toccoa_btu place, p34     3_place    -33.1     -119
 ========================  =========  ========  ========  =========  ========  ===  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -163,4 +168,11 @@ route left 2,463 markers (``top_clock_tree.rst``).
 
 u62 is the slice flow at the outline that 62% utilization gives
 (``btu_slice_route_u62.rst``), a trial that the flow has not taken over.
+
+s1 is the slice at the 62% outline (``btu_slice_route_s1.rst``). p31 to p34
+place the top on it, from the RTL of r03: p31 fences the response path's first
+stage over the port strip's whole height, which leaves the ready logic no room
+(-909.5 ps), p32 gives the fences only the strip's northern 5 um, p33 keeps
+each scan chain within its band of flops, and p34 fences each slice's reset
+inverter with its register. p34 is the flow at commit 6346389.
 
