@@ -1,6 +1,6 @@
 # Flat timing of the routed block and its six slices, one mode and corner a session
 # FLAT_MODE (func or shift), FLAT_CORNER (slow or fast), FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
-# FLAT_SLICE_NETLIST, FLAT_SLICE_SPEF
+# FLAT_SLICE_NETLIST, FLAT_SLICE_SPEF, FLAT_CONTEXTS (slice port report)
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -51,6 +51,56 @@ puts [format "  setup  WNS %8.1f ps  TNS %10.1f ps" {*}$setup]
 puts [format "  hold   WNS %8.1f ps  TNS %10.1f ps" {*}$hold]
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
+
+# Slice port contexts
+# Each slice copy's clock at its pin and at its registers, and the worst arrival
+# and required times at each of its pins, for the budget table. The registers'
+# clock is taken as the budgets take it: each rising-edge flop at the midpoint of
+# its early and late arrival, macros left out, then the mean over the copy.
+set contexts [open $::env(FLAT_CONTEXTS) w]
+puts $contexts "mode $mode"
+puts $contexts "corner $corner"
+puts $contexts [format "period %.1f" [get_property [get_clocks clk] period]]
+puts $contexts [format "slack setup %.1f hold %.1f" [lindex $setup 0] [lindex $hold 0]]
+
+set sinks [dict create]
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {![regexp {^(u_slice\d)/} [get_full_name $pin] -> slice]} {
+    continue
+  }
+  if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+    continue
+  }
+  set middle [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  dict lappend sinks $slice $middle
+}
+
+proc context_time {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e9} {
+    return none
+  }
+  return [format %.1f $value]
+}
+
+for {set index 0} {$index < 6} {incr index} {
+  set slice u_slice$index
+  set middles [dict get $sinks $slice]
+  set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+  set clock [get_pins $slice/clk]
+  puts $contexts [format "clock %s pin %s %s registers %d %.1f" $slice \
+    [context_time $clock arrival_min_rise] [context_time $clock arrival_max_rise] [llength $middles] $mean]
+  foreach pin [get_pins $slice/*] {
+    set port [get_name $pin]
+    if {$port eq "clk"} {
+      continue
+    }
+    set times [lmap property {arrival_max arrival_min required_max required_min} { context_time $pin $property }]
+    puts $contexts "port $slice $port [get_property $pin direction] $times"
+  }
+}
+puts $contexts end
+close $contexts
 
 if {$mode ne "func"} {
   exit
