@@ -16,6 +16,8 @@ help:
 	@echo "make place-LEVEL         layout of LEVEL through placement (btu_slice, toccoa_btu)"
 	@echo "make early-LEVEL         early sign-off of LEVEL on its placed DEF"
 	@echo "make check-floorplan-LEVEL  floorplan and scan targets of LEVEL"
+	@echo "make budget-table        slice budget table from the flat timing reports, with proposed budgets"
+	@echo "make budget-apply        the proposed budgets written into the slice's SDC, then the table again"
 	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make signoff             every level from a clean checkout to GDS, the own checks, then sign-off"
 
@@ -38,6 +40,47 @@ early-%: def-%-3_place
 
 check-floorplan-%: def-%-3_place
 	FLOORPLAN_LEVEL=$* $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# Slice budget table from the flat timing reports, with new budgets proposed at
+# BUDGET_MARGIN. The same reports, doctored six ways, must fail first.
+BUDGET_TABLE ?= doc/budget_table.rst
+BUDGET_MARGIN ?= 20
+BUDGET_RUNS ?= the last flat timing run
+BUDGET_DOCTORED := $(TOP_CHECKS)/doctored
+budget_table = tclsh scripts/budget_table.tcl $(TOP_CHECKS) $(SLICE_FINAL)/6_final.v $(BUDGET_TABLE) -runs "$(BUDGET_RUNS)" \
+  -propose $(BUDGET_MARGIN) $(TOP_CHECKS)/budget_proposal.txt
+
+.PHONY: budget-table budget-apply
+budget-table:
+	rm -rf $(BUDGET_DOCTORED)
+	mkdir -p $(BUDGET_DOCTORED)
+	cp $(TOP_CHECKS)/contexts_func_slow.txt $(TOP_CHECKS)/contexts_func_fast.txt $(TOP_CHECKS)/contexts_shift_fast.txt \
+	  $(BUDGET_DOCTORED)/
+	test -f $(TOP_CHECKS)/contexts_shift_slow.txt
+	cd $(BUDGET_DOCTORED) && \
+	  sed -i -e '/^port u_slice3 nrsp1_valid /d' -e 's/^slack setup [-0-9.]* /slack setup -1.0 /' contexts_func_slow.txt && \
+	  sed -i -e 's/^\(port u_slice0 bm_valid input\) [-0-9.]*/\1 late/' contexts_func_fast.txt && \
+	  for report in contexts_func_slow.txt contexts_func_fast.txt; do \
+	    awk '$$3 == "lf_credit" { $$5 = "-5000.0" } $$2 == "u_slice1" && $$3 == "bm_last" { $$5 = sprintf("%.1f", $$5 + 2000) } 1' \
+	      $$report > edited.txt && mv edited.txt $$report; \
+	  done
+	if tclsh scripts/budget_table.tcl $(BUDGET_DOCTORED) $(SLICE_FINAL)/6_final.v $(BUDGET_DOCTORED)/table.rst \
+	  2> $(BUDGET_DOCTORED)/faults.txt; then echo "budget table passed doctored reports"; exit 1; fi
+	grep -q "contexts_shift_slow.txt: missing" $(BUDGET_DOCTORED)/faults.txt
+	grep -q "u_slice3/nrsp1_valid missing" $(BUDGET_DOCTORED)/faults.txt
+	grep -q "unparsed line: port u_slice0 bm_valid input late" $(BUDGET_DOCTORED)/faults.txt
+	grep -q "func setup: bm_last lies outside its budget" $(BUDGET_DOCTORED)/faults.txt
+	grep -q "func setup: the budget of lf_credit is more than 85 ps looser" $(BUDGET_DOCTORED)/faults.txt
+	grep -q "func slow: flat timing is not clean" $(BUDGET_DOCTORED)/faults.txt
+	echo "doctored reports fail: $$(wc -l < $(BUDGET_DOCTORED)/faults.txt) faults"
+	$(budget_table) 2> $(TOP_CHECKS)/budget_faults.txt || { echo "faults: $(TOP_CHECKS)/budget_faults.txt"; exit 1; }
+
+# The proposal written into the slice's SDC, then the table again against it
+budget-apply:
+	$(budget_table) -apply 2> $(TOP_CHECKS)/budget_faults.txt || true
+	! grep "can't set\|value to change" $(TOP_CHECKS)/budget_faults.txt
+	git diff --stat constraints
+	$(MAKE) --no-print-directory budget-table
 
 # Hand-off views of both levels, from their final stages
 handoff: handoff-btu_slice handoff-toccoa_btu
@@ -62,7 +105,7 @@ signoff:
 	$(MAKE) def-toccoa_btu-6_final views-toccoa_btu
 	status=0; \
 	$(MAKE) -k utilization-btu_slice clock-btu_slice scan-shift-btu_slice reset-x-btu_slice equivalence-btu_slice \
-	  flat-timing-toccoa_btu scan-shift-toccoa_btu reset-x-toccoa_btu equivalence-toccoa_btu || status=1; \
+	  flat-timing-toccoa_btu budget-table scan-shift-toccoa_btu reset-x-toccoa_btu equivalence-toccoa_btu || status=1; \
 	signoff run signoff/btu_slice.toml -j 4 || status=1; \
 	signoff run signoff/toccoa_btu.toml -j 6 || status=1; \
 	exit $$status
