@@ -1134,4 +1134,78 @@ Budgets
      - 1,993 measured
    * - slice budget looser than its worst context
      - 85 ps
-     - rebudgeted once from flat timing
+     - worst context plus 20 ps, rebudgeted once from flat timing
+
+
+Worst context of a slice port
+-----------------------------
+
+A slice port's context is what one placed copy of the slice sees at that pin in
+flat timing of both levels with their extracted wires. We count it from the
+copy's own clock, taken as the budgets take it: each flop's clock pin at the
+midpoint of its early and late arrival with the block's derates, averaged over
+the copy's flops (SRAMs left out). Call that time *M*. Arrival and required
+times at the pin are the worst over rise and fall, and the period and
+uncertainties are the slice SDC's (847 ps or 5 ns, 25 ps setup, 8 ps hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port and check
+     - Context
+     - Inside the budget when
+     - Looser than the context by
+   * - input, setup
+     - latest arrival at the pin minus *M*
+     - context <= ``-max``
+     - ``-max`` minus context
+   * - input, hold
+     - earliest arrival at the pin minus *M*
+     - context >= ``-min``
+     - context minus ``-min``
+   * - output, setup
+     - *M* + period - setup uncertainty - latest required time at the pin
+     - context <= ``-max``
+     - ``-max`` minus context
+   * - output, hold
+     - *M* + hold uncertainty - earliest required time at the pin
+     - context >= ``-min``
+     - context minus ``-min``
+   * - ``clk``
+     - midpoint of the early and late arrival at the pin
+     - context <= source latency
+     - latency minus context
+
+An output's context is thus the output delay that the top really leaves after
+the pin, counted as ``set_output_delay`` counts it. A port's worst context is
+the latest of its six copies at the slow and fast corners for setup and for the
+clock, and the earliest for hold, in each mode. Setup is worst at SS. Hold is
+worst at FF for most ports but at SS for some outputs (``u_slice3/ho_data[1]``
+in ``top-r03``), so both corners are searched.
+
+A budget is looser than a context when it asks more of the slice than any copy
+needs: a larger ``-max``, a smaller ``-min`` or a longer latency. On the hold
+side a loose ``-min`` makes the slice pad paths for a race that no copy has,
+which costs buffers and setup margin, so both sides are held to 85 ps. Each
+port is judged with its own worst context, not its group's, so the ports of
+one group must see contexts within 85 ps of one another, less the margin. A
+group that spreads wider needs a change in the floorplan or the clock tree,
+because a wider budget would only move the fault to the other rule.
+``scan_en`` is held by case analysis in both modes and has no budget.
+
+For example, ``u_slice3/nrsp1_data[185]`` arrives at 1,480.4 ps at SS in
+``top-r03``, and that copy's *M* is 727.6 ps, so its context is 752.8 ps
+against a budget of 130 ps. The port lies 622.8 ps outside its budget.
+
+``make flat-timing-toccoa_btu`` writes the arrival and required times of every
+slice pin and each copy's clock into ``contexts_MODE_CORNER.txt`` beside its
+logs, and ``make budget-table`` turns them into *Slice budget table*. It fails
+when a port lies outside its budget, a budget is more than 85 ps looser, flat
+timing has negative slack, or a report, port or line is missing or can't be
+read. It also proposes each group's worst context plus 20 ps
+(``BUDGET_MARGIN``), and ``make budget-apply`` writes the proposal into the
+slice's SDC. The margin covers the small shift of the contexts when the slice
+is laid out again under its new budgets and leaves 65 ps for the spread inside
+a group. A budget that both modes share takes the worse of their two
+proposals, and the scan budget, which one variable gives to ``scan_in`` and
+``scan_out``, takes the larger of theirs.
