@@ -151,9 +151,9 @@ in this hand-off compares the first budgets with ``top-r03`` and fails. No
 group meets its setup budget there. The top's registers on the slice ports do
 not stand next to the pins as planned. The three worst input paths that we
 traced take six to eleven cells and 390 to 580 ps from the top register's
-output to the slice pin, and the top's tree reaches the slice pins at about
-500 ps at SS against the assumed 300 ps. The set is rebudgeted
-once the top routes with its new tree and collection paths.
+output to the slice pin, and the top's tree reaches the slice pins at 462 to
+501 ps at SS against the assumed 300 ps. The set is rebudgeted once the top
+routes with its new tree and collection paths.
 
 To place the slice somewhere else, keep its views and constraints and treat
 each budget as a contract on the new parent. Every input must arrive within

@@ -14,9 +14,10 @@ Result
 ------
 
 Every group misses its setup budget by hundreds of picoseconds, and the clock
-reaches the slice pins about 200 ps after the source latency that the SDC
-assumes. Counted by port, mode and side, 3,806 ports lie outside their budget
-and 1,078 hold budgets are more than 85 ps looser than their worst context.
+reaches the slice pins 162 to 201 ps after the source latency that the SDC
+assumes (461.6 to 501.0 ps at SS). Counted by port, mode and side, 3,806
+ports lie outside their budget and 1,078 hold budgets are more than 85 ps
+looser than their worst context.
 The functional mode follows, with ``-max`` as setup and ``-min`` as hold. The
 shift mode differs only in the scan budgets.
 
