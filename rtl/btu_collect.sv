@@ -24,7 +24,7 @@ module btu_collect (
 
   import btu_pkg::*;
 
-  btu_merge #(.WIDTH(LEAF_BITS)) u_leaf (
+  btu_merge #(.WIDTH(LEAF_BITS), .EAST(1'b1)) u_leaf (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
@@ -37,7 +37,7 @@ module btu_collect (
     .sent     (leaf_sent)
   );
 
-  btu_merge #(.WIDTH(HANDOFF_BITS)) u_handoff (
+  btu_merge #(.WIDTH(HANDOFF_BITS), .EAST(1'b0)) u_handoff (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),

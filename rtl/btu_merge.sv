@@ -1,10 +1,12 @@
-// Round-robin merge of the six slices' record streams onto one valid/ready port.
-// Each slice sends against credits for a small queue here, and the port side is
-// an output register with a skid register behind it. The queues are popped
-// only while the skid register is empty, so the port's ready never reaches the
-// queues or the slices.
+// Round-robin merge of the six slices' record streams onto one valid/ready port
+// at one end of the spine. Each slice sends against credits for a small queue
+// here, through a register at its own column's pins and, from the column two
+// pitches away, a second one at the middle column. The port side is an output
+// register with a skid register behind it, and the queues are popped only while
+// the skid register is empty, so the port's ready never reaches the slices.
 module btu_merge #(
-  parameter int WIDTH = 160
+  parameter int WIDTH = 160,
+  parameter bit EAST = 1'b1
 ) (
   input  logic                                          clk,
   input  logic                                          rst_n,
@@ -22,8 +24,17 @@ module btu_merge #(
 
   import btu_pkg::*;
 
-  logic [NUM_SLICES-1:0]            in_valid_q;
-  logic [NUM_SLICES-1:0][WIDTH-1:0] in_data_q;
+  localparam int COLUMNS = 3;
+  localparam int ROWS = NUM_SLICES / COLUMNS;
+  localparam int FAR = EAST ? 0 : COLUMNS - 1;
+  localparam int FAR_DEPTH = OUT_QUEUE_DEPTH + 1;
+  localparam int COUNT_BITS = $clog2(FAR_DEPTH + 1);
+
+  logic [COLUMNS-1:0][ROWS-1:0]            column_valid;
+  logic [COLUMNS-1:0][ROWS-1:0][WIDTH-1:0] column_data;
+  logic [NUM_SLICES-1:0]                   push;
+  logic [NUM_SLICES-1:0][WIDTH-1:0]        push_data;
+
   logic [NUM_SLICES-1:0]            waiting;
   logic [NUM_SLICES-1:0][WIDTH-1:0] queue_head;
   logic [NUM_SLICES-1:0]            pick;
@@ -39,23 +50,126 @@ module btu_merge #(
   logic                             out_clk;
   logic                             skid_clk;
 
-  // Slice port registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid_q <= '0;
-    end else begin
-      in_valid_q <= in_valid;
+  // Column registers
+  //
+  // The record pins of a column's north and south slice face each other across
+  // the spine, and the column's register stands between them. A column within
+  // one pitch of the merge writes its queues from there. The far column's
+  // records go on through a pass register at the middle column, so no wire
+  // spans more than one pitch in a cycle. Each slice's credit register stands
+  // with the register that writes its queue, which keeps the credit's wires
+  // within one pitch too.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    localparam int DISTANCE = EAST ? COLUMNS - 1 - c : c;
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      localparam int SLICE = r * COLUMNS + c;
+
+      logic             record_clk;
+      logic             valid_q;
+      logic [WIDTH-1:0] data_q;
+
+      btu_clock_gate u_gate (
+        .clk    (clk),
+        .en     (in_valid[SLICE]),
+        .test_en(scan_en),
+        .gclk   (record_clk)
+      );
+
+      always_ff @(posedge record_clk) begin
+        data_q <= in_data[SLICE];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          valid_q <= 1'b0;
+        end else begin
+          valid_q <= in_valid[SLICE];
+        end
+      end
+
+      assign column_valid[c][r] = valid_q;
+      assign column_data[c][r] = data_q;
+
+      if (DISTANCE <= 1) begin : g_credit
+        logic credit_q;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            credit_q <= 1'b0;
+          end else begin
+            credit_q <= pop[SLICE];
+          end
+        end
+
+        assign push[SLICE] = valid_q;
+        assign push_data[SLICE] = data_q;
+        assign in_credit[SLICE] = credit_q;
+      end
     end
-    in_data_q <= in_data;
+
+    // The pass register adds a cycle to the far slices' credit loop, which four
+    // credits no longer cover at one record per cycle. So their queues get one
+    // entry more, and a credit goes back as soon as a record comes in while an
+    // entry is spare, instead of when one frees. owed_q counts the slice's
+    // records whose credit is still here, and spare_q the entries that no
+    // credit has promised.
+    if (DISTANCE == 1) begin : g_pass
+      for (genvar r = 0; r < ROWS; r++) begin : g_row
+        localparam int SLICE = r * COLUMNS + FAR;
+
+        logic                   pass_clk;
+        logic                   valid_q;
+        logic [WIDTH-1:0]       data_q;
+        logic [COUNT_BITS-1:0]  owed_q;
+        logic [COUNT_BITS-1:0]  spare_q;
+        logic                   credit;
+        logic                   credit_q;
+
+        btu_clock_gate u_gate (
+          .clk    (clk),
+          .en     (column_valid[FAR][r]),
+          .test_en(scan_en),
+          .gclk   (pass_clk)
+        );
+
+        always_ff @(posedge pass_clk) begin
+          data_q <= column_data[FAR][r];
+        end
+
+        assign credit = (owed_q != '0 || valid_q) && (spare_q != '0 || pop[SLICE]);
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            valid_q <= 1'b0;
+            owed_q <= '0;
+            spare_q <= COUNT_BITS'(FAR_DEPTH - OUT_QUEUE_DEPTH);
+            credit_q <= 1'b0;
+          end else begin
+            valid_q <= column_valid[FAR][r];
+            owed_q <= owed_q + COUNT_BITS'(valid_q) - COUNT_BITS'(credit);
+            spare_q <= spare_q + COUNT_BITS'(pop[SLICE]) - COUNT_BITS'(credit);
+            credit_q <= credit;
+          end
+        end
+
+        assign push[SLICE] = valid_q;
+        assign push_data[SLICE] = data_q;
+        assign in_credit[SLICE] = credit_q;
+      end
+    end
   end
 
+  // Queues
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_queue
-    btu_queue #(.WIDTH(WIDTH), .DEPTH(OUT_QUEUE_DEPTH)) u_queue (
+    localparam int DEPTH = (s % COLUMNS == FAR) ? FAR_DEPTH : OUT_QUEUE_DEPTH;
+
+    btu_queue #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_queue (
       .clk      (clk),
       .rst_n    (rst_n),
       .scan_en  (scan_en),
-      .push     (in_valid_q[s]),
-      .push_data(in_data_q[s]),
+      .push     (push[s]),
+      .push_data(push_data[s]),
       .pop      (pop[s]),
       .not_empty(waiting[s]),
       .head_data(queue_head[s])
@@ -82,14 +196,6 @@ module btu_merge #(
       if (pick[s]) begin
         merge_data = merge_data | queue_head[s];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_credit <= '0;
-    end else begin
-      in_credit <= pop;
     end
   end
 
@@ -130,6 +236,21 @@ module btu_merge #(
 
   always_ff @(posedge skid_clk) begin
     skid_data_q <= merge_data;
+  end
+
+  // Checks
+  //
+  // A record on a slice's port reaches its queue unchanged and in order one
+  // cycle later, or two from the far column. The window has at most two cycles,
+  // so the two past samples of rst_n cover it.
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_check_slice
+    localparam int DELAY = (s % COLUMNS == FAR) ? 2 : 1;
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      $past(rst_n) && $past(rst_n, DELAY) |-> push[s] == $past(in_valid[s], DELAY));
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      push[s] |-> push_data[s] == $past(in_data[s], DELAY));
   end
 
 endmodule

@@ -56,7 +56,19 @@ module btu_queue #(
   end
 
   assign not_empty = count_q != '0;
-  assign head_data = entry[rd_q];
+
+  // Head read
+  //
+  // A select over the entries rather than entry[rd_q], so that a depth that is
+  // not a power of two has no read past the end.
+  always_comb begin
+    head_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (rd_q == PTR_BITS'(e)) begin
+        head_data = entry[e];
+      end
+    end
+  end
 
   // Checks
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count_q != COUNT_BITS'(DEPTH) || pop);
