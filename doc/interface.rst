@@ -271,7 +271,9 @@ Leaf records and hand-offs
 The east port sends at most one leaf record per cycle, and the west port at
 most one hand-off per cycle. The block drops neither. While ``leaf_ready`` or
 ``handoff_ready`` stays low, the block stops starting visits that could need
-room in the full queue.
+room in the full queue. The top then holds up to four records of each slice,
+five of the slices farthest from the port (*Slice ports*), and two more in the
+port's output and skid registers. The rest wait in the slices' own queues.
 
 For each beam, the leaf records appear in the order the reference model
 computes. Exactly one of them has the last flag, and it is the beam's final
@@ -807,7 +809,21 @@ credits:
   the slice's backlog is empty. An assertion in the slice checks that the
   backlog never overflows.
 * The slice starts with 4 leaf credits and 4 hand-off credits
-  (``OUT_QUEUE_DEPTH``) and spends one per record.
+  (``OUT_QUEUE_DEPTH``) and spends one per record. At most one credit pulse
+  arrives per cycle on each of ``lf_credit`` and ``ho_credit``, and the slice
+  never holds more than 4 credits.
+* A record on ``lf_*`` or ``ho_*`` in cycle ``t`` is written into the top's
+  queue for the slice at the end of cycle ``t + 1``, and leaves the block port
+  in cycle ``t + 3`` at the earliest. Records of the column two pitches from
+  their merge take one cycle more: leaf records of ``u_slice0`` and
+  ``u_slice3``, and hand-offs of ``u_slice2`` and ``u_slice5``. No latency
+  bound applies to leaf records or hand-offs.
+* The top's queue holds 4 records for each slice and 5 for the slices of that
+  far column. The credit pulse comes in the cycle after the top reads a record
+  from the queue for the block port. For a far slice it comes in the cycle
+  after a record is written instead, while an entry is left that no credit
+  has promised, so the slice's credits come back as fast as from the nearer
+  columns.
 * ``ev_split`` and ``ev_overflow`` pulse at most once per cycle each. Their
   timing relative to the records is free.
 * The hand-off sequencer takes one cycle to load each job before it sends the

@@ -303,7 +303,8 @@ Top units
        the mirror of each slice's response backlog.
    * - ``btu_collect``
      - Round-robin merge of the six leaf streams to the east port and of the
-       six hand-off streams to the west port.
+       six hand-off streams to the west port. Each stream enters through a
+       register at its slice column's pins.
    * - ``btu_apb_regs``
      - APB registers on ``pclk``. Configuration crosses to the core by a
        request and acknowledge handshake, and so do counter reads.
@@ -488,6 +489,82 @@ extra cycles to the east columns change neither the credit count nor
 the two beats of a beam still reach their slice on consecutive cycles.
 
 
+Record collection path
+======================
+
+A slice's leaf pins sit at the east end of its spine edge and its hand-off
+pins at the west end. The leaf merge stands at the spine's east end next to
+the east port, and the hand-off merge at the west end. Each merge used to take
+all six streams into port registers of its own, so a record from the far
+column crossed about 450 um of spine in the cycle after it left the slice.
+Flat timing of ``top-r03`` missed setup by 189.8 ps on that wire, from
+``u_slice3``'s ``lf_data`` into the leaf merge (record *Top detailed route*),
+and by 175.5 ps on the hand-offs of ``u_slice2``.
+
+Every record now enters the top in a column register that stands across the
+spine between the record pins of its column's two slices, which face each
+other at the same x. A column within one pitch of its merge writes the merge's
+queues from there. The far column's records go through a pass register at the
+middle column first, so no wire along the spine spans more than one pitch. In
+``top-r03`` the leaf pins of columns 0, 1 and 2 are at x = 228, 488 and
+749 um and the leaf queues at about 650 to 735 um. The hand-off pins are at
+x = 53, 313 and 574 um and the hand-off queues at about 55 to 150 um. So
+column 1 is about 200 um from its queues and the far column about 450 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Slices
+     - Leaf records (``u_collect.u_leaf``)
+     - Hand-offs (``u_collect.u_handoff``)
+   * - 0 (west)
+     - ``u_slice0``, ``u_slice3``
+     - ``g_column[0]``, then ``g_column[1].g_pass``
+     - ``g_column[0]``
+   * - 1
+     - ``u_slice1``, ``u_slice4``
+     - ``g_column[1]``
+     - ``g_column[1]``
+   * - 2 (east)
+     - ``u_slice2``, ``u_slice5``
+     - ``g_column[2]``
+     - ``g_column[2]``, then ``g_column[1].g_pass``
+
+A record on a slice's port in cycle ``t`` is written into its queue at the end
+of cycle ``t + 1``, or ``t + 2`` through a pass register, and can leave the
+block port in cycle ``t + 3`` or ``t + 4``. The merges' own port registers
+gave ``t + 3`` for every slice. Each column and pass register has its own
+clock gate, which opens only for an arriving record.
+
+Each slice's credit register stands with the register that writes its queue,
+so the credit's wires are within one pitch too. A slice spends a credit in
+cycle 0 and its output register sends the record in cycle 1. The column
+register writes the queue in cycle 2, the merge can read it in cycle 3, the
+credit register pulses in cycle 4, and the slice's input register takes the
+pulse in cycle 5. The credit can be spent again in cycle 6, so four credits
+let one slice send four records in six cycles when the port is free. The pass
+register would add a cycle to this loop and cut the far column's slices to
+four records in seven. Their queues therefore hold five records, and the merge
+returns a credit as soon as a record is written while an entry is spare,
+rather than when one is read. For each far slice it counts the credits it owes
+and the entries that no credit has promised, and it returns a credit in a
+cycle when one is owed or a record arrives, and an entry is spare or one is
+read. The queue's records, the spare entries and the slice's side (its
+credits, the records on their way in and the credits on their way back) always
+add up to five, so the queue cannot overflow, and the slice never holds more
+than its four credits. With the port stalled the far slice's queue fills to
+five, and the other slices' queues to four.
+
+The column, pass and credit registers are reset with the collector, in the
+same cycle as the slices, since both resets are registered copies four edges
+after ``rst_n``. A record on its way is dropped with the queues' contents, and
+every slice starts again with four credits against empty queues. A column
+register therefore never sees its slice in reset on its own. The assertions
+in ``btu_merge`` check that every record of a slice reaches its queue
+unchanged and in order, exactly one or two cycles after the slice's port.
+
+
 Node response path
 ==================
 
@@ -644,11 +721,15 @@ The target is 1,950 visits per 1,000 cycles in the workload's steady window,
 asked equally often through the whole run. The first workload layout balanced
 the banks only in total, so its steady window sent 51.6% of the visits to one
 bank, and the block measured 1,935. The bank-balanced layout of the case sets
-measures 1,993, with bank 0 answering in 9,863 and bank 1 in 9,838 of the
-window's 9,885 cycles (``signoff run signoff/toccoa_btu.toml --only design,bench``,
-figure ``bench_visits_per_kcycle``). The dense set shows the east port as the
-limit: 993 leaf records and 434 visits per 1,000 cycles (figures
-``bench_dense_leaf_per_kcycle`` and ``bench_dense_visits_per_kcycle``).
+measures 1,980 with the collector's column registers, with bank 0 answering in
+9,928 and bank 1 in 9,888 of the window's 10,007 cycles
+(``signoff run signoff/toccoa_btu.toml --only design,bench``, figure
+``bench_visits_per_kcycle``). The dense set shows the east port as the limit:
+991 leaf records and 434 visits per 1,000 cycles (figures
+``bench_dense_leaf_per_kcycle`` and ``bench_dense_visits_per_kcycle``). Before
+the column registers the same runs gave 1,993, 993 and 434. Over bench seeds 1
+to 8 in the simulator the workload gives 1,980 to 1,998 visits and the dense
+set 991 to 1,000 leaf records per 1,000 cycles, with or without them.
 
 The one-entry backlog keeps the two banks from holding each other up. Without
 it, with one bank held on every same-slice conflict and independent tag orders
@@ -715,10 +796,14 @@ The 64 slots' current entries and split decisions, with the output queues
 no lane count changes them. Six lanes would also exceed the 100,000 cells that
 the slice's sign-off is planned for.
 
-The top's own logic is 45,728 cells with 23,049 registers
-(``make synth-toccoa_btu`` on the RTL at freeze, planned 35,000 cells). The
-collector's queues and output stages and the response path's 512-bit stages
-hold most of the registers.
+The top's own logic is 47,925 cells with 24,237 registers
+(``make synth-toccoa_btu``, planned 35,000 cells). At freeze it was 45,728
+cells with 23,049 registers. The collector's column registers took the place
+of its port registers one for one, and the 1,188 registers added since are the
+four pass registers (576 bits), the far slices' fifth queue entries (576) and
+their valid bits, credit counters and wider pointers. The collector's queues
+and output stages and the response path's 512-bit stages hold most of the
+registers.
 
 
 Floorplan
@@ -841,7 +926,10 @@ cycle of its own. Each column's beat register and response stage 4 stand
 between the pins of the column's two slices, and each slice's last reset
 register stands next to its own pins. Stage 4 is driven from stage 3 at the
 centre, and each beat register from the send register or the column to its
-west.
+west. Each column's leaf and hand-off registers stand across the spine at the
+column's leaf and hand-off pins, and the pass registers with the middle
+column's, each with the credit registers of the slices it serves
+(*Record collection path*).
 
 Pins
 ----
@@ -1131,7 +1219,7 @@ Budgets
      - exactly ``12 + PASSES``, 15 from the slice's input port
    * - visits per 1,000 cycles in the workload
      - at least 1,950
-     - 1,993 measured
+     - 1,980 measured
    * - slice budget looser than its worst context
      - 85 ps
      - worst context plus 20 ps, rebudgeted once from flat timing
