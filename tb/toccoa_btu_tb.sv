@@ -1148,9 +1148,10 @@ module toccoa_btu_tb;
   endtask
 
   // Geometry run, third part. The east port stalls, and every slice gets 18 leaf records from
-  // single visits that reserve at most two records more than they write. The top holds 4 to 6
-  // of them (the slice's 4 leaf credits and the port's output and skid registers), so 2 to 4
-  // records of room stay in the slice's 16-record queue. Nine beams per slice whose node has six
+  // single visits that reserve at most two records more than they write. The top holds 4 to 7
+  // of them (the slice's 4 leaf credits, a fifth queue entry for the far column's slices, and
+  // the port's output and skid registers), so 2 to 5 records of room stay in the slice's
+  // 16-record queue. Nine beams per slice whose node has six
   // leaf children must then wait, while a tenth, whose node has none, needs one record of room
   // per visit. Its visits all fit, so its hand-offs must leave before the east port runs again.
   localparam int ROOM_FILL_RECORDS = 18;
