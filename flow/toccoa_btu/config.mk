@@ -108,6 +108,8 @@ export HOLD_SLACK_MARGIN = 6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
+export NET_LAYERS_TCL = $(PROJECT_DIR)/tools/net_layers.tcl
+export NET_LAYERS_MIN_UM = 60
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_close.tcl
 export ROUTE_REPAIR_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
 

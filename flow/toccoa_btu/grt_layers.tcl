@@ -18,3 +18,8 @@ foreach group [$block getGroups] {
   }
 }
 utl::info FLW 951 "Fences removed ahead of global routing: [llength [$block getRegions]] regions left."
+
+# Long nets onto the upper layers
+if {[info exists ::env(NET_LAYERS_TCL)]} {
+  source $::env(NET_LAYERS_TCL)
+}

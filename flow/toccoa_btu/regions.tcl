@@ -26,11 +26,13 @@ set fences [list \
   west_end [list [list [expr {$block_west + [span 5]}] $spine_low [expr {$block_west + [span 40]}] $spine_high]] {
     {^u_dispatch\.(in_|hold_|held_q|second_q|target_q|credit|total_q|ready_q|send_|u_pick)}
     {^u_collect\.u_handoff\.(out_|skid_|u_pick)}
+    {^u_collect\.u_handoff\.g_column\[0\]\.}
   } \
   east_end [list [list [expr {$block_east - [span 20]}] $spine_low [expr {$block_east - [span 5]}] $spine_high]] {
     {^u_collect\.u_leaf\.(out_|skid_|u_pick)}
+    {^u_collect\.u_leaf\.g_column\[2\]\.}
   } \
-  apb [list [list [expr {$west_channel - [span 30]}] $spine_low $west_channel $spine_high]] {
+  apb [list [list [expr {$west_channel - [span 40]}] $spine_low $west_channel [expr {$spine_low + [span 12]}]]] {
     {^u_apb_regs\.(?!cfg_|increment_q|split_q|overflow_q)}
   } \
   arbiter [list [list [expr {$centre - [span 15]}] $spine_low [expr {$centre + [span 15]}] $spine_high]] {
@@ -58,11 +60,38 @@ lappend fences \
     {^u_node_ret\.rsp_data_q\[(51[2-9]|5[2-9][0-9]|[6-9][0-9][0-9]|10[01][0-9]|102[0-3])\]}
   }
 
+# Pin sections of the slice's edge, from its abstract. An R0 or MX slice keeps the
+# abstract's x positions.
+proc pin_span {master patterns} {
+  set low ""
+  set high ""
+  foreach mterm [$master getMTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$mterm getName]]} {
+        set box [$mterm getBBox]
+        if {$low eq "" || [$box xMin] < $low} {
+          set low [$box xMin]
+        }
+        if {$high eq "" || [$box xMax] > $high} {
+          set high [$box xMax]
+        }
+        break
+      }
+    }
+  }
+  if {$low eq ""} {
+    utl::error FLW 903 "No slice pin matches $patterns."
+  }
+  return [list $low $high]
+}
+set beat_pins [pin_span $slice_master {bm_*}]
+set reset_pin [pin_span $slice_master rst_n]
+set leaf_pins [pin_span $slice_master {lf_*}]
+set handoff_pins [pin_span $slice_master {ho_*}]
+
 # Each column's beat register stands across the spine at its two slices' beat pins
-# (near the column's west corner), and each slice's reset register at the middle of
-# its own pin edge. The long wires along the spine then run between registers.
-set beat_pins [list [span 1] [span 53]]
-set reset_pins [list [span 140] [span 155]]
+# (near the column's west corner), and each slice's reset register at its own pin.
+# The long wires along the spine then run between registers.
 set fence_depth [span 6]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "btu_slice" || ![regexp {(\d+)$} [$inst getName] -> index]} {
@@ -76,16 +105,32 @@ foreach inst [$block getInsts] {
     set y0 [expr {$spine_high - $fence_depth}]
     set y1 $spine_high
   }
-  set box [list [expr {$x + [lindex $reset_pins 0]}] $y0 [expr {$x + [lindex $reset_pins 1]}] $y1]
+  set reset_x [expr {$x + ([lindex $reset_pin 0] + [lindex $reset_pin 1]) / 2}]
+  set box [list [expr {$reset_x - [span 5]}] $y0 [expr {$reset_x + [span 5]}] $y1]
   lappend fences slice$index [list $box] [list "^u_reset\\.slice_rst_n\\\[$index\\\]"]
 
   if {$index < 3} {
     # Column 0's pins face the west end, whose logic needs the room beside its fence,
     # so that column's register stands a little further east.
     set x0 [expr {max($x + [lindex $beat_pins 0], $block_west + [span 60])}]
-    set x1 [expr {max($x + [lindex $beat_pins 1], $x0 + [span 25])}]
+    set x1 [expr {max($x + [lindex $beat_pins 1] + [span 1], $x0 + [span 25])}]
     set box [list $x0 $spine_low $x1 $spine_high]
     lappend fences column$index [list $box] [list "^u_dispatch\\.g_column\\\[$index\\\]\\.(data_q|last_q|valid_q)"]
+
+    # The collector's column registers stand between the record pins of the column's
+    # two slices, with the pass register of the far column at the middle one. The
+    # column next to a merge uses that merge's end fence. Column 0's leaf fence leaves
+    # the spine's south 13 um to the APB registers.
+    if {$index > 0} {
+      set x0 [expr {max($x + [lindex $handoff_pins 0], $x1 + [span 0.5])}]
+      set box [list $x0 $spine_low [expr {$x + [lindex $handoff_pins 1] + [span 1]}] $spine_high]
+      lappend fences handoff$index [list $box] [list "^u_collect\\.u_handoff\\.g_column\\\[$index\\\]\\."]
+    }
+    if {$index < 2} {
+      set y0 [expr {$index == 0 ? $spine_low + [span 13] : $spine_low}]
+      set box [list [expr {$x + [lindex $leaf_pins 0] - [span 1]}] $y0 [expr {$x + [lindex $leaf_pins 1] + [span 1]}] $spine_high]
+      lappend fences leaf$index [list $box] [list "^u_collect\\.u_leaf\\.g_column\\\[$index\\\]\\."]
+    }
   }
 }
 
@@ -130,5 +175,9 @@ foreach inst [$block getInsts] {
 }
 
 dict for {name group} $members {
-  utl::info FLW 931 "Fence $name holds [llength [$group getInsts]] cells."
+  set count [llength [$group getInsts]]
+  if {$count == 0} {
+    utl::error FLW 932 "Fence $name holds no cell: its patterns match nothing in the netlist."
+  }
+  utl::info FLW 931 "Fence $name holds $count cells."
 }
