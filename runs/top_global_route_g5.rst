@@ -1,0 +1,83 @@
+Top on the 62% slice: placement fences and long nets (p34 to g5)
+================================================================
+
+These runs lay the top out again on slice run s1 (251.856 x 207.36 um), from
+p34 with the RTL of r03 and from p37 with the collector's column registers
+(commit 047f871). Each changes one thing against the run before it, and each
+was judged at placement or global route.
+
+==========  =============================================  ==================  ===========================
+Run         Change                                         Stage, WNS / TNS    Result
+==========  =============================================  ==================  ===========================
+p34         response stage 1 fenced in the strip, scan     place -33.1 / -119  meets the -42 ps goal
+            bands, reset inverters fenced
+g12         p34 through the tree and global route          grt -214.2 /        1,870 congested gcells,
+                                                           -87,113             routes (r03 had 1,593)
+p35         stage 2 fenced at the centre, stage 4 at each  place -340.5 /      leaf merge logic cut off
+            column's response pins                         -30,660             its queues
+p36         stage 2 fenced alone                           place -64.5 / -485  global route failed,
+                                                                               283 edges short
+p37         collector column registers (RTL), their        tree -73.5          after the tree's repair
+            fences, no stage fences
+g4          p37 through global route                       stopped             rerouting from scratch
+                                                                               after repair
+g5          g4 with nets of 60 um or more on M6 and M7     grt -184.1 /        40 edges short,
+                                                           -17,349             completes
+==========  =============================================  ==================  ===========================
+
+Slacks are the flow's, at SS with the stock clock tree (insertion about
+974 ps to the column registers).
+
+Stages 2 to 4 of the response path
+----------------------------------
+
+With stage 1 fenced in the port strip, global placement left stage 2 over
+the north row of slices, and legalization split it between the strip and the
+spine. Stages 3 and 4 then spread along the spine (bank 0's column 2 stage 4
+over x = 247 to 652 um), and global route of g12 missed by 214.2 ps from
+``stage4_data_q`` into ``u_slice2/nrsp0_data``. Fencing the stages (p35, p36)
+was tried and dropped. Fences in the spine's middle band cut the leaf merge's
+queue logic off its registers (p35, -340.5 ps from ``g_queue[2]`` into
+``out_data``), and stage 2 alone at the centre (p36) sent the 1,024 response
+wires down over ``u_slice4`` into one stretch of the spine, where global route
+failed::
+
+  [WARNING GRT-9012] 8% of the die asks for more than detailed routing can fill,
+  up to 170% near (508.4, 264.5) um. ... 283 gcell edges short of free tracks
+  [ERROR GRT-0232] Routing congestion too high.
+
+The stages stay unfenced. In g5 the worst path is no longer in the response
+path.
+
+Long nets on M6 and M7
+----------------------
+
+In g12 and g4 the spine's M2 and M4 carried the overflow while M6 and M7 were
+14% used. ``tools/net_layers.tcl`` gives every signal net whose pins span
+60 um or more the layers M6 and M7 before global routing (15,707 nets). On the
+same placement (p37), the first global route of g5 against g4:
+
+======  =========  =========
+Layer   g4         g5
+======  =========  =========
+M2      1,342      904
+M3      48         325
+M4      1,423      801
+M5      15         171
+M6      0          0
+total   2,828      2,201
+======  =========  =========
+
+(gcells with some overflow, from the flow's final congestion report of the
+first pass). After the repair that follows global route, g4 left the die too
+crowded and started the route over; g5 finished with 40 gcell edges short.
+
+What is still open
+------------------
+
+The worst path of g5 runs between the dispatcher's column registers of
+columns 1 and 2 (-184.1 ps): one column pitch through twelve ``BUFx2``
+repeaters, about 840 ps. The hold miss of -112.9 ps is a scan link between
+stage 4 registers of two columns. Both come with the stock clock tree, whose
+974 ps of insertion is replaced by the trunk of *Clocking* in the next run.
+Detailed routing was not run on these layouts.
