@@ -103,12 +103,13 @@ toccoa_btu place, p31     3_place    -909.5    -44,862
 toccoa_btu place, p32     3_place    -168.7    -365
 toccoa_btu place, p33     3_place    -167.1    -417
 toccoa_btu place, p34     3_place    -33.1     -119
-toccoa_btu grt, g12       5_1_grt    -214.2    -87,113              1,870 (d)
+toccoa_btu grt, g12       5_1_grt    -214.2    -87,113              1870 (d)
 toccoa_btu place, p35     3_place    -340.5    -30,660
 toccoa_btu place, p36     3_place    -64.5     -485
-toccoa_btu grt, g3        5_1_grt    failed                         283 (c)
+toccoa_btu grt, g13       5_1_grt    failed                         283 (c)
 toccoa_btu cts, p37       4_cts      -73.5
-toccoa_btu grt, g5        5_1_grt    -184.1    -17,349              40 (c)
+toccoa_btu grt, g14       5_1_grt    stopped
+toccoa_btu grt, g15       5_1_grt    -184.1    -17,349              40 (c)
 ========================  =========  ========  ========  =========  ========  ===  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -182,8 +183,9 @@ stage over the port strip's whole height, which leaves the ready logic no room
 each scan chain within its band of flops, and p34 fences each slice's reset
 inverter with its register. p34 is the flow at commit 6346389.
 g12 takes p34 through the tree and global route. p35 and p36 fence the
-response path's stages 2 and 4, and were dropped. p37 is the collector's column
-registers with their fences, and g5 its global route with the long nets on M6
-and M7 (``top_global_route_g5.rst``). (d) gcells with some overflow in the
+response path's stages 2 and 4, and were dropped (g13 is p36's failed global
+route). p37 is the collector's column registers with their fences, g14 its
+global route, stopped when it began again from scratch, and g15 the same with
+the long nets on M6 and M7 (``top_global_route_g15.rst``). (d) gcells with some overflow in the
 flow's congestion report.
 

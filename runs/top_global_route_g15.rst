@@ -1,5 +1,5 @@
-Top on the 62% slice: placement fences and long nets (p34 to g5)
-================================================================
+Top on the 62% slice: placement fences and long nets (p34 to g15)
+=================================================================
 
 These runs lay the top out again on slice run s1 (251.856 x 207.36 um), from
 p34 with the RTL of r03 and from p37 with the collector's column registers
@@ -19,9 +19,9 @@ p36         stage 2 fenced alone                           place -64.5 / -485  g
                                                                                283 edges short
 p37         collector column registers (RTL), their        tree -73.5          after the tree's repair
             fences, no stage fences
-g4          p37 through global route                       stopped             rerouting from scratch
+g14         p37 through global route                       stopped             rerouting from scratch
                                                                                after repair
-g5          g4 with nets of 60 um or more on M6 and M7     grt -184.1 /        40 edges short,
+g15         g14 with nets of 60 um or more on M6 and M7    grt -184.1 /        40 edges short,
                                                            -17,349             completes
 ==========  =============================================  ==================  ===========================
 
@@ -46,19 +46,19 @@ failed::
   up to 170% near (508.4, 264.5) um. ... 283 gcell edges short of free tracks
   [ERROR GRT-0232] Routing congestion too high.
 
-The stages stay unfenced. In g5 the worst path is no longer in the response
+The stages stay unfenced. In g15 the worst path is no longer in the response
 path.
 
 Long nets on M6 and M7
 ----------------------
 
-In g12 and g4 the spine's M2 and M4 carried the overflow while M6 and M7 were
+In g12 and g14 the spine's M2 and M4 carried the overflow while M6 and M7 were
 14% used. ``tools/net_layers.tcl`` gives every signal net whose pins span
 60 um or more the layers M6 and M7 before global routing (15,707 nets). On the
-same placement (p37), the first global route of g5 against g4:
+same placement (p37), the first global route of g15 against g14:
 
 ======  =========  =========
-Layer   g4         g5
+Layer   g14        g15
 ======  =========  =========
 M2      1,342      904
 M3      48         325
@@ -69,13 +69,13 @@ total   2,828      2,201
 ======  =========  =========
 
 (gcells with some overflow, from the flow's final congestion report of the
-first pass). After the repair that follows global route, g4 left the die too
-crowded and started the route over; g5 finished with 40 gcell edges short.
+first pass). After the repair that follows global route, g14 left the die too
+crowded and started the route over; g15 finished with 40 gcell edges short.
 
 What is still open
 ------------------
 
-The worst path of g5 runs between the dispatcher's column registers of
+The worst path of g15 runs between the dispatcher's column registers of
 columns 1 and 2 (-184.1 ps): one column pitch through twelve ``BUFx2``
 repeaters, about 840 ps. The hold miss of -112.9 ps is a scan link between
 stage 4 registers of two columns. Both come with the stock clock tree, whose
