@@ -4,6 +4,9 @@ Design review
 
 These are the faults found by working concrete cases through the plan, before
 design work (R1 to R10) and again after the changes they caused (S1 to S6).
+The collector's column registers, which took the place of the merges' port
+registers after the first layout, were reviewed the same way from the
+requirements, the plan and the change alone (C1 to C7).
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +212,102 @@ design work (R1 to R10) and again after the changes they caused (S1 to S6).
        and discarded. A beat with ``beam_last`` clear always starts a beam.
      - top core_reset run, with the beam driver kept running through the
        reset, and the stray beats of the backpressure and apb runs
+   * - C1
+     - ``lf_valid`` of a slice drives its column register's clock gate as well
+       as ``valid_q``. The gate needs its enable before its own clock edge,
+       which runs ahead of the 161 flops it gates by the gate and its subtree,
+       while ``lf_data`` needs to reach only those flops. The valid ports'
+       contexts then lie about 100 ps later than the data ports' at SS
+       (estimated), and ``ho_valid`` likewise. The slice's outputs share one
+       budget group, whose ports must stay within 65 ps of each other.
+     - high
+     - The column registers' data flops take the free clock, as the merges'
+       port registers did, and their twelve clock gates are gone. The pass
+       register keeps its gate, whose enable is the column register's valid
+       flop. The 1,728 data flops now take every clock edge, about 1.6 mW at
+       1.18 GHz by the clock-pin energy in the TT Liberty (an estimate without
+       the clock tree). The register count is unchanged.
+     - flat timing of the next layout and ``make budget-table`` (not yet run on
+       this RTL)
+   * - C2
+     - The far slices' credit registers stand at the middle column
+       (``g_column[1].g_pass``), so ``lf_credit`` of ``u_slice0`` and
+       ``u_slice3`` and ``ho_credit`` of ``u_slice2`` and ``u_slice5`` run
+       about 262 um, against about 40 um for every other slice input. The
+       110 ps budget of the inputs rests on 40 um, and with these four in the
+       group the budget of ``bm_*``, ``rq*_credit`` and ``cfg_*`` would be more
+       than 85 ps looser than their contexts.
+     - low
+     - None in the RTL. A register at the far column would have to decide the
+       credit there, and keeping four records in six cycles would then need a
+       sixth queue entry. The rebudget from flat timing of the next layout
+       shows whether the two credit ports need a budget group of their own.
+     - ``make budget-table`` (not yet run on this RTL)
+   * - C3
+     - ``leaf_ready`` is low and the output and skid registers are full. Far
+       slice ``u_slice0`` spends its four credits in cycles 0 to 3, and its
+       first record is written in cycle 3 while an entry is spare, so a
+       credit arrives in cycle 4 although no entry has freed. The slice then
+       sends a fifth record. The interface defined ``lf_credit`` as a freed
+       entry of a 4-entry queue, so a bench written from it would flag that
+       record.
+     - low
+     - The interface defines ``lf_credit`` and ``ho_credit`` as the top being
+       able to take one more record from the slice, and the plan gives the far
+       queues' five entries, the early credit and its invariant.
+     - slice_rate run of the top bench, and the slice's ``a_leaf_credits``
+       assertion (never more than four credits) in every run
+   * - C4
+     - With ``Q`` records in a far slice's queue and ``O`` credits owed,
+       every push, pop and credit keeps the spare entries at ``1 + O - Q`` and
+       ``O <= Q``, so ``spare_q`` is 0 or 1. It was a 3-bit up and down
+       counter.
+     - low
+     - ``spare_q`` is one flop. Assertions in ``btu_merge`` check that a pop
+       that returns no credit finds no entry spare, that ``owed_q`` stays at
+       most 4 and that an owed credit always has a record in the queue. Each
+       was seen to fail on a broken copy.
+     - every top bench run
+   * - C5
+     - The collector's one reset register drove column registers from the
+       hand-off column 0 (x = 53 um in ``top-r03``) to the leaf column 2
+       (769 um), about 715 um in one cycle, where the plan lets no reset net
+       cross the whole block in a cycle.
+     - low
+     - The collector gets a last reset register per slice column of each
+       merge (``u_reset.leaf_rst_n`` and ``u_reset.handoff_rst_n``), fed from
+       the same stage as the other units' last registers, so every copy
+       releases on the same edge. Each stands with its column's registers, and
+       the column next to the merge end shares its copy with the queues.
+     - core_reset and apb runs (core resets in traffic and when idle)
+   * - C6
+     - The plan's sizes (45,728 cells and 23,049 registers), its measured
+       throughput (1,993) and its chain bound were those of the RTL at freeze.
+       The top now has 24,125 flops on ``clk`` for its 23 ``clk`` chains, 1,049
+       per chain on average, against about 1,000.
+     - low
+     - The plan gives the figures of this RTL with the runs that made them,
+       and the chains' split between the spine and the port strip. The chains
+       still exceed the bound (see *Test and clock gating* in the plan).
+     - ``make synth-toccoa_btu``, the workload run, and
+       ``scripts/check_floorplan.tcl`` on the next placement (not yet run on
+       this RTL)
+   * - C7
+     - Leaf column 2's register box (x = 751.5 to 772.3 um in ``top-r03``)
+       holds the whole east-end fence (755.9 to 770.9 um), so two exclusive
+       fences overlap. Neither fence pattern takes the pass register's clock
+       gate, which its enable can pull a pitch away from the flops it gates.
+       Without the fences the placer can pull the column registers back to
+       their queues, and the change gains nothing.
+     - low
+     - Not yet in the layout's fence script. Leaf column 2's registers are to
+       join the east-end fence, and each pass register's clock gate its
+       register's fence.
+     - the next top placement (not yet run on this RTL)
+
+The review also worked these cases and found them to hold: one slice alone in
+each column at full rate, all six slices at once, a long port stall and its
+release in the cycle a record arrives, a core reset with records in the column
+and pass registers, order within a slice, round-robin fairness with queues of
+four and five, scan and clock gating of the new registers, the wire lengths
+along the spine, the register count and the record latencies.
