@@ -59,26 +59,18 @@ module btu_merge #(
   // spans more than one pitch in a cycle. Each slice's credit register stands
   // with the register that writes its queue, which keeps the credit's wires
   // within one pitch too.
+  //
+  // The column's data flops run on the free clock. A clock gate opened by
+  // in_valid would need the valid port ahead of the data ports by the gate's
+  // earlier clock, which would split the slice outputs' timing contexts.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     localparam int DISTANCE = EAST ? COLUMNS - 1 - c : c;
 
     for (genvar r = 0; r < ROWS; r++) begin : g_row
       localparam int SLICE = r * COLUMNS + c;
 
-      logic             record_clk;
       logic             valid_q;
       logic [WIDTH-1:0] data_q;
-
-      btu_clock_gate u_gate (
-        .clk    (clk),
-        .en     (in_valid[SLICE]),
-        .test_en(scan_en),
-        .gclk   (record_clk)
-      );
-
-      always_ff @(posedge record_clk) begin
-        data_q <= in_data[SLICE];
-      end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -86,6 +78,7 @@ module btu_merge #(
         end else begin
           valid_q <= in_valid[SLICE];
         end
+        data_q <= in_data[SLICE];
       end
 
       assign column_valid[c][r] = valid_q;
