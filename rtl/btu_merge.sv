@@ -28,7 +28,7 @@ module btu_merge #(
   localparam int ROWS = NUM_SLICES / COLUMNS;
   localparam int FAR = EAST ? 0 : COLUMNS - 1;
   localparam int FAR_DEPTH = OUT_QUEUE_DEPTH + 1;
-  localparam int COUNT_BITS = $clog2(FAR_DEPTH + 1);
+  localparam int OWED_BITS = $clog2(OUT_QUEUE_DEPTH + 1);
 
   logic [COLUMNS-1:0][ROWS-1:0]            column_valid;
   logic [COLUMNS-1:0][ROWS-1:0][WIDTH-1:0] column_data;
@@ -105,8 +105,9 @@ module btu_merge #(
     // credits no longer cover at one record per cycle. So their queues get one
     // entry more, and a credit goes back as soon as a record comes in while an
     // entry is spare, instead of when one frees. owed_q counts the slice's
-    // records whose credit is still here, and spare_q the entries that no
-    // credit has promised.
+    // records whose credit is still here, and spare_q is set while an entry is
+    // promised to no credit. The queue's records plus that entry always equal
+    // the owed credits plus one, so at most one entry is ever spare.
     if (DISTANCE == 1) begin : g_pass
       for (genvar r = 0; r < ROWS; r++) begin : g_row
         localparam int SLICE = r * COLUMNS + FAR;
@@ -114,8 +115,8 @@ module btu_merge #(
         logic                   pass_clk;
         logic                   valid_q;
         logic [WIDTH-1:0]       data_q;
-        logic [COUNT_BITS-1:0]  owed_q;
-        logic [COUNT_BITS-1:0]  spare_q;
+        logic [OWED_BITS-1:0]   owed_q;
+        logic                   spare_q;
         logic                   credit;
         logic                   credit_q;
 
@@ -130,18 +131,19 @@ module btu_merge #(
           data_q <= column_data[FAR][r];
         end
 
-        assign credit = (owed_q != '0 || valid_q) && (spare_q != '0 || pop[SLICE]);
+        assign credit = (owed_q != '0 || valid_q) && (spare_q || pop[SLICE]);
 
+        // spare_q + pop - credit, which stays 0 or 1
         always_ff @(posedge clk) begin
           if (!rst_n) begin
             valid_q <= 1'b0;
             owed_q <= '0;
-            spare_q <= COUNT_BITS'(FAR_DEPTH - OUT_QUEUE_DEPTH);
+            spare_q <= 1'b1;
             credit_q <= 1'b0;
           end else begin
             valid_q <= column_valid[FAR][r];
-            owed_q <= owed_q + COUNT_BITS'(valid_q) - COUNT_BITS'(credit);
-            spare_q <= spare_q + COUNT_BITS'(pop[SLICE]) - COUNT_BITS'(credit);
+            owed_q <= owed_q + OWED_BITS'(valid_q) - OWED_BITS'(credit);
+            spare_q <= spare_q ^ pop[SLICE] ^ credit;
             credit_q <= credit;
           end
         end
@@ -149,6 +151,12 @@ module btu_merge #(
         assign push[SLICE] = valid_q;
         assign push_data[SLICE] = data_q;
         assign in_credit[SLICE] = credit_q;
+
+        // A pop that returns no credit finds no entry spare, and every owed
+        // credit stands for a record in the queue
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop[SLICE] && !credit |-> !spare_q);
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) owed_q <= OWED_BITS'(OUT_QUEUE_DEPTH));
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) owed_q != '0 |-> waiting[SLICE]);
       end
     end
   end
