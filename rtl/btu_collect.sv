@@ -1,7 +1,8 @@
 // Collector of leaf records for the east port and hand-offs for the west port
 module btu_collect (
   input  logic                                                        clk,
-  input  logic                                                        rst_n,
+  input  logic [btu_pkg::SLICE_COLUMNS-1:0]                           leaf_rst_n,
+  input  logic [btu_pkg::SLICE_COLUMNS-1:0]                           handoff_rst_n,
   input  logic                                                        scan_en,
 
   input  logic [btu_pkg::NUM_SLICES-1:0]                              lf_valid,
@@ -26,7 +27,7 @@ module btu_collect (
 
   btu_merge #(.WIDTH(LEAF_BITS), .EAST(1'b1)) u_leaf (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (leaf_rst_n),
     .scan_en  (scan_en),
     .in_valid (lf_valid),
     .in_data  (lf_data),
@@ -39,7 +40,7 @@ module btu_collect (
 
   btu_merge #(.WIDTH(HANDOFF_BITS), .EAST(1'b0)) u_handoff (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (handoff_rst_n),
     .scan_en  (scan_en),
     .in_valid (ho_valid),
     .in_data  (ho_data),

@@ -9,7 +9,7 @@ module btu_merge #(
   parameter bit EAST = 1'b1
 ) (
   input  logic                                          clk,
-  input  logic                                          rst_n,
+  input  logic [btu_pkg::SLICE_COLUMNS-1:0]             rst_n,
   input  logic                                          scan_en,
 
   input  logic [btu_pkg::NUM_SLICES-1:0]                in_valid,
@@ -24,12 +24,14 @@ module btu_merge #(
 
   import btu_pkg::*;
 
-  localparam int COLUMNS = 3;
+  localparam int COLUMNS = SLICE_COLUMNS;
   localparam int ROWS = NUM_SLICES / COLUMNS;
   localparam int FAR = EAST ? 0 : COLUMNS - 1;
+  localparam int NEAR = EAST ? COLUMNS - 1 : 0;
   localparam int FAR_DEPTH = OUT_QUEUE_DEPTH + 1;
   localparam int OWED_BITS = $clog2(OUT_QUEUE_DEPTH + 1);
 
+  logic                                    end_rst_n;
   logic [COLUMNS-1:0][ROWS-1:0]            column_valid;
   logic [COLUMNS-1:0][ROWS-1:0][WIDTH-1:0] column_data;
   logic [NUM_SLICES-1:0]                   push;
@@ -49,6 +51,11 @@ module btu_merge #(
   logic                             skid_load;
   logic                             out_clk;
   logic                             skid_clk;
+
+  // One reset copy per column, each standing with the column's registers. The
+  // column next to the merge end shares its copy with the queues and the port
+  // side.
+  assign end_rst_n = rst_n[NEAR];
 
   // Column registers
   //
@@ -73,7 +80,7 @@ module btu_merge #(
       logic [WIDTH-1:0] data_q;
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n[c]) begin
           valid_q <= 1'b0;
         end else begin
           valid_q <= in_valid[SLICE];
@@ -88,7 +95,7 @@ module btu_merge #(
         logic credit_q;
 
         always_ff @(posedge clk) begin
-          if (!rst_n) begin
+          if (!rst_n[c]) begin
             credit_q <= 1'b0;
           end else begin
             credit_q <= pop[SLICE];
@@ -135,7 +142,7 @@ module btu_merge #(
 
         // spare_q + pop - credit, which stays 0 or 1
         always_ff @(posedge clk) begin
-          if (!rst_n) begin
+          if (!rst_n[c]) begin
             valid_q <= 1'b0;
             owed_q <= '0;
             spare_q <= 1'b1;
@@ -154,9 +161,9 @@ module btu_merge #(
 
         // A pop that returns no credit finds no entry spare, and every owed
         // credit stands for a record in the queue
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop[SLICE] && !credit |-> !spare_q);
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) owed_q <= OWED_BITS'(OUT_QUEUE_DEPTH));
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) owed_q != '0 |-> waiting[SLICE]);
+        assert property (@(posedge clk) disable iff (rst_n[c] !== 1'b1) pop[SLICE] && !credit |-> !spare_q);
+        assert property (@(posedge clk) disable iff (rst_n[c] !== 1'b1) owed_q <= OWED_BITS'(OUT_QUEUE_DEPTH));
+        assert property (@(posedge clk) disable iff (rst_n[c] !== 1'b1) owed_q != '0 |-> waiting[SLICE]);
       end
     end
   end
@@ -167,7 +174,7 @@ module btu_merge #(
 
     btu_queue #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_queue (
       .clk      (clk),
-      .rst_n    (rst_n),
+      .rst_n    (end_rst_n),
       .scan_en  (scan_en),
       .push     (push[s]),
       .push_data(push_data[s]),
@@ -182,7 +189,7 @@ module btu_merge #(
 
   btu_rr_arbiter #(.N(NUM_SLICES)) u_pick (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (end_rst_n),
     .request(waiting),
     .advance(merge_ready),
     .grant  (pick)
@@ -206,7 +213,7 @@ module btu_merge #(
   assign skid_load = out_valid && !out_ready && merge_fire;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!end_rst_n) begin
       out_valid <= 1'b0;
       skid_valid_q <= 1'b0;
     end else if (!out_valid || out_ready) begin
@@ -243,14 +250,14 @@ module btu_merge #(
   //
   // A record on a slice's port reaches its queue unchanged and in order one
   // cycle later, or two from the far column. The window has at most two cycles,
-  // so the two past samples of rst_n cover it.
+  // so the two past samples of the reset cover it.
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_check_slice
     localparam int DELAY = (s % COLUMNS == FAR) ? 2 : 1;
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      $past(rst_n) && $past(rst_n, DELAY) |-> push[s] == $past(in_valid[s], DELAY));
+    assert property (@(posedge clk) disable iff (end_rst_n !== 1'b1)
+      $past(end_rst_n) && $past(end_rst_n, DELAY) |-> push[s] == $past(in_valid[s], DELAY));
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (end_rst_n !== 1'b1)
       push[s] |-> push_data[s] == $past(in_data[s], DELAY));
   end
 

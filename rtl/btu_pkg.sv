@@ -8,6 +8,7 @@ package btu_pkg;
 
   // Slices, slots and stack
   localparam int NUM_SLICES = 6;
+  localparam int SLICE_COLUMNS = NUM_SLICES / 2;
   localparam int SLOTS = 64;
   localparam int SLOT_BITS = 6;
   localparam int STACK_DEPTH = 16;

@@ -7,6 +7,8 @@ module btu_reset #(
   input  logic                             pclk,
   input  logic                             presetn,
   output logic [UNITS-1:0]                 unit_rst_n,
+  output logic [btu_pkg::SLICE_COLUMNS-1:0] leaf_rst_n,
+  output logic [btu_pkg::SLICE_COLUMNS-1:0] handoff_rst_n,
   output logic [btu_pkg::NUM_SLICES-1:0]   slice_rst_n,
   output logic                             apb_rst_n,
   output logic                             core_in_reset_pclk
@@ -23,7 +25,9 @@ module btu_reset #(
   // The pin reaches all core logic, slices and top units alike, four clk edges
   // later, on assertion and on release. Each unit and each slice has its own
   // last register, and a slice's last two registers are its own, so that the
-  // last one can stand at the slice's pin. The clock must run during the reset
+  // last one can stand at the slice's pin. The collector spans the spine, so it
+  // gets a last register for each slice column of each merge, which stands
+  // with that column's record registers. The clock must run during the reset
   // for it to take effect.
   btu_sync #(.STAGES(2)) u_core_sync (
     .clk(clk),
@@ -39,6 +43,8 @@ module btu_reset #(
 
   always_ff @(posedge clk) begin
     unit_rst_n <= {UNITS{core_fanout_n}};
+    leaf_rst_n <= {SLICE_COLUMNS{core_fanout_n}};
+    handoff_rst_n <= {SLICE_COLUMNS{core_fanout_n}};
     slice_rst_n <= slice_fanout_n;
   end
 

@@ -54,11 +54,12 @@ module toccoa_btu (
   localparam int UNIT_DISPATCH = 0;
   localparam int UNIT_ARBITER = 1;
   localparam int UNIT_RETURN = 3;
-  localparam int UNIT_COLLECT = 4;
-  localparam int UNIT_COUNTERS = 5;
-  localparam int UNITS = 6;
+  localparam int UNIT_COUNTERS = 4;
+  localparam int UNITS = 5;
 
   logic [UNITS-1:0]                               unit_rst_n;
+  logic [SLICE_COLUMNS-1:0]                       leaf_rst_n;
+  logic [SLICE_COLUMNS-1:0]                       handoff_rst_n;
   logic [NUM_SLICES-1:0]                          slice_rst_n;
   logic                                           apb_rst_n;
   logic                                           core_in_reset;
@@ -120,6 +121,8 @@ module toccoa_btu (
     .pclk              (pclk),
     .presetn           (presetn),
     .unit_rst_n        (unit_rst_n),
+    .leaf_rst_n        (leaf_rst_n),
+    .handoff_rst_n     (handoff_rst_n),
     .slice_rst_n       (slice_rst_n),
     .apb_rst_n         (apb_rst_n),
     .core_in_reset_pclk(core_in_reset)
@@ -206,7 +209,8 @@ module toccoa_btu (
   // Leaf records and hand-offs out
   btu_collect u_collect (
     .clk          (clk),
-    .rst_n        (unit_rst_n[UNIT_COLLECT]),
+    .leaf_rst_n   (leaf_rst_n),
+    .handoff_rst_n(handoff_rst_n),
     .scan_en      (scan_en),
     .lf_valid     (lf_valid),
     .lf_data      (lf_data),
