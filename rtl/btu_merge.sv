@@ -208,7 +208,6 @@ module btu_merge #(
   end
 
   // Output and skid registers
-  assign sent = out_valid && out_ready;
   assign out_load = (!out_valid || out_ready) && (skid_valid_q || merge_fire);
   assign skid_load = out_valid && !out_ready && merge_fire;
 
@@ -244,6 +243,17 @@ module btu_merge #(
 
   always_ff @(posedge skid_clk) begin
     skid_data_q <= merge_data;
+  end
+
+  // The event counters stand by the APB registers, up to the spine's length
+  // away, so they count a record sent from a register here rather than from
+  // the port's ready
+  always_ff @(posedge clk) begin
+    if (!end_rst_n) begin
+      sent <= 1'b0;
+    end else begin
+      sent <= out_valid && out_ready;
+    end
   end
 
   // Checks
