@@ -79,7 +79,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=apb",
-      "+test=geometry"
+      "+test=geometry",
+      "+test=slice_rate"
     ]
   },
   "macros": [

@@ -897,6 +897,12 @@ module toccoa_btu_tb;
         case_choice = "split";
         stray_percent = 10;
       end
+      "slice_rate": begin
+        case_choice = "dense";
+        beam_limit = 0;
+        cache_latency_min = 4;
+        cache_latency_max = 10;
+      end
       "geometry": begin
         case_choice = "geometry";
         leaf_mode = READY_RANDOM;
@@ -1243,6 +1249,68 @@ module toccoa_btu_tb;
     check_counters();
   endtask
 
+  // Slice rate run. Each round sends one beam of many leaf records and no other,
+  // so one slice alone streams into the east port, and the dispatcher's turn
+  // gives the six rounds to the six slices. The port stalls until the slice's
+  // own queue has filled, which leaves at least 11 records there, and is then
+  // free. After the top's own 6 or 7 records every record comes from the
+  // slice against a returned credit, so records 8 to 16 after the stall must
+  // leave at four per six cycles, from every column alike. A far slice whose
+  // credit waited for an entry to free would take 14 cycles for them, not 12.
+  localparam int RATE_MIN_RECORDS = 60;
+  localparam int RATE_MAX_VISITS = 60;
+  localparam int RATE_FILL_CYCLES = 600;
+  localparam int RATE_FIRST = 8;
+  localparam int RATE_SPAN = 8;
+
+  bit rate_watch = 0;
+  longint rate_times [$];
+
+  always @(posedge clk)
+    if (rate_watch && leaf_valid && leaf_ready)
+      rate_times.push_back(cycle);
+
+  task automatic slice_rate_rounds();
+    int rate_beams [$];
+    longint cycles;
+    longint worst = 0;
+    for (int beam = 0; beam < beam_count && rate_beams.size() < NUM_SLICES; beam++)
+      if (leaf_count[beam] >= RATE_MIN_RECORDS && visit_count[beam] <= RATE_MAX_VISITS)
+        rate_beams.push_back(beam);
+    if (rate_beams.size() < NUM_SLICES) begin
+      bench_error($sformatf("case %s has %0d beams for the slice rate run, %0d needed", case_choice, rate_beams.size(),
+                            NUM_SLICES));
+      return;
+    end
+
+    foreach (rate_beams[round]) begin
+      leaf_stall = 1;
+      beam_order.push_back(rate_beams[round]);
+      start_traffic(beam_order.size());
+      repeat (RATE_FILL_CYCLES) @(posedge clk);
+      rate_times.delete();
+      rate_watch = 1;
+      leaf_stall = 0;
+      wait_traffic_done();
+      rate_watch = 0;
+
+      if (rate_times.size() < RATE_FIRST + RATE_SPAN) begin
+        bench_error($sformatf("round %0d: beam %0d sent %0d leaf records after the stall", round, rate_beams[round],
+                              rate_times.size()));
+        continue;
+      end
+      cycles = rate_times[RATE_FIRST + RATE_SPAN - 1] - rate_times[RATE_FIRST - 1];
+      worst = cycles > worst ? cycles : worst;
+      bench_note($sformatf("round %0d: beam %0d, leaf records %0d to %0d after the stall in %0d cycles", round,
+                           rate_beams[round], RATE_FIRST, RATE_FIRST + RATE_SPAN, cycles));
+      if (cycles * 4 > RATE_SPAN * 6)
+        bench_error($sformatf("round %0d: leaf records %0d to %0d of one slice alone took %0d cycles, more than 6 per 4", round,
+                              RATE_FIRST, RATE_FIRST + RATE_SPAN, cycles));
+    end
+    if (worst > 0)
+      $display("FIGURE slice_rate_leaf_per_kcycle %0d", (RATE_SPAN * 1000) / worst);
+  endtask
+
   // Figures
   task automatic print_figures();
     longint span;
@@ -1339,6 +1407,7 @@ module toccoa_btu_tb;
       "core_reset": core_reset_sequence();
       "apb_reset": apb_reset_sequence();
       "geometry": geometry_credit_rounds();
+      "slice_rate": slice_rate_rounds();
       "apb": begin
         repeat (3) begin
           repeat (600) @(posedge clk);
