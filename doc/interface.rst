@@ -577,6 +577,10 @@ Access rules:
   is waiting when the core enters reset ends the same way.
 * The counters are 32 bits wide, wrap, and are cleared only by the core reset.
   The testbench compares them with the model when the block is idle.
+* LEAVES and HANDOFFS hold a record from the third cycle after the one in
+  which ``leaf_valid`` and ``leaf_ready`` (or ``handoff_valid`` and
+  ``handoff_ready``) were high together. The handshake is registered next to
+  its port before it travels along the spine to the counters.
 
 
 Resets
@@ -768,7 +772,7 @@ other side of the boundary. All are on ``clk``.
    * - ``lf_credit``
      - in
      - 1
-     - pulse, the top's leaf queue for this slice freed an entry
+     - pulse, the top can take one more leaf record from this slice
    * - ``ho_valid``
      - out
      - 1
@@ -780,7 +784,7 @@ other side of the boundary. All are on ``clk``.
    * - ``ho_credit``
      - in
      - 1
-     - pulse, the top's hand-off queue for this slice freed an entry
+     - pulse, the top can take one more hand-off from this slice
    * - ``ev_split``
      - out
      - 1
@@ -823,7 +827,11 @@ credits:
   from the queue for the block port. For a far slice it comes in the cycle
   after a record is written instead, while an entry is left that no credit
   has promised, so the slice's credits come back as fast as from the nearer
-  columns.
+  columns. A far slice can therefore get a credit before any entry has freed,
+  and have a fifth record in the top.
+* With the port free and records waiting in one slice alone, that slice's
+  records leave the block port at four in every six cycles, whatever its
+  column.
 * ``ev_split`` and ``ev_overflow`` pulse at most once per cycle each. Their
   timing relative to the records is free.
 * The hand-off sequencer takes one cycle to load each job before it sends the

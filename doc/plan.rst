@@ -42,7 +42,7 @@ live in the package ``btu_pkg``.
    * - top
      - ``toccoa_btu``
      - 1
-     - 45,728 of its own (planned 35,000)
+     - 47,938 with the slices counted as one cell each (planned 35,000)
    * - slice
      - ``btu_slice``
      - ``u_slice0`` to ``u_slice5``
@@ -73,8 +73,7 @@ Slices ``u_slice0`` to ``u_slice2`` form the south row from west to east, and
 
 The slice figure comes from the trial synthesis record (*Slice trial
 synthesis*), and the top's from ``make synth-toccoa_btu`` against the slice's
-abstract, which gives 46,915 cells with the six slice instances and 23,648
-registers. *Sizes* below explains both.
+timing view. *Sizes* below explains both.
 
 
 Traversal
@@ -534,8 +533,19 @@ column 1 is about 200 um from its queues and the far column about 450 um.
 A record on a slice's port in cycle ``t`` is written into its queue at the end
 of cycle ``t + 1``, or ``t + 2`` through a pass register, and can leave the
 block port in cycle ``t + 3`` or ``t + 4``. The merges' own port registers
-gave ``t + 3`` for every slice. Each column and pass register has its own
-clock gate, which opens only for an arriving record.
+gave ``t + 3`` for every slice.
+
+The column registers' data flops take the free clock and load in every cycle,
+as the merges' port registers did, and only the valid flop says whether they
+hold a record. A clock gate opened by ``lf_valid`` or ``ho_valid`` would need
+that port about 100 ps ahead of the data ports, because the gate takes its
+enable before its own clock edge, which runs ahead of the flops it feeds. The
+valid ports would then leave the slice outputs' budget group. The 1,728 data
+flops of the twelve column registers cost about 1.6 mW of clock power at
+1.18 GHz against gated flops, by the clock-pin energy of the TT Liberty
+(0.6 fJ inside the flop and 0.24 fJ for its 0.49 fF pin per cycle, without the
+clock tree), which is an estimate. The pass registers keep a clock gate each,
+since their enable is the column register's valid flop.
 
 Each slice's credit register stands with the register that writes its queue,
 so the credit's wires are within one pitch too. A slice spends a credit in
@@ -547,22 +557,54 @@ let one slice send four records in six cycles when the port is free. The pass
 register would add a cycle to this loop and cut the far column's slices to
 four records in seven. Their queues therefore hold five records, and the merge
 returns a credit as soon as a record is written while an entry is spare,
-rather than when one is read. For each far slice it counts the credits it owes
-and the entries that no credit has promised, and it returns a credit in a
-cycle when one is owed or a record arrives, and an entry is spare or one is
-read. The queue's records, the spare entries and the slice's side (its
-credits, the records on their way in and the credits on their way back) always
-add up to five, so the queue cannot overflow, and the slice never holds more
-than its four credits. With the port stalled the far slice's queue fills to
-five, and the other slices' queues to four.
+rather than when one is read. So a credit here means that the top can take
+one more record, not that an entry has freed.
 
-The column, pass and credit registers are reset with the collector, in the
-same cycle as the slices, since both resets are registered copies four edges
-after ``rst_n``. A record on its way is dropped with the queues' contents, and
-every slice starts again with four credits against empty queues. A column
-register therefore never sees its slice in reset on its own. The assertions
-in ``btu_merge`` check that every record of a slice reaches its queue
-unchanged and in order, exactly one or two cycles after the slice's port.
+For each far slice the pass register keeps ``owed_q``, the credits it owes,
+and ``spare_q``, which reset sets and which stays set while one entry is
+promised to no credit. It returns a credit in a cycle when a credit is owed or
+a record is written, and an entry is spare or a record is read. Let ``Q`` be
+the queue's records, ``S`` the spare entries, ``O`` the owed credits, and
+``C``, ``R`` and ``K`` the slice's credits, its records on their way in and
+the credits on their way back. Every push, read and credit keeps both of these
+sums:
+
+.. math::
+
+   Q + S + C + R + K = 5, \qquad O + C + R + K = 4
+
+So ``S = 1 + O - Q``, and working through each case of push and read also
+gives ``O <= Q``. The queue never overflows, ``S`` is 0 or 1, ``O`` is at
+most 4, and the slice never holds more than its four credits. With the port
+stalled the far slice's queue fills to five with ``O = 4`` and ``S = 0``, and
+the other slices' queues fill to four. Assertions in ``btu_merge`` check that
+a read that returns no credit finds no entry spare, that ``O`` stays at most 4
+and that an owed credit always has a record in the queue. The top bench's
+slice_rate run streams each slice alone after a stall and checks four records
+in six cycles at the block port. Without the early credit the far slices take
+14 cycles instead of 12 for records 8 to 16 after the stall, and the run
+fails.
+
+The collector's registers stand along the whole spine, so ``btu_reset`` gives
+it a last reset register for each slice column of each merge
+(``leaf_rst_n[c]`` and ``handoff_rst_n[c]``), which stands with that column's
+registers. The column next to the merge end shares its copy with the queues,
+the arbiter and the port side, and the middle column's copy also resets the
+pass registers. All copies and the slices' own registers are four edges after
+``rst_n``, so the collector and every slice enter and leave reset on the same
+edge. A record on its way is dropped with the queues' contents, and every
+slice starts again with four credits against empty queues. A column register
+therefore never sees its slice in reset on its own. The assertions in
+``btu_merge`` check that every record of a slice reaches its queue unchanged
+and in order, exactly one or two cycles after the slice's port.
+
+The event counters stand near the APB registers in the south-west, while the
+leaf merge stands at the east end. So each merge registers its port's
+handshake (``sent``) next to its port, and the counters take it from there. In
+placement ``top-p36`` the unregistered handshake ran from ``leaf_ready`` at the
+east port to ``u_apb_regs.increment_q``, 520 to 700 um with logic at both
+ends, and missed setup by 64 ps. The register adds a cycle to the LEAVES and
+HANDOFFS counts (*toccoa-btu interface*, section APB registers).
 
 
 Node response path
@@ -721,15 +763,19 @@ The target is 1,950 visits per 1,000 cycles in the workload's steady window,
 asked equally often through the whole run. The first workload layout balanced
 the banks only in total, so its steady window sent 51.6% of the visits to one
 bank, and the block measured 1,935. The bank-balanced layout of the case sets
-measures 1,980 with the collector's column registers, with bank 0 answering in
-9,928 and bank 1 in 9,888 of the window's 10,007 cycles
-(``signoff run signoff/toccoa_btu.toml --only design,bench``, figure
-``bench_visits_per_kcycle``). The dense set shows the east port as the limit:
-991 leaf records and 434 visits per 1,000 cycles (figures
-``bench_dense_leaf_per_kcycle`` and ``bench_dense_visits_per_kcycle``). Before
-the column registers the same runs gave 1,993, 993 and 434. Over bench seeds 1
-to 8 in the simulator the workload gives 1,980 to 1,998 visits and the dense
-set 991 to 1,000 leaf records per 1,000 cycles, with or without them.
+measures 1,980 on the RTL with the collector's column registers, their
+per-column resets and the registered ``sent``, with bank 0 answering in 9,928
+and bank 1 in 9,888 of the window's 10,007 cycles
+(``signoff run signoff/toccoa_btu.toml --only lock,design,bench,coverage``,
+figure ``bench_visits_per_kcycle``). The dense set shows the east port as the
+limit: 991 leaf records and 434 visits per 1,000 cycles (figures
+``bench_dense_leaf_per_kcycle`` and ``bench_dense_visits_per_kcycle``). One
+slice alone sends 666 leaf records per 1,000 cycles from every column in the
+slice_rate run (figure ``bench_slice_rate_leaf_per_kcycle``), which is four in
+six. Before the column registers the workload and dense runs gave 1,993, 993
+and 434. Over bench seeds 1 to 8 in the simulator the workload gives 1,980 to
+1,998 visits and the dense set 991 to 1,000 leaf records per 1,000 cycles,
+with or without the column registers.
 
 The one-entry backlog keeps the two banks from holding each other up. Without
 it, with one bank held on every same-slice conflict and independent tag orders
@@ -796,14 +842,17 @@ The 64 slots' current entries and split decisions, with the output queues
 no lane count changes them. Six lanes would also exceed the 100,000 cells that
 the slice's sign-off is planned for.
 
-The top's own logic is 47,925 cells with 24,237 registers
-(``make synth-toccoa_btu``, planned 35,000 cells). At freeze it was 45,728
-cells with 23,049 registers. The collector's column registers took the place
-of its port registers one for one, and the 1,188 registers added since are the
-four pass registers (576 bits), the far slices' fifth queue entries (576) and
-their valid bits, credit counters and wider pointers. The collector's queues
-and output stages and the response path's 512-bit stages hold most of the
-registers.
+The top synthesizes to 47,938 cells with the six slices counted as one cell
+each, 24,236 registers and 127 clock gates (``make synth-toccoa_btu``, planned
+35,000 cells). At freeze it was 45,728 cells with 23,049 registers and 119
+clock gates. The collector's column registers took the place of its port
+registers one for one, and the 1,187 registers added since are the four pass
+registers (576 bits), the far slices' fifth queue entries (576), their valid
+bits, owed counts, spare flags and wider pointers, the two ``sent`` registers
+and the collector's six reset registers, which replaced its one. The twelve
+column registers have no clock gate, and the pass registers and the fifth
+entries brought eight. The collector's queues and output stages and the
+response path's 512-bit stages hold most of the registers.
 
 
 Floorplan
@@ -928,8 +977,9 @@ register stands next to its own pins. Stage 4 is driven from stage 3 at the
 centre, and each beat register from the send register or the column to its
 west. Each column's leaf and hand-off registers stand across the spine at the
 column's leaf and hand-off pins, and the pass registers with the middle
-column's, each with the credit registers of the slices it serves
-(*Record collection path*).
+column's, each with the credit registers of the slices it serves and with the
+collector's reset register for that column. Each merge's ``sent`` register
+stands at its end of the spine (*Record collection path*).
 
 Pins
 ----
@@ -1092,11 +1142,23 @@ Test and clock gating
 
 Every flop is scanned. Chains of at most about 1,000 flops each stay within one
 clock domain and one level, and no chain ends on a synchronizer's first stage.
-A slice has 20 chains, which end at its own ``scan_in`` and ``scan_out``. The
-top has 24 chains of its own, 23 on ``clk`` and one on ``pclk``. The block's
-144 scan ports carry slice ``s``'s chains at bits ``20s`` to ``20s + 19`` and
-the top's at bits 120 to 143 (bit 143 on ``pclk``). In ``shift`` mode both
-clocks run at 5 ns with ``scan_en`` high.
+The floorplan check reads the bound as 1,050 flops. A slice has 20 chains,
+which end at its own ``scan_in`` and ``scan_out``. The top has 24 chains of its
+own, 23 on ``clk`` and one on ``pclk``. The block's 144 scan ports carry slice
+``s``'s chains at bits ``20s`` to ``20s + 19`` and the top's at bits 120 to 143
+(bit 143 on ``pclk``). In ``shift`` mode both clocks run at 5 ns with
+``scan_en`` high.
+
+Scan stitching cuts the top's ``clk`` flops into a band in the spine and one in
+the port strip, so that no chain crosses the north row of slices, and gives
+each band chains in proportion to its flops, 19 and 4 in the placements so
+far. The top's synthesized netlist has 24,125 flops on ``clk`` and 111 on
+``pclk`` (``make synth-toccoa_btu``). Its 23 ``clk`` chains therefore average
+1,049 flops, and with 19 and 4 chains both bands keep within 1,050 a chain
+only if the strip holds 4,175 to 4,200 flops. The collector's column
+registers, which brought the top from 22,938 to 24,125 ``clk`` flops, all
+stand in the spine, so the spine's chains can be expected to exceed the bound
+until the top gets more chains or fewer flops.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``btu_clock_gate``
 wrapper, with their test enable on ``scan_en``, so every gated clock runs during
@@ -1117,9 +1179,9 @@ registers then end at once with ``apb_pslverr``. The node cache shares
 
 ``btu_reset`` takes ``rst_n`` through two synchronizer stages and then two
 more registers, four ``clk`` edges after the pin on assertion and release
-alike. Every top unit has its own last register, and every slice has its own
-last two, of which the last stands next to the slice's pins and drives its
-``rst_n``. The slices and the top units therefore enter and leave reset on the
+alike. Every top unit has its own last register, the collector one for each
+slice column of each merge, and every slice has its own last two, of which the
+last stands next to the slice's pins and drives its ``rst_n``. The slices and the top units therefore enter and leave reset on the
 same edge, and no reset net has to cross the whole block in one cycle.
 ``presetn`` reaches the APB logic after two ``pclk`` edges.
 
