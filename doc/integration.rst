@@ -214,7 +214,7 @@ once from flat timing. The measured figures so far are these:
      - Source
    * - workload visits per 1,000 cycles
      - at least 1,950
-     - 1,993
+     - 1,980
      - ``signoff run signoff/toccoa_btu.toml --only design,bench``
    * - visit loop from the slice's input port
      - ``13 + PASSES`` (15)
@@ -226,7 +226,7 @@ once from flat timing. The measured figures so far are these:
      - run record *Slice trial synthesis*
    * - top cells of its own
      - none (planned 35,000)
-     - 45,728
+     - 47,938, the slices counted as one cell each
      - ``make synth-toccoa_btu``
    * - slice setup slack after placement, slow corner
      - 0 ps or more

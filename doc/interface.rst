@@ -831,7 +831,7 @@ credits:
   and have a fifth record in the top.
 * With the port free and records waiting in one slice alone, that slice's
   records leave the block port at four in every six cycles, whatever its
-  column.
+  column, once the records that the top already held have left.
 * ``ev_split`` and ``ev_overflow`` pulse at most once per cycle each. Their
   timing relative to the records is free.
 * The hand-off sequencer takes one cycle to load each job before it sends the
