@@ -25,8 +25,8 @@ set utilization_tolerance 0.5
 set ratio_target 1.6
 set ratio_tolerance 0.03
 set max_channel_um 12.0
-# About 1,000 flops a chain, read as 5% over at most
-set max_chain_flops 1050
+# The chains of a clock may stand at most 5% over their mean length
+set chain_balance 1.05
 set legal_orients {R0 MX MY R180}
 set keepout_um 1.0
 set top_layer [dict create btu_slice M5 toccoa_btu M7]
@@ -338,6 +338,9 @@ foreach inst $cells {
 }
 set on_chain [dict create]
 set chains 0
+set chain_results {}
+set domain_chains [dict create]
+set domain_flops [dict create]
 set slice_links 0
 set slice_faults {}
 foreach bterm [$block getBTerms] {
@@ -392,12 +395,22 @@ foreach bterm [$block getBTerms] {
     }
   }
   incr chains
-  set good [expr {[string match scan_out* $end] && $length <= $max_chain_flops && [llength $domains] == 1}]
+  set good [expr {[string match scan_out* $end] && [llength $domains] == 1}]
   if {$last ne "" && [regexp $sync_first_stage [string map {\\ {}} [$last getName]]]} {
     set good 0
     append end ", last flop is a synchronizer's first stage"
   }
-  result chain/$name $good "$length flops on [join $domains {, }], ends at $end"
+  lappend chain_results [list $name $good $length $domains $end]
+  dict incr domain_chains $domains
+  dict incr domain_flops $domains $length
+}
+
+# Chains of one clock within 5% of their mean length
+foreach entry $chain_results {
+  lassign $entry name good length domains end
+  set bound [expr {int($chain_balance * [dict get $domain_flops $domains] / [dict get $domain_chains $domains])}]
+  set good [expr {$good && $length <= $bound}]
+  result chain/$name $good "$length flops on [join $domains {, }] (at most $bound), ends at $end"
 }
 if {$level eq "toccoa_btu"} {
   foreach inst $macros {

@@ -25,12 +25,14 @@ proc span {um} {
 set fences [list \
   west_end [list [list [expr {$block_west + [span 5]}] $spine_low [expr {$block_west + [span 40]}] $spine_high]] {
     {^u_dispatch\.(in_|hold_|held_q|second_q|target_q|credit|total_q|ready_q|send_|u_pick)}
-    {^u_collect\.u_handoff\.(out_|skid_|u_pick)}
+    {^u_collect\.u_handoff\.(out_|skid_|u_pick|sent)}
     {^u_collect\.u_handoff\.g_column\[0\]\.}
+    {^u_reset\.handoff_rst_n\[0\]}
   } \
   east_end [list [list [expr {$block_east - [span 20]}] $spine_low [expr {$block_east - [span 5]}] $spine_high]] {
-    {^u_collect\.u_leaf\.(out_|skid_|u_pick)}
+    {^u_collect\.u_leaf\.(out_|skid_|u_pick|sent)}
     {^u_collect\.u_leaf\.g_column\[2\]\.}
+    {^u_reset\.leaf_rst_n\[2\]}
   } \
   apb [list [list [expr {$west_channel - [span 40]}] $spine_low $west_channel [expr {$spine_low + [span 12]}]]] {
     {^u_apb_regs\.(?!cfg_|increment_q|split_q|overflow_q)}
@@ -124,12 +126,14 @@ foreach inst [$block getInsts] {
     if {$index > 0} {
       set x0 [expr {max($x + [lindex $handoff_pins 0], $x1 + [span 0.5])}]
       set box [list $x0 $spine_low [expr {$x + [lindex $handoff_pins 1] + [span 1]}] $spine_high]
-      lappend fences handoff$index [list $box] [list "^u_collect\\.u_handoff\\.g_column\\\[$index\\\]\\."]
+      lappend fences handoff$index [list $box] [list "^u_collect\\.u_handoff\\.g_column\\\[$index\\\]\\." \
+        "^u_reset\\.handoff_rst_n\\\[$index\\\]"]
     }
     if {$index < 2} {
       set y0 [expr {$index == 0 ? $spine_low + [span 13] : $spine_low}]
       set box [list [expr {$x + [lindex $leaf_pins 0] - [span 1]}] $y0 [expr {$x + [lindex $leaf_pins 1] + [span 1]}] $spine_high]
-      lappend fences leaf$index [list $box] [list "^u_collect\\.u_leaf\\.g_column\\\[$index\\\]\\."]
+      lappend fences leaf$index [list $box] [list "^u_collect\\.u_leaf\\.g_column\\\[$index\\\]\\." \
+        "^u_reset\\.leaf_rst_n\\\[$index\\\]"]
     }
   }
 }
@@ -158,9 +162,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The register's output is inverted on its way to the slice. Left free, that inverter
-# was put over the slice by global placement and legalized into the port strip, 210 um
-# from both its ends, so it joins the register's fence.
+# A reset register's output is inverted on its way to its loads. Left free, the
+# inverter of a slice's reset register was put over the slice by global placement and
+# legalized into the port strip, 210 um from both its ends, so each fenced reset
+# register's inverter joins its fence, and so does the cell that drives a slice's
+# reset pin.
+dict for {name group} $members {
+  foreach inst [$group getInsts] {
+    if {![string match *_rst_n* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] == 1 && [string match INV* [[[lindex $loads 0] getMaster] getName]] \
+      && [[lindex $loads 0] getGroup] eq "NULL"} {
+      $group addInst [lindex $loads 0]
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "btu_slice" || ![regexp {(\d+)$} [$inst getName] -> index]} {
     continue
