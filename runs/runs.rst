@@ -110,6 +110,10 @@ toccoa_btu grt, g13       5_1_grt    failed                         283 (c)
 toccoa_btu cts, p37       4_cts      -73.5
 toccoa_btu grt, g14       5_1_grt    stopped
 toccoa_btu grt, g15       5_1_grt    -184.1    -17,349              40 (c)
+toccoa_btu grt, g16       5_1_grt    -261.3    -48,331              3 (c)
+toccoa_btu place, p38     3_place    -1,204.6  -9,760
+toccoa_btu grt, g17       5_1_grt    failed
+toccoa_btu place, p40     3_place    -357.8    -18,078
 ========================  =========  ========  ========  =========  ========  ===  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -186,6 +190,8 @@ g12 takes p34 through the tree and global route. p35 and p36 fence the
 response path's stages 2 and 4, and were dropped (g13 is p36's failed global
 route). p37 is the collector's column registers with their fences, g14 its
 global route, stopped when it began again from scratch, and g15 the same with
-the long nets on M6 and M7 (``top_global_route_g15.rst``). (d) gcells with some overflow in the
+the long nets on M6 and M7 (``top_global_route_g15.rst``). g16, g17 (on p39,
+p38 with fences for stages 2 and 3) and p40 are tries recorded there, and p38
+is the flow of commit 1abc23c. (d) gcells with some overflow in the
 flow's congestion report.
 

@@ -1,4 +1,4 @@
-Top on the 62% slice: placement fences and long nets (p34 to g15)
+Top on the 62% slice: placement fences and long nets (p34 to p40)
 =================================================================
 
 These runs lay the top out again on slice run s1 (251.856 x 207.36 um), from
@@ -71,6 +71,29 @@ total   2,828      2,201
 (gcells with some overflow, from the flow's final congestion report of the
 first pass). After the repair that follows global route, g14 left the die too
 crowded and started the route over; g15 finished with 40 gcell edges short.
+
+Later tries on the same questions
+---------------------------------
+
+=========  ============================================  ====================  ==========================
+Run        Change against g15                            Stage, WNS / TNS      Result
+=========  ============================================  ====================  ==========================
+g16        laypnr's noise cures off (``-noise_cures 0``  grt -261.3 / -48,331  43,165 hold buffers in the
+           of ``set_signoff_parts``)                                           tree and route stages
+p38        RTL b9e2943 (collector review fixes), fences  place, floorplan      check passes, 1.600:1
+           for the per-column resets and sent            check
+g17        p38 with stage 2 in the strip's south 4 um    grt failed            stage 4 still spread over
+           and stage 3 under the middle slice            (GRT-0116)            x = 240 to 696 um
+p40        p38 with stage 4 in 30 um fences at each      place -357.8 /        request queue logic cut
+           bank's response pins                          -18,078               off at the centre
+=========  ============================================  ====================  ==========================
+
+All three were dropped: the flow stays at p38's fences. The noise cures
+sharpen edges that no limit asks for, but with them off the route's hold repair
+grew from 4,052 to 26,321 buffers, which was not worked out further. Fences for
+the response path's later stages either cut other units' logic off their
+registers or concentrate the 1,024 response wires in one stretch of the north
+row's edge. Stage 4's spread is the open cause of the response paths' misses.
 
 What is still open
 ------------------
