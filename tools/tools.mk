@@ -170,6 +170,27 @@ flat-timing-toccoa_btu:
 	done
 	grep -A12 "^clock insertion" $(TOP_CHECKS)/flat_func_slow.log $(TOP_CHECKS)/flat_func_fast.log
 
+# Clock insertion of a saved stage of the top, flat with the routed slices, the top's
+# wires estimated from the placement or the global routes: make flat-clock-toccoa_btu-4_1_cts
+stage_sdc = $(TOP_FINAL)/$(if $(filter 4_1_cts,$(1)),4_cts,$(1)).sdc
+stage_estimate = $(if $(filter 5_%,$(1)),global_routing,placement)
+
+flat-clock-toccoa_btu-%:
+	mkdir -p $(TOP_CHECKS)
+	STAGE_DB=$(TOP_FINAL)/$*.odb STAGE_SDC=$(call stage_sdc,$*) STAGE_ESTIMATE=$(call stage_estimate,$*) \
+	  STAGE_OUT=$(TOP_CHECKS)/$* SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYPNR) -threads 4 -exit scripts/stage_estimate.tcl > $(TOP_CHECKS)/$*_estimate.log 2>&1 \
+	  || { tail -5 $(TOP_CHECKS)/$*_estimate.log; exit 1; }
+	for corner in slow fast; do \
+	  FLAT_MODE=func FLAT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    FLAT_TOP_NETLIST=$(TOP_CHECKS)/$*.v FLAT_TOP_SPEF=$(TOP_CHECKS)/$*.spef \
+	    FLAT_SLICE_NETLIST=$(SLICE_FINAL)/6_final.v FLAT_SLICE_SPEF=$(SLICE_FINAL)/6_final.spef \
+	    $(LAYPNR) -threads 4 -exit scripts/flat_timing.tcl > $(TOP_CHECKS)/flat_$*_$$corner.log 2>&1 \
+	    || { tail -5 $(TOP_CHECKS)/flat_$*_$$corner.log; exit 1; }; \
+	  grep -A2 "^mode" $(TOP_CHECKS)/flat_$*_$$corner.log; \
+	  grep -A14 "^clock insertion" $(TOP_CHECKS)/flat_$*_$$corner.log; \
+	done
+
 # Checks of the top netlist with the six routed slices
 TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 TOP_BROKEN_CHAIN ?= 131
