@@ -85,11 +85,14 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_legal.tcl
 # LVT buffers from the clock pin. The slices' views carry their own insertion, so
 # the builder balances the top's registers against the slices' flops. Timing is
 # repaired only once the constraints have been read again against the built tree.
-# TOP_CLOCK_TRUNK = 1 builds our own trunk on M6 and M7 first (cts_trunk.tcl), which
-# met insertion and skew on the placement estimate but has not been routed yet.
+# TOP_CLOCK_TRUNK = 1 builds our own trunk on M6 and M7 first (cts_trunk.tcl) and
+# the builder only the trees below its register taps. A trunk stage of about 140 um
+# is the fastest per micron for a BUFx12f on the least-width wire (toccoa-btu,
+# Clocking). The whole top has not routed clean with it yet.
 TOP_CLOCK_TRUNK ?= 0
 ifeq ($(TOP_CLOCK_TRUNK),1)
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_trunk.tcl
+export CLOCK_STAGE_UM = 140
 export CTS_ARGS = -buf_list {INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L BUFx12_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 60 \
   -distance_between_buffers 250 -sink_clustering_size 40 -sink_clustering_max_diameter 50 \

@@ -1,154 +1,263 @@
-# Before the clock tree: trunk to the slices, copies of spread clock gates, gated trees
-source [file join [file dirname [info script]] outline.tcl]
+# Clock trunk to the slices' clock pins and the top's register groups
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set stage [expr {round($::env(CLOCK_STAGE_UM) * $dbu)}]
 
-# Trunk wires
-# Trunk nets route on M6 and M7, which are free over the slices, and the estimate prices
-# them on those layers. Triple width brings the wire's resistance down to that of a
-# buffer's own delay over 200 to 260 um, so each trunk stage can span a whole column.
-set_routing_layers -clock M6-M7
-create_ndr -name CLOCK_TRUNK -width *3 -spacing *2
-
-set clock_port [$block findBTerm clk]
+# Core clock and its pin
+set core_clock ""
+foreach clock [all_clocks] {
+  if {$core_clock eq "" || [get_property $clock period] < [get_property $core_clock period]} {
+    set core_clock $clock
+  }
+}
+set clock_port [$block findBTerm [get_full_name [lindex [get_property $core_clock sources] 0]]]
 set clock_net [$clock_port getNet]
-set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set spine_middle [expr {([lindex $spine 0] + [lindex $spine 1]) / 2}]
-set spine_entry [expr {[lindex $spine 0] + round(3 * $dbu)}]
-set strip_low [expr {$north + $slice_height}]
-set west_split [expr {([lindex $columns 0] + $slice_width + [lindex $columns 1]) / 2}]
-set east_split [expr {([lindex $columns 1] + $slice_width + [lindex $columns 2]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-proc trunk_buffer {name master x y input} {
+# Slices and their clock pins
+# A hardened block on the clock net is a slice. The rest of the net's loads are the
+# top's own registers and clock gates.
+set slice_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend slice_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+if {[llength $slice_pins] == 0} {
+  utl::error FLW 960 "No hardened block on clock net [$clock_net getName]."
+}
+
+# Rows and spine
+set lowest [lindex [lsort -integer [lmap iterm $slice_pins {[[$iterm getInst] getBBox] yMin}]] 0]
+set south_top 0
+set north_bottom [[$block getDieArea] yMax]
+set north_top 0
+foreach iterm $slice_pins {
+  set box [[$iterm getInst] getBBox]
+  if {[$box yMin] == $lowest} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    set north_top [expr {max($north_top, [$box yMax])}]
+  }
+}
+set spine_middle [expr {($south_top + $north_bottom) / 2}]
+set strip_middle [expr {($north_top + [[$block getCoreArea] yMax]) / 2}]
+
+# Columns
+# The slices of a column have their clock pins at one x, on either side of the spine.
+set columns [dict create]
+foreach iterm $slice_pins {
+  lassign [$iterm getAvgXY] found x y
+  dict lappend columns [expr {round(double($x) / $dbu) * $dbu}] $iterm
+}
+set column_x [lsort -integer [dict keys $columns]]
+set centre_x [lindex $column_x [expr {[llength $column_x] / 2}]]
+
+# Register groups
+# Each register joins the column it stands in, or the port strip above the north row.
+set ::north_top $north_top
+set ::column_x $column_x
+proc register_group {x y} {
+  if {$::north_top > 0 && $y >= $::north_top} {
+    return strip
+  }
+  return [lindex [lsort -integer -index 1 [lmap column $::column_x {list $column [expr {abs($column - $x)}]}]] 0 0]
+}
+
+# Clock gates follow their registers
+# Synthesis gives one gate to each enable, and the response path's stage gates each
+# drive about 520 registers in both the port strip and the spine, across several
+# columns. A gated tree across the north row took about 300 ps, and the whole tree was
+# balanced to it. So a gate gets a copy, with the same enable, for each group that its
+# registers fall in, and the gate and its copies stand amid their registers.
+set groups [dict create]
+set copies 0
+foreach iterm $register_pins {
+  set inst [$iterm getInst]
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend groups [register_group $x $y] $iterm
+    continue
+  }
+  set gated_net [$gated getNet]
+  set loads [dict create]
+  foreach load [$gated_net getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [$load getAvgXY] found x y
+      dict lappend loads [register_group $x $y] [list $load $x $y]
+    }
+  }
+  set largest [lindex [lsort -integer -decreasing -index 1 [lmap {key members} $loads {list $key [llength $members]}]] 0 0]
+  dict for {key members} $loads {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    if {$key eq $largest} {
+      $inst setLocation $x $y
+      dict lappend groups $key $iterm
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$key"]
+    set net [odb::dbNet_create $block "[$gated_net getName]_$key"]
+    $net setSigType CLOCK
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach member $members {
+      set load [lindex $member 0]
+      $load disconnect
+      $load connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    dict lappend groups $key [$copy findITerm CLK]
+    incr copies
+  }
+}
+utl::info FLW 963 "$copies clock gate copies added."
+
+# Trunk cells
+# Each trunk cell keeps its place. A cell that lands in a fence joins the fence's group
+# if the fence keeps other cells out.
+proc clock_buffer {name master x y input {trunk 1}} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  set master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $block $master $name]
+  set x [expr {int($x - [$master getWidth] / 2)}]
+  set y [expr {int($y - [$master getHeight] / 2)}]
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]
+          && [$region getRegionType] eq "EXCLUSIVE"} {
+        [lindex [$region getGroups] 0] addInst $inst
+      }
+    }
+  }
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   $inst setDoNotTouch 1
+  if {$trunk} {
+    lappend ::trunk_nets $output
+  }
   return $output
 }
 
-# Slice clock pins
-# Slice s stands in column s % 3, and both slices of a column have their pins at the
-# same x, on either side of the spine.
-set slice_pins [dict create]
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq "btu_slice" && [regexp {(\d+)$} [$inst getName] -> index]} {
-    dict lappend slice_pins [expr {$index % 3}] $iterm
-    $iterm disconnect
+# Register taps
+# The builder's trees below a tap took about 200 ps, and the slices' flops lie about
+# 260 ps after their pin. A tap of four cells on the column's net puts the top's
+# registers amid the slices' flops (one cell put them 70 ps before their mean).
+proc register_tap {name x y input} {
+  set step [expr {round(2 * [[ord::get_db_block] getDefUnits])}]
+  for {set cell 1} {$cell < 4} {incr cell} {
+    set input [clock_buffer ${name}_pad$cell $::trunk_master $x $y $input 0]
+    set x [expr {$x + $step}]
+  }
+  return [clock_buffer $name $::trunk_master $x $y $input 0]
+}
+
+set ::trunk_nets [list $clock_net]
+set ::trunk_master BUFx12f_ASAP7_75t_L
+
+# Root and trunk
+# The pin lies under the south row, so the root stands at the spine's edge straight
+# above it. The trunk runs along the spine's middle to the centre column in stages of
+# at most CLOCK_STAGE_UM.
+foreach iterm $slice_pins {
+  $iterm disconnect
+}
+foreach members [dict values $groups] {
+  foreach iterm $members {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
   }
 }
-set column_x {}
-foreach column {0 1 2} {
-  lassign [[lindex [dict get $slice_pins $column] 0] getAvgXY] found x y
-  lappend column_x $x
+set root_y [expr {$pin_y < $south_top ? $south_top + round(4 * $dbu) : $pin_y}]
+set net [clock_buffer clk_root $::trunk_master $pin_x $root_y $clock_net]
+set trunk_count [expr {max(1, int(ceil(double(abs($centre_x - $pin_x)) / $stage)))}]
+for {set step 1} {$step <= $trunk_count} {incr step} {
+  set before_centre $net
+  set x [expr {$pin_x + ($centre_x - $pin_x) * $step / $trunk_count}]
+  set net [clock_buffer clk_trunk_$step $::trunk_master $x $spine_middle $net]
 }
-set centre_x [lindex $column_x 1]
-
-# Trunk
-# The pin lies under u_slice0, so the root stands at the spine's edge straight above
-# it. One stage runs to the middle of column 0 and one on to the spine's centre.
-set trunk_master BUFx24_ASAP7_75t_L
-set root_net [trunk_buffer clk_trunk_root $trunk_master [expr {$pin_x - $dbu}] $spine_entry $clock_net]
-set west_net [trunk_buffer clk_trunk_west $trunk_master [expr {($pin_x + $centre_x) / 2}] $spine_middle $root_net]
-set trunk_nets [list $clock_net $root_net $west_net]
+set centre_net $net
 
 # Column branches
-# Each column gets its own buffer at the centre, so that the two long branches are
-# equal in length and load. Column 1 lies at the centre and takes one BUFx12 for the
-# 260 um that the other two cover.
-foreach column {0 1 2} {
-  set x [lindex $column_x $column]
-  set net [trunk_buffer clk_trunk_centre_$column $trunk_master \
-    [expr {$centre_x + (2 * $column - 2) * $dbu}] [expr {$spine_middle - 4 * $dbu}] $west_net]
-  lappend trunk_nets $net
-  if {$column == 1} {
-    set net [trunk_buffer clk_trunk_pad_1 BUFx12_ASAP7_75t_L [expr {$x + 4 * $dbu}] [expr {$spine_middle - 6 * $dbu}] $net]
+# Every branch from the centre is as long as the longest and has as many stages, so
+# all slice pins see the same wire and cells at every corner. A branch to a nearer
+# column runs out past it and back. Its last cell stands between the column's two slice
+# pins, because the clock layers leave out a net that ends at a block's clock pin, and
+# a long one then routes and is priced as a leaf. The tap of the column's register group
+# hangs on that cell's net.
+set branch_length [tcl::mathfunc::max {*}[lmap x $column_x {expr {abs($x - $centre_x)}}]]
+set branch_count [expr {max(1, int(ceil(double($branch_length) / $stage)))}]
+set taps [dict create]
+set index 0
+foreach x $column_x {
+  set direction [expr {$x < $centre_x ? -1 : 1}]
+  set turn [expr {$centre_x + $direction * ($branch_length + abs($x - $centre_x)) / 2}]
+  set reach [expr {abs($turn - $centre_x)}]
+  set net $centre_net
+  for {set step 1} {$step < $branch_count} {incr step} {
+    set along [expr {$branch_length * $step / $branch_count}]
+    set position [expr {$along <= $reach ? $centre_x + $direction * $along : $turn - $direction * ($along - $reach)}]
+    set net [clock_buffer clk_branch${index}_$step $::trunk_master $position $spine_middle $net]
   }
-  set net [trunk_buffer clk_column_$column BUFx16f_ASAP7_75t_L $x $spine_middle $net]
-  foreach iterm [dict get $slice_pins $column] {
+  set net [clock_buffer clk_column$index $::trunk_master $x $spine_middle $net]
+  foreach iterm [dict get $columns $x] {
     $iterm connect $net
   }
+  if {[dict exists $groups $x]} {
+    dict set taps $x [register_tap clk_tap$index [expr {$x + round(3 * $dbu)}] $spine_middle $net]
+  }
+  incr index
 }
-foreach net $trunk_nets {
+
+# Port strip branch
+# The north row leaves no room for a cell between the spine and the strip, so one stage
+# crosses it on M7. The strip's registers spread over about twice a column's width, and
+# the tree below its tap took about 70 ps longer than a column's, so the branch leaves
+# the trunk one stage before the centre.
+if {[dict exists $groups strip]} {
+  set strip_x [expr {[tcl::mathop::+ {*}[lmap iterm [dict get $groups strip] {lindex [$iterm getAvgXY] 1}]] \
+    / [llength [dict get $groups strip]]}]
+  set net [clock_buffer clk_strip_cross $::trunk_master [expr {$centre_x - round(3 * $dbu)}] $spine_middle $before_centre]
+  dict set taps strip [register_tap clk_tap_strip $strip_x $strip_middle $net]
+}
+
+# Registers onto their taps
+dict for {key members} $groups {
+  set tap [dict get $taps $key]
+  foreach iterm $members {
+    $iterm connect $tap
+  }
+  set label [expr {$key eq "strip" ? "port strip" : "column at [expr {$key / $dbu}] um"}]
+  utl::info FLW 961 "Register group of the $label: [llength $members] clock pins on [$tap getName]."
+}
+utl::info FLW 962 "Clock trunk: $trunk_count trunk stages, $branch_count per branch, [llength [dict keys $columns]] columns."
+
+# Trunk wires
+# Trunk nets route on M6 and M7, free over the slices, at the least width and twice the
+# spacing. The layers' width tables allow the least width or five times it and more, and
+# the router writes any width between them as the least. Five times the least gained
+# nothing in a trial route, since the cells take most of each stage's delay.
+set_routing_layers -clock M6-M7
+create_ndr -name CLOCK_TRUNK -spacing *2
+foreach net $::trunk_nets {
   assign_ndr -ndr CLOCK_TRUNK -net [$net getName]
 }
-
-# Clock gate copies
-# Synthesis gives one gate to each enable, and the response path's stage gates drive
-# 512 registers from the port strip down to the spine. Behind one gate that took about
-# 300 ps, and the whole tree was balanced to it. Every gate therefore gets one copy for
-# each column and for the strip or spine part of its registers, next to them.
-set copies 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  set groups [dict create]
-  foreach iterm [$gated getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set column [expr {$x < $west_split ? 0 : ($x < $east_split ? 1 : 2)}]
-    set region [expr {$y >= $strip_low ? "strip" : "spine"}]
-    dict lappend groups $region$column [list $iterm $x $y]
-  }
-  set largest ""
-  dict for {key members} $groups {
-    if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} {
-      set largest $key
-    }
-  }
-  dict for {key members} $groups {
-    set x_sum 0
-    set y_sum 0
-    foreach member $members {
-      set x_sum [expr {$x_sum + [lindex $member 1]}]
-      set y_sum [expr {$y_sum + [lindex $member 2]}]
-    }
-    set x [expr {$x_sum / [llength $members]}]
-    set y [expr {$y_sum / [llength $members]}]
-    if {$key eq $largest} {
-      $inst setLocation $x $y
-      continue
-    }
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$key"]
-    set net [odb::dbNet_create $block "[$gated getName]_$key"]
-    $net setSigType CLOCK
-    foreach pin {CLK ENA SE} {
-      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    [$copy findITerm GCLK] connect $net
-    foreach member $members {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    incr copies
-  }
-}
 global_connect
-utl::info FLW 951 "Clock trunk built, $copies clock gate copies added."
-
-# Register tap
-# All of the top's registers and gates hang on one tap at the centre, fed beside the
-# column branches, so that the tree below it is balanced as one. It lands about 300 ps
-# after the slice pins, at the slices' mean flop arrival.
-set register_net [trunk_buffer clk_registers $trunk_master [expr {$centre_x + 6 * $dbu}] [expr {$spine_middle + 5 * $dbu}] $west_net]
-foreach iterm [$clock_net getITerms] {
-  if {[[$iterm getInst] getName] ne "clk_trunk_root"} {
-    $iterm disconnect
-    $iterm connect $register_net
-  }
-}
 
 # Gated trees first
 # With -clk_nets the builder balances a tree against the trees below its gates only if
@@ -157,13 +266,19 @@ foreach iterm [$clock_net getITerms] {
 # until the tree stands (cts_post.tcl lets them in again).
 set ::clock_flavours [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL INV*_ASAP7_75t_R INV*_ASAP7_75t_SL}]
 set_dont_use $::clock_flavours
-set gated_nets [list [[[$block findBTerm pclk] getNet] getName]]
+set gated_nets {}
+foreach clock [all_clocks] {
+  if {$clock ne $core_clock} {
+    lappend gated_nets [[[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet] getName]
+  }
+}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    lappend gated_nets [[$gated getNet] getName]
   }
 }
 
 repair_clock_inverters
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [list [$register_net getName]]]]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [lmap net [dict values $taps] {$net getName}]]]
