@@ -1073,12 +1073,81 @@ rails vertical, and the vertical M5 straps would no longer cross them.
 Clocking
 ========
 
-The clock enters at the south-west corner. Its trunk runs north on M7 over
-``u_slice0`` to the spine, east to the spine centre, and then branches to the
-six slice clock pins. That is at most about 700 um of trunk. The top's own
-registers are balanced to the slices' mean flop arrival, using the latency that
-the slice constraint set assumes at the slice pin. SRAM clock pins hang on the
-register tree.
+The clock pin stands at the south-west corner on M7, under ``u_slice0``. Its
+own wire, driven by the port's BUFx4, runs 226 um north over the slice to the
+root cell at the spine's south edge. From the root a trunk runs along the
+middle of the spine to the centre column, and three branches of equal length
+run from there to the three columns. Each branch ends at a cell midway between
+the column's two slice clock pins, which drives both pins and the tap of the
+column's register group. A fourth branch leaves the trunk one stage before the
+centre and crosses the north row on M7 to the tap of the port strip's group.
+The tree builder then builds only the trees below the four taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Wire
+   * - pin wire
+     - the port's BUFx4
+     - 226 um on M7 over ``u_slice0``
+   * - trunk
+     - root and three stages
+     - 384 um, 128 um a stage
+   * - column branch
+     - two stages, the last between the slice pins
+     - 262 um, 131 um a stage
+   * - strip branch
+     - one stage across the north row, then the tap
+     - about 230 um on M7
+   * - register tap
+     - four cells
+     - a few um
+
+Every trunk cell is a BUFx12f (LVT), and every trunk net routes on M6 and M7
+at the least width and twice the spacing. The branch to the centre column is as
+long as the others: it runs 131 um east and comes back. All six slice pins
+therefore see the same cells and the same wire, at every corner. The script
+``flow/toccoa_btu/cts_trunk.tcl`` finds the clock pin, the slices and their
+pins, the register groups and the fences by query, so it follows a new outline.
+The flow builds it with ``TOP_CLOCK_TRUNK=1``, and keeps the tree builder's own
+tree from the pin until the top routes clean with the trunk.
+
+The top's registers are grouped by where they stand, one group for each
+column of the spine and one for the port strip. The response path's stage gates
+each drive about 520 registers in both the strip and the spine, so a gate gets
+a copy with the same enable for every group that its registers fall in (18
+copies), and each copy stands amid its registers. A gated tree across the north
+row took about 300 ps and set the latency of everything else. SRAM clock pins
+hang on the register tree.
+
+Clock budget
+------------
+
+The specification allows 650 ps from the block pin to any flop or SRAM at SS.
+The slice's own tree takes 242 to 286 ps from its pin to its flops and 264 to
+283 ps to its SRAMs (run 16's slice in the flat timing of ``top-r04``). We
+give the slice 300 ps, which leaves 350 ps to the slice pins, and plan 330 ps so
+that 20 ps remain for the slice's new outline.
+
+The 330 ps go to the pin wire and six cells on about 690 um of trunk to the
+farthest pins. The pin wire costs about 57 ps with extracted wires. On the
+least-width M6 a stage of about 130 um adds some 15 ps of wire to the 30 to
+40 ps of a BUFx12f. Stages of 128 to 160 um were the fastest in a chain from
+the root to the east column (397 to 400 ps at the slice pin on the placement
+estimate, against 419 ps for 92 um and 404 ps for 214 um). BUFx16f was 7 ps
+slower there, BUFx24 24 ps slower and INVx13 pairs the same as BUFx12f.
+``CLOCK_STAGE_UM`` is therefore 140. SLVT cells would save about 30 ps more, but the clock cells stay
+in LVT. A wire five times the least width, the next that the layers' width
+tables allow, gained 4 ps in a trial route, because the cells take most of each
+stage.
+
+Skew across the hierarchy is set by where the top's registers land against the
+slices' flops, which spread over about 40 ps in each slice. The trees below a
+tap take about 200 ps, and the slices' flops lie about 260 ps after their pin,
+so a tap of four cells puts the top's registers amid the slices' flops. A tap
+of one cell put them 70 ps before the slices' mean.
 
 .. list-table::
    :header-rows: 1
@@ -1088,7 +1157,7 @@ register tree.
      - Limit (ps)
      - Margin (ps)
    * - insertion, block pin to slice pin
-     - 300
+     - 330
      -
      -
    * - insertion, slice pin to any flop or SRAM
@@ -1096,15 +1165,15 @@ register tree.
      -
      -
    * - insertion, block pin to any flop or SRAM
-     - 600
+     - 630
      - 650
-     - 50
+     - 20
    * - skew within a slice
      - 50
      - 60
      - 10
    * - spread of the six slice pins
-     - 50
+     - 10
      -
      -
    * - skew across the hierarchy
@@ -1112,9 +1181,8 @@ register tree.
      - 120
      - 20
 
-Skew across the hierarchy is the spread of the slice pins plus the skew within
-a slice, ``50 + 50 = 100`` ps. Setup uncertainty is 25 ps and hold uncertainty
-8 ps.
+Setup uncertainty is 25 ps and hold uncertainty 8 ps. The figures that the
+tree reached are in the run record *Top clock trunk*.
 
 ``pclk`` has its own small tree near the APB registers in the south-west.
 Every signal that crosses between the clocks goes through ``btu_sync``.
@@ -1200,8 +1268,8 @@ Hierarchical timing
 ===================
 
 One slice constraint set holds in all six placed contexts. It states the clock
-latency assumed at the slice's clock pin (planned at 300 ps, the top tree's
-insertion target) and an input or output budget for every slice port. Budgets
+latency assumed at the slice's clock pin (300 ps, against the top tree's
+target of 330 ps) and an input or output budget for every slice port. Budgets
 count from the mean clock arrival at the slice's registers, and the top's
 registers are balanced to that same mean.
 
@@ -1254,7 +1322,7 @@ Budgets
      - uncertainty 25 ps setup, 8 ps hold
    * - insertion, pin to any flop or SRAM
      - 650 ps
-     - 300 top plus 300 slice
+     - 330 top plus 300 slice
    * - skew within a slice and across the hierarchy
      - 60 and 120 ps
      - 50 and 100 ps
