@@ -114,6 +114,16 @@ toccoa_btu grt, g16       5_1_grt    -261.3    -48,331              3 (c)
 toccoa_btu place, p38     3_place    -1,204.6  -9,760
 toccoa_btu grt, g17       5_1_grt    failed
 toccoa_btu place, p40     3_place    -357.8    -18,078
+toccoa_btu cts, c15       4_cts      -169.7    -2,064    +1.6
+toccoa_btu grt, g19       5_1_grt                                   1 (c)
+toccoa_btu cts, c16       4_cts      -165.7    -2,554    +0.9
+toccoa_btu cts, c17       4_cts      -33.5     -165      +2.4
+toccoa_btu cts, c18       4_cts      -125.4    -984      +3.2
+toccoa_btu cts, c19       4_cts      -135.6    -865      +6.1
+toccoa_btu grt, g20       5_1_grt                                   1 (c)
+toccoa_btu cts, c20       4_cts      -157.2    -1,644    +1.4
+toccoa_btu grt, g21       5_1_grt    -94.8                          7 (c)
+toccoa_btu route, r04     5_2_route                                           (f)
 ========================  =========  ========  ========  =========  ========  ===  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -176,6 +186,13 @@ pass's detailed route with the route repair and the final report
 flat timing of both levels in that record is from it. g11 is the same
 placement with the trunk tree of ``TOP_CLOCK_TRUNK=1`` (c14), whose detailed
 route left 2,463 markers (``top_clock_tree.rst``).
+
+c15 to c20, g19 to g21 and r04 start from p30's placement (the slice of run 16
+and the RTL of r03) in a build folder of their own. c15 and g19 are the flow's
+tree again (c15 repeats c12 exactly), and c16 to c20 the trunk of
+``TOP_CLOCK_TRUNK=1`` as it was changed run by run, c20 being the committed
+one. r04 is c20's detailed route. (f) It stopped with 3,991
+markers after the further calls, none on the trunk (``top_clock_trunk.rst``).
 
 u62 is the slice flow at the outline that 62% utilization gives
 (``btu_slice_route_u62.rst``), a trial that the flow has not taken over.

@@ -200,5 +200,5 @@ The trunk was tried once more through routing, on the same placement
 90 hold ends left, but the first call of the detailed route stopped after six
 rounds with 2,463 markers (505 end-of-line keep-outs on M4, 320 on M2,
 120 M6 and 97 M7 shorts, 104 dead ends), against 81 for the builder's tree.
-The further calls raised that to 2,866. We did not look further into the
-cause, and the flow keeps the builder's tree.
+The further calls raised that to 2,866. The flow keeps the builder's tree.
+What those markers were is in record *Top clock trunk*.
