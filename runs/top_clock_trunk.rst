@@ -52,8 +52,8 @@ Design
 
 The new trunk is described in *toccoa-btu*, section Clocking, with its budget.
 It differs from the old in four ways. Its rule keeps the least width at twice
-the spacing, which the layers allow and which the builder's own clock nets used
-in ``top-r03`` without a marker. Its stages are 128 to 131 um of BUFx12f, where
+the spacing, which the layers allow and which the builder's own rule gives its
+505 clock nets in ``top-r03``. Its stages are 128 to 131 um of BUFx12f, where
 the old had up to 260 um of BUFx24 and relied on the wide wire. The branches are
 of equal length, so the slices see the same wire. And the top's registers hang
 on four taps of their own groups, not on one tap for the whole spine.
