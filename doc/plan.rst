@@ -1204,6 +1204,115 @@ current of all six slices from the block's pins. For the drop analysis each
 ``5 * 3 + 4 * 5 = 35`` mW of macro power per slice and 210 mW for the block.
 Cell power comes from the workload's activity.
 
+Top grid
+--------
+
+The block draws 650 mW in the workload (sign-off of top-r03), 598.6 mW of it
+in the six slices at 99.76 mW each (slice run 16). The drop is judged at the
+typical corner's 0.7 V, so each rail carries 0.93 A, a slice draws 142.5 mA,
+and the top's 2.0% is 14 mV.
+
+A slice meets the top's grid only at its M6 pin straps: 20 for VDD and 21 for
+VSS, 0.288 um wide, 246 um long and 10.8 um apart. The sign-off analysis takes
+a placed slice as one load tied to the midpoint of every pin strap, so each
+strap brings its 7.1 mA along M6 to the slice's centre line. At 0.38 ohm a
+square a strap has 1.32 ohm/um, so every micron between the nearest join and
+the midpoint can cost up to 9 mV. In the silicon the slice draws its current
+all along the strap through its M5 straps, so this part of the figure is
+pessimistic, but it is the figure that the top must meet.
+
+In top-r03 the M7 pairs stood 10.8 um apart and M8 and M9 had 1.6 um straps
+21.6 um apart. The centre lines of the middle slices fell 4.7 um from the
+nearest M7 VDD strap, and the top read 38.3 mV (5.47%) at ``u_slice1`` on VDD
+and 37.8 mV (5.40%) at ``u_slice4`` on VSS. The check's current file shows
+where it builds on one VDD strap of ``u_slice1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - top-r03 grid (mV)
+     - present grid (mV)
+   * - M6 pin strap, from the nearest join to its midpoint
+     - 22.7
+     - 2.1
+   * - M7 from the M8 strap down to the join
+     - 8.7
+     - 1.6
+   * - M9 pins to M7 (V8, M8, V7) and V6
+     - 6.9
+     - 1.6
+   * - total at the slice
+     - 38.3
+     - 5.3
+
+The grid now puts the joins on the centre lines and the supply right above
+them. Each step below is sized for one strap's 7.1 mA.
+
+* M6 and V6. Three more M7 pairs (0.544 um straps, 0.072 um apart, VDD and VSS
+  in turn) stand on every slice's centre line, so that every pin strap has
+  joins 0.34, 0.89 and 1.58 um from its midpoint (VSS 0.27, 0.96 and 1.50 um).
+  A join is a 4 x 7 V6 array of 0.29 ohm. The three paths, 0.74, 1.46 and
+  2.38 ohm, give 0.41 ohm together and 2.9 mV.
+* M7. M8 straps every 5.4 um leave no pin strap more than 2.7 um from one.
+  The three VDD straps of the centre line in parallel have 0.25 ohm/um, and a
+  strap fed from both sides over 2.7 um drops 2.4 mV at worst and about 1.2 mV
+  on average.
+* M8 and M9. The M9 pitch is the column pitch over 12 (21.708 um), set so that
+  a VDD and a VSS strap stand 1.32 um either side of every centre line. A
+  1.6 um M8 strap (0.25 ohm/um) then carries its share of the slice (3.5 mA,
+  one of 41 straps) at most 1.4 um from the M9 strap's edge, under 1.3 mV.
+  V7 (147 cuts) and V8 (196 cuts) add under 0.5 mV.
+
+That sums to about 6 to 7 mV, 1.0% at the top. The regular M7 pairs move to
+the column pitch over 24 (10.854 um), halfway between the centre lines, so
+that every slice sees the same grid. M7 keeps about the share of top-r03 for
+the top's routing (pairs every 10.85 um plus 3.6 um on each column's centre
+line, 1.4% of the width), and M8 and M9 carry only power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Placed by
+   * - M7
+     - 0.544
+     - 0.448
+     - 10.854
+     - column pitch / 24, centre lines halfway
+   * - M7, centre lines
+     - 0.544
+     - 0.072
+     - 1.232, three pairs
+     - on each column's centre line
+   * - M8
+     - 1.6
+     - 1.1
+     - 5.4
+     - regular
+   * - M9 (block pins)
+     - 1.6
+     - 1.04
+     - 21.708
+     - column pitch / 12, a pair on each centre line
+
+The sign-off IR check on top-r03's placed and routed layout with this grid in
+place of its own reads 5.29 mV (0.76%) on VDD at ``u_slice0`` and 7.03 mV
+(1.00%) on VSS at a buffer in the north port strip, where top-r03 read 9.0 mV.
+The three slices of a row read the same (record *Top power grid*). These are
+estimates until the top is routed on this grid. With the slice's own 0.79%
+(slice run 16) the two levels sum to at most 1.8%, within 3%.
+
+The slice's grid needs no change for this. Wider pins (0.544 um) or a 5.4 um
+pin pitch would each halve the strap's share of about 2 mV, and neither would
+move the slice's own figure, which its analysis takes from the M6 pins down.
+At a slice outline of about 251.9 x 206.8 um the slice has 19 VDD straps, so
+each carries about 5% more. The grid script finds the columns from
+the placed slices, so its pitches and centre lines follow any outline.
+
 
 Test and clock gating
 =====================
