@@ -114,6 +114,7 @@ toccoa_btu grt, g16       5_1_grt    -261.3    -48,331              3 (c)
 toccoa_btu place, p38     3_place    -1,204.6  -9,760
 toccoa_btu grt, g17       5_1_grt    failed
 toccoa_btu place, p40     3_place    -357.8    -18,078
+toccoa_btu grt, g23       5_1_grt    -215.0    -80,400              0 (c)
 toccoa_btu cts, c15       4_cts      -169.7    -2,064    +1.6
 toccoa_btu grt, g19       5_1_grt                                   1 (c)
 toccoa_btu cts, c16       4_cts      -165.7    -2,554    +0.9
@@ -211,4 +212,10 @@ the long nets on M6 and M7 (``top_global_route_g15.rst``). g16, g17 (on p39,
 p38 with fences for stages 2 and 3) and p40 are tries recorded there, and p38
 is the flow of commit 1abc23c. (d) gcells with some overflow in the
 flow's congestion report.
+
+g23 is the flow from the floorplan through global routing with the top's new
+power grid on the slice of run 16 and the RTL of r03 (placement p41 and tree
+c21 on the way, in a build folder of their own). The sign-off IR check judged
+that grid on r03's layout with the grid put in place of r03's own
+(``top_power_grid.rst``).
 
