@@ -74,8 +74,9 @@ pdngen reports no error. It gives 168 warnings PDN-0195, where it drops 4-cut
 V6 arrays between channel pieces of the top's M6 straps and the regular M7
 straps that straddle the four inner slice edges of the north row (x = 250.4,
 260.5, 510.9 and 521.0 um, y = 278 to 494 um). Those M6 pieces stay joined
-through the channels' M5 straps, and the check found each net in one piece.
-The old grid gave none.
+through the channels' M5 straps. The old grid gave none. On the spliced DEF,
+``--only grid,macros`` passes (7 of 7 items each), so each supply net is in one
+piece and every slice's supply pins reach it.
 
 The platform's KLayout deck (run with 4 threads on a GDS of the floorplan's
 grid from M5 to M9 with the slices' M6 pins) gives no V6, V7 or V8 spacing
