@@ -6,7 +6,7 @@ include tools/tools.mk
 
 LEVELS := btu_slice toccoa_btu
 
-.PHONY: help ci model cases bench function early check-floorplan signoff handoff
+.PHONY: help ci model cases bench function early check-floorplan abstract-btu_slice signoff handoff
 
 help:
 	@echo "make ci                  landing checks (model, benches, mutants, layout through placement, early sign-off, floorplan, equivalence)"
@@ -18,6 +18,7 @@ help:
 	@echo "make check-floorplan-LEVEL  floorplan and scan targets of LEVEL"
 	@echo "make budget-table        slice budget table from the flat timing reports, with proposed budgets"
 	@echo "make budget-apply        the proposed budgets written into the slice's SDC, then the table again"
+	@echo "make abstract-btu_slice  slice metal that the slice's LEF leaves uncovered"
 	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make signoff             every level from a clean checkout to GDS, the own checks, then sign-off"
 
@@ -81,6 +82,13 @@ budget-apply:
 	! grep "can't set\|value to change" $(TOP_CHECKS)/budget_faults.txt
 	git diff --stat constraints
 	$(MAKE) --no-print-directory budget-table
+# Every slice shape on M1 to M7 must lie under the abstract's obstructions or pins,
+# or the top routes over metal that it can't see
+abstract-btu_slice: $(SLICE_VIEWS)/btu_slice.lef
+	mkdir -p $(SLICE_CHECKS)
+	python3 scripts/abstract_cover.py $(SLICE_FINAL)/6_final.gds $< > $(SLICE_CHECKS)/abstract_cover.log \
+	  || { cat $(SLICE_CHECKS)/abstract_cover.log; exit 1; }
+	tail -1 $(SLICE_CHECKS)/abstract_cover.log
 
 # Hand-off views of both levels, from their final stages
 handoff: handoff-btu_slice handoff-toccoa_btu
@@ -106,6 +114,8 @@ signoff:
 	status=0; \
 	$(MAKE) -k utilization-btu_slice clock-btu_slice scan-shift-btu_slice reset-x-btu_slice equivalence-btu_slice \
 	  flat-timing-toccoa_btu budget-table scan-shift-toccoa_btu reset-x-toccoa_btu equivalence-toccoa_btu || status=1; \
+	$(MAKE) -k utilization-btu_slice clock-btu_slice scan-shift-btu_slice reset-x-btu_slice equivalence-btu_slice abstract-btu_slice \
+	  flat-timing-toccoa_btu scan-shift-toccoa_btu reset-x-toccoa_btu equivalence-toccoa_btu || status=1; \
 	signoff run signoff/btu_slice.toml -j 4 || status=1; \
 	signoff run signoff/toccoa_btu.toml -j 6 || status=1; \
 	exit $$status

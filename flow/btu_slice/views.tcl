@@ -32,19 +32,72 @@ if {$routed} {
 write_timing_model -library_name btu_slice_$corner -cell_name btu_slice $dir/btu_slice_$corner.lib
 if {$corner eq "slow"} {
   # LEF
-  # The obstructions are made whole on M1 to M5, which the slice fills, and are
-  # left out above, where the top crosses on M6 and M7 between the supply pins. A
-  # strip of 0.3 um at the pin edge stays open for the top's wires into the pins.
+  # M1 to M5 are obstructed over the whole die, since the slice fills them up to
+  # its edge: its router runs M2 and M4 jogs and drops V3 and V4 right under the
+  # pins. Each signal pin keeps a notch on its own layer, one spacing wider than
+  # the pin on either side and open to the die edge, so the top enters it in line
+  # from outside and no other net fits in the notch. M6 and M7 stay open between
+  # the supply pins for the top's wires across the slice.
   write_abstract_lef $dir/btu_slice.abstract.lef
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set width [expr {[[$block getDieArea] xMax] / double($dbu)}]
-  set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  set die [$block getDieArea]
+  set width [$die xMax]
+  set height [$die yMax]
+
+  set notches [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set spacing [$layer getSpacing]
+        if {[$box yMax] != $height} {
+          error "views.tcl: pin [$bterm getName] is not on the north edge, which the notches assume"
+        }
+        dict lappend notches [$layer getName] \
+          [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}] [$box yMin]]
+      }
+    }
+  }
+
   set obstruction "  OBS\n"
   foreach layer {M1 M2 M3 M4 M5} {
-    append obstruction [format "    LAYER %s ;\n      RECT 0 0 %.3f %.3f ;\n" $layer $width [expr {$height - 0.3}]]
+    append obstruction "    LAYER $layer ;\n"
+    set layer_notches [lsort -integer -index 0 [expr {[dict exists $notches $layer] ? [dict get $notches $layer] : {}}]]
+    set bottoms [lsort -integer -unique [concat [lmap notch $layer_notches {lindex $notch 2}] $height]]
+    set rects [list [list 0 0 $width [lindex $bottoms 0]]]
+
+    # Between the notch bottoms, the rows of the die beside the notches that reach lower
+    foreach y0 [lrange $bottoms 0 end-1] y1 [lrange $bottoms 1 end] {
+      set x 0
+      foreach notch $layer_notches {
+        lassign $notch x0 x1 bottom
+        if {$bottom > $y0} {
+          continue
+        }
+        if {$x0 > $x} {
+          lappend rects [list $x $y0 $x0 $y1]
+        }
+        set x [expr {max($x, $x1)}]
+      }
+      if {$x < $width} {
+        lappend rects [list $x $y0 $width $y1]
+      }
+    }
+
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      if {$x1 > $x0 && $y1 > $y0} {
+        append obstruction [format "      RECT %.3f %.3f %.3f %.3f ;\n" \
+          [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+      }
+    }
   }
   append obstruction "  END\n"
+
   set channel [open $dir/btu_slice.abstract.lef]
   set text [read $channel]
   close $channel
