@@ -2,9 +2,10 @@
 Integrating toccoa-btu
 =======================
 
-toccoa-btu is a hard block of 771.39 um by 514.08 um, long east-west, with six
-hardened ``btu_slice`` partitions of 250.398 um by 221.94 um inside. The outline
-follows from the slice's measured size and is fixed at RTL freeze. The GPU
+toccoa-btu is a hard block of 775.872 um by 484.92 um (1.6:1), long east-west,
+with six hardened ``btu_slice`` partitions of 251.856 um by 207.36 um inside.
+The outline follows from the slice's size at 62% utilization (*toccoa-btu*,
+section Slice size). The GPU
 places one per shader cluster. Its ports, records and registers are
 specified in *toccoa-btu interface*.
 
