@@ -41,6 +41,17 @@ if {$count + 1 != [llength [$block getBTerms]]} {
 }
 
 # Pins alternate between M5 and M3 at an even pitch, with a gap of 1 um between groups.
+# Each reaches five M6 pitches (0.32 um) into the die. The top enters the M5 pins
+# from its M6 as well as from the spine, and a pin of the least area (0.084 um
+# deep) lies under a single M6 track, where the top's vias onto neighbouring pins
+# collide. The M3 pins, entered only from the spine, get the same depth.
+set tech [ord::get_db_tech]
+set depth [expr {5 * [[$tech findLayer M6] getPitch] / double($dbu)}]
+set pin_width [dict create]
+foreach layer {M3 M5} {
+  dict set pin_width $layer [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
+}
+
 set margin 2.0
 set gap 1.0
 set pitch [expr {($die_width - 2 * $margin - ([llength $groups] - 1) * $gap) / ($count + 1)}]
@@ -55,7 +66,8 @@ foreach names $ordered {
   foreach name $names {
     if {$clock_x eq "" && $x >= $die_width / 2} {
       set clock_x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
-      place_pin -pin_name clk -layer M5 -location [list $clock_x $die_top] -force_to_die_boundary
+      place_pin -pin_name clk -layer M5 -location [list $clock_x $die_top] \
+        -pin_size [list [dict get $pin_width M5] $depth] -force_to_die_boundary
       set x [expr {$x + $pitch}]
       set index 1
     }
@@ -63,7 +75,8 @@ foreach names $ordered {
     set offset [dict get $track_offset $layer]
     set step [dict get $track_pitch $layer]
     set on_track [expr {$offset + round(($x - $offset) / $step) * $step}]
-    place_pin -pin_name $name -layer $layer -location [list $on_track $die_top] -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location [list $on_track $die_top] \
+      -pin_size [list [dict get $pin_width $layer] $depth] -force_to_die_boundary
     set x [expr {$x + $pitch}]
     incr index
   }
