@@ -219,3 +219,7 @@ c21 on the way, in a build folder of their own). The sign-off IR check judged
 that grid on r03's layout with the grid put in place of r03's own
 (``top_power_grid.rst``).
 
+The top's markers, lvs shorts and drc markers of r03 at the slices' pin edges
+came from slice metal that the abstract left uncovered (``top_pin_edge.rst``).
+The trials there reroute part of r03's routed layout with the new abstract and
+are no flow runs, so they have no row.
