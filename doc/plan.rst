@@ -1049,6 +1049,15 @@ The edge is horizontal, so its pins go on the vertical layers M3 and M5. At
 twice the track pitch these give about 3,480 and 2,610 places, 6,090 in all,
 and the slice uses 31% of them.
 
+Each pin reaches 0.32 um (five M6 pitches) into the slice. The top enters the
+M5 pins with vias from its M6, and at that depth every M5 pin lies under at
+least four M6 tracks, so the vias of neighbouring pins need not share one. The
+slice's abstract obstructs M1 to M5 over the whole slice, because the slice's
+own router runs its pin nets along the edge right up to it. Each pin keeps a
+notch on its layer, one spacing wider than the pin on either side and open to
+the edge, through which the top enters it in line. The run record *Top wires at
+the slices' pin edges* shows what an open strip along the edge did to the top.
+
 Macros in the slice
 -------------------
 
