@@ -40,6 +40,8 @@ export PDN_TCL = $(BTU_FLOW)/btu_slice/pdn.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export POST_DETAIL_ROUTE_TCL = $(BTU_FLOW)/btu_slice/route_close.tcl
+export ROUTE_REPAIR_TCL = $(BTU_ROOT)/tools/route_repair.tcl
 
 # Placement
 export SCAN_CHAINS = clk 0 19
