@@ -114,8 +114,10 @@ toccoa_btu grt, g16       5_1_grt    -261.3    -48,331              3 (c)
 toccoa_btu place, p38     3_place    -1,204.6  -9,760
 toccoa_btu grt, g17       5_1_grt    failed
 toccoa_btu place, p40     3_place    -357.8    -18,078
+toccoa_btu grt, g22       5_1_grt    failed                         277 (c)
 btu_slice route, s2       6_final    -49.4     -1,089               0 (b)     0
 btu_slice route, s3       6_final    +1.2      0                    0 (b)     0    18,405, 64%
+toccoa_btu grt, g24       5_1_grt    failed                         188 (c)
 toccoa_btu grt, g23       5_1_grt    -215.0    -80,400              0 (c)
 toccoa_btu cts, c15       4_cts      -169.7    -2,064    +1.6
 toccoa_btu grt, g19       5_1_grt                                   1 (c)
@@ -229,3 +231,7 @@ are no flow runs, so they have no row.
 s2 and s3 are the slice with 0.32 um deep pins and the new abstract, s3 with
 the timing repair after detailed routing (``btu_slice_route_s3.rst``). The
 top's run r06 is laid out on s3.
+g22 and g24 are the trunk tree again on the 62% slice, g22 from p38 and g24
+from r06's placement in a results folder of its own; both failed global
+routing after its repair (``top_clock_trunk.rst``).
+

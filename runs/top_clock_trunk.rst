@@ -174,6 +174,29 @@ cells against 1,427. We have not found why both trunk trees route so much worse
 than the builder's in the same places, so the flow keeps the builder's tree, and
 ``TOP_CLOCK_TRUNK=1`` builds the trunk.
 
+On the 62% slice
+----------------
+
+The trunk was tried twice more on the new outline, with the collector's column
+registers and the long nets on M6 and M7, each time from a placement of the
+builder's flow: g22 from p38 (the old grid, slice s1) and g24 from r06's
+placement (the new grid, slice s3, the new abstract). Both failed global
+routing after the repair that follows its first pass:
+
+======  ===========================================  =======================
+Run     First pass of global route                   After the repair
+======  ===========================================  =======================
+g22     no edge short, up to 156% at (262.2, 275.9)  277 edges short at
+                                                     (508.4, 264.5), failed
+g24     3 edges short, up to 152% at (262.2, 285.0)  188 edges short at
+                                                     (556.3, 271.3), failed
+======  ===========================================  =======================
+
+The crowded places are again the north row's pin edge at the channels, the
+same as in ``r04``, and the builder's tree on the same placement (g15) closed
+global route with 40 edges short. The flow keeps the builder's tree, and the
+top's clock insertion stays open.
+
 What was not checked
 --------------------
 
