@@ -118,6 +118,11 @@ toccoa_btu grt, g22       5_1_grt    failed                         277 (c)
 btu_slice route, s2       6_final    -49.4     -1,089               0 (b)     0
 btu_slice route, s3       6_final    +1.2      0                    0 (b)     0    18,405, 64%
 toccoa_btu grt, g24       5_1_grt    failed                         188 (c)
+toccoa_btu grt, r06       5_1_grt    failed                         212 (c)
+toccoa_btu grt, g25       5_1_grt    failed                         172 (c)
+toccoa_btu grt, g26       5_1_grt    failed                         230 (c)
+toccoa_btu grt, g28       5_1_grt    stopped
+toccoa_btu grt, g29       5_1_grt    stopped
 toccoa_btu grt, g23       5_1_grt    -215.0    -80,400              0 (c)
 toccoa_btu cts, c15       4_cts      -169.7    -2,064    +1.6
 toccoa_btu grt, g19       5_1_grt                                   1 (c)
@@ -234,4 +239,7 @@ top's run r06 is laid out on s3.
 g22 and g24 are the trunk tree again on the 62% slice, g22 from p38 and g24
 from r06's placement in a results folder of its own; both failed global
 routing after its repair (``top_clock_trunk.rst``).
+r06 is the flow of this pass on slice s3, which failed global routing after
+its repair, and g25, g26, g28 and g29 each take one of its pieces back
+(``top_global_route_g15.rst``).
 

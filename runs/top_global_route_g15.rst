@@ -95,6 +95,44 @@ the response path's later stages either cut other units' logic off their
 registers or concentrate the 1,024 response wires in one stretch of the north
 row's edge. Stage 4's spread is the open cause of the response paths' misses.
 
+The combination of this pass (r06 and its tries)
+------------------------------------------------
+
+r06 is the flow with everything of this pass together: the collector's review
+fixes (RTL b9e2943), slice s3 with 0.32 um deep pins and the abstract that
+obstructs M1 to M5 with notches, the new power grid and p38's fences. Its
+global route failed, and four tries took one piece back each, from their own
+placements:
+
+=========  =======================================  ================================  ==============================
+Run        Against r06                              First pass                        After the repair
+=========  =======================================  ================================  ==============================
+r06        (all of this pass)                       2 edges short                     212 short near (413.8, 197.2),
+                                                                                      failed
+g25        the grid before this pass                1 edge short                      172 short near (551.8, 267.9),
+                                                                                      failed
+g26        the abstract before this pass            1 edge short                      230 short near (589.4, 198.4),
+                                                                                      failed
+g28        slice s1 (shallow pins), new abstract    1 edge short                      routed anew from scratch,
+                                                                                      stopped
+g29        slice s1, abstract before this pass      3 edges short                     routed anew from scratch,
+                                                                                      stopped
+=========  =======================================  ================================  ==============================
+
+g28 and g29 were stopped once the route after the repair began again from
+scratch, as g14 had done. So neither the grid, nor the abstract, nor the pins'
+depth alone makes the difference to g15, which closed with 40 edges short. What
+r06 and all four tries share against g15 is the collector's review fixes (the
+column registers' 1,728 data flops on the free clock, the per-column resets and
+the registered sent events) with their fences. In every run the first pass
+leaves at most 3 edges short, and the repair after it (about 13,000 buffers for
+slew and capacitance and about 1,000 for hold) crowds the pin edges of the
+slices at the channels.
+
+The variants' make calls named another slice abstract on the command line, so
+the top's synthesis, which depends on the slice's Liberty, ran again and
+cleared the base results of r06; r06's figures come from its log.
+
 What is still open
 ------------------
 
