@@ -110,6 +110,13 @@ export HOLD_SLACK_MARGIN = 6
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# No repair between global and detailed routing. On this pass's placements the
+# first global route leaves at most 3 gcell edges short, and the repair after it
+# (about 13,000 buffers for slew and capacitance, 1,000 for hold) left 172 to 230
+# short and stopped the flow (r06, g25, g26). Timing is repaired on the routed
+# database instead (ROUTE_REPAIR_TCL).
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
 export NET_LAYERS_TCL = $(PROJECT_DIR)/tools/net_layers.tcl
 export NET_LAYERS_MIN_UM = 60
