@@ -12,12 +12,27 @@ RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f)
 SLICE_VIEWS := $(BUILD)/flow/btu_slice/views
 SLICE_SLOW_LIB := $(wildcard $(SLICE_VIEWS)/btu_slice_slow.lib)
 
+.DELETE_ON_ERROR:
+
+# Content stamps
+# Each build step below waits on a stamp that lists the hashes of its inputs. A
+# stamp gets a new date only when a hash changes, so the dates of a new checkout
+# redo nothing. Settings given on the make command line are not in any stamp.
+STAMPS := $(BUILD)/stamps
+
+.PHONY: FORCE
+$(STAMPS)/%: FORCE
+	@scripts/stamp.sh $@ $(patsubst $(CURDIR)/%,%,$(filter-out FORCE,$^))
+
 # Synthesis
-$(BUILD)/synth/btu_slice/btu_slice.v: tools/synth.tcl rtl/files.f $(RTL_FILES) $(wildcard constraints/btu_slice.*.sdc)
+$(STAMPS)/synth-btu_slice: tools/synth.tcl rtl/files.f $(RTL_FILES) $(wildcard constraints/btu_slice.*.sdc)
+$(STAMPS)/synth-toccoa_btu: tools/synth.tcl rtl/files.f $(RTL_FILES) $(wildcard constraints/toccoa_btu.*.sdc) $(SLICE_SLOW_LIB)
+
+$(BUILD)/synth/btu_slice/btu_slice.v: $(STAMPS)/synth-btu_slice
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl -top btu_slice -out $(@D) 2> $(@D)/synth.log
 
-$(BUILD)/synth/toccoa_btu/toccoa_btu.v: tools/synth.tcl rtl/files.f $(RTL_FILES) $(wildcard constraints/toccoa_btu.*.sdc) $(SLICE_SLOW_LIB)
+$(BUILD)/synth/toccoa_btu/toccoa_btu.v: $(STAMPS)/synth-toccoa_btu
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl -top toccoa_btu -out $(@D) $(if $(SLICE_SLOW_LIB),-slice_lib $(SLICE_SLOW_LIB)) 2> $(@D)/synth.log
 
@@ -27,27 +42,53 @@ synth-toccoa_btu: $(BUILD)/synth/toccoa_btu/toccoa_btu.v
 
 # Layout
 # The layout flow takes our netlist as its synthesis result. Naming both files
-# with -o keeps make from running its own synthesis step again, and also from
-# seeing a new netlist, so copying one in clears the stages built from the old.
+# with -o keeps make from running its own synthesis step again. The flow's own
+# rules redo a stage when a file that they name is newer, so every input in
+# flow/stages.mk goes to it with -o too, and the stamps alone decide.
+include flow/stages.mk
+
 flow_work = $(CURDIR)/$(BUILD)/flow/$(1)
 flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
+flow_inputs = $(sort $(foreach stage,$(LAYOUT_STAGES),$($(1).$(stage))))
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(call flow_work,$(1)) \
   OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/$(1)/$(1).v \
   -o $(call flow_results,$(1))/1_2_yosys.v \
-  -o $(call flow_results,$(1))/1_2_yosys.sdc
+  -o $(call flow_results,$(1))/1_2_yosys.sdc \
+  $(foreach file,$(call flow_inputs,$(1)),-o $(abspath $(file)))
+
+# Clears the results of one stage and of those after it, which the flow then
+# redoes. The netlist and constraints that it starts from stay.
+clear_stages = find $(@D) -maxdepth 1 -name '[$(1)-6]_*' ! -name '1_2_yosys.*' -delete
 
 define flow_level
-$(call flow_results,$(1))/1_2_yosys.v: $(BUILD)/synth/$(1)/$(1).v
+$(call flow_results,$(1))/1_2_yosys.v: $(BUILD)/synth/$(1)/$(1).v constraints/$(1).func.sdc
 	mkdir -p $$(@D)
-	rm -f $$(@D)/[1-6]_*
 	cp $$< $$@
 	cp constraints/$(1).func.sdc $$(@D)/1_2_yosys.sdc
 
+$(STAMPS)/$(1)-floorplan: $($(1).floorplan)
+$(STAMPS)/$(1)-place: $(STAMPS)/$(1)-floorplan $($(1).place)
+$(STAMPS)/$(1)-cts: $(STAMPS)/$(1)-place $($(1).cts)
+$(STAMPS)/$(1)-route: $(STAMPS)/$(1)-cts $($(1).route)
+$(STAMPS)/$(1)-finish: $(STAMPS)/$(1)-route $($(1).finish)
+
+$(call flow_results,$(1))/1_synth.odb: $(STAMPS)/$(1)-floorplan
+	$$(call clear_stages,1)
+$(call flow_results,$(1))/3_1_place_gp_skip_io.odb: $(STAMPS)/$(1)-place
+	$$(call clear_stages,3)
+$(call flow_results,$(1))/4_1_cts.odb: $(STAMPS)/$(1)-cts
+	$$(call clear_stages,4)
+$(call flow_results,$(1))/5_1_grt.odb: $(STAMPS)/$(1)-route
+	$$(call clear_stages,5)
+$(call flow_results,$(1))/6_1_fill.odb: $(STAMPS)/$(1)-finish
+	$$(call clear_stages,6)
+
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1)
-floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1): $(call flow_results,$(1))/1_2_yosys.v
+floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1): $(call flow_results,$(1))/1_2_yosys.v \
+  $(addprefix $(call flow_results,$(1))/,1_synth.odb 3_1_place_gp_skip_io.odb 4_1_cts.odb 5_1_grt.odb 6_1_fill.odb)
 	$(call flow_make,$(1)) $$(@:-$(1)=)
 
 # One stage again, from the database of the stage before it
@@ -76,10 +117,13 @@ picture-%: def-%
 # the early views from estimates.
 SLICE_VIEW_STAGE ?= 6_final
 slice_view_spef = $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(call flow_results,btu_slice)/6_final.spef)
-$(SLICE_VIEWS)/btu_slice.lef: $(call flow_results,btu_slice)/$(SLICE_VIEW_STAGE).odb flow/btu_slice/views.tcl
+$(STAMPS)/views-btu_slice: $(call flow_results,btu_slice)/$(SLICE_VIEW_STAGE).odb $(slice_view_spef) \
+  flow/btu_slice/views.tcl flow/common/views.tcl constraints/btu_slice.func.sdc constraints/btu_slice.common.sdc
+
+$(SLICE_VIEWS)/btu_slice.lef: $(STAMPS)/views-btu_slice
 	mkdir -p $(@D)
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_DB=$< VIEW_SPEF=$(slice_view_spef) VIEW_DIR=$(@D) $(LAYPNR) -exit flow/btu_slice/views.tcl \
+	  VIEW_CORNER=$$corner VIEW_DB=$(call flow_results,btu_slice)/$(SLICE_VIEW_STAGE).odb VIEW_SPEF=$(slice_view_spef) VIEW_DIR=$(@D) $(LAYPNR) -exit flow/btu_slice/views.tcl \
 	    > $(@D)/$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -91,7 +135,9 @@ SLICE_FINAL := $(call flow_results,btu_slice)
 SLICE_CHECKS := $(BUILD)/check/btu_slice
 BROKEN_CHAIN ?= 7
 
-$(SLICE_CHECKS)/cells/primitives.v: scripts/cell_models.sh
+$(STAMPS)/cell-models: scripts/cell_models.sh
+
+$(SLICE_CHECKS)/cells/primitives.v: $(STAMPS)/cell-models
 	FLOW_HOME=$(FLOW_HOME) scripts/cell_models.sh $(@D)
 
 $(SLICE_CHECKS)/cells.f: $(SLICE_CHECKS)/cells/primitives.v
@@ -246,8 +292,11 @@ equivalence-toccoa_btu:
 HANDOFF := $(BUILD)/handoff
 TOP_VIEWS := $(BUILD)/flow/toccoa_btu/views
 
-$(TOP_VIEWS)/toccoa_btu.lef: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef flow/toccoa_btu/final_views.tcl \
-  $(SLICE_VIEWS)/btu_slice.lef
+$(STAMPS)/views-toccoa_btu: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef flow/toccoa_btu/final_views.tcl \
+  flow/common/views.tcl constraints/toccoa_btu.func.sdc constraints/toccoa_btu.common.sdc \
+  $(SLICE_VIEWS)/btu_slice.lef $(addprefix $(SLICE_VIEWS)/btu_slice_,slow.lib typical.lib fast.lib)
+
+$(TOP_VIEWS)/toccoa_btu.lef: $(STAMPS)/views-toccoa_btu
 	mkdir -p $(@D)
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/6_final.spef VIEW_DIR=$(@D) \
