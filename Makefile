@@ -9,7 +9,7 @@ LEVELS := btu_slice toccoa_btu
 .PHONY: help ci model cases bench function early check-floorplan abstract-btu_slice signoff handoff
 
 help:
-	@echo "make ci                  landing checks (model, benches, mutants, layout through placement, early sign-off, floorplan, equivalence)"
+	@echo "make ci                  landing checks (model, benches, mutants, both levels through detailed routing, early and layout sign-off, floorplan, equivalence)"
 	@echo "make model               reference model tests"
 	@echo "make cases               regenerate the case sets"
 	@echo "make bench               sign-off's bench checks at both levels"
@@ -105,12 +105,14 @@ unit-picture-%: def-%
 	  $(ASAP7_LEF)/fakeram_256x128.lef $(SLICE_VIEWS)/btu_slice.lef
 
 # Whole sign-off, slice first since the top takes its views. Every check runs, and
-# any that fails fails the target.
+# any that fails fails the target. Build steps are redone only where the content
+# of their inputs changed, so this brings every result up to date from the
+# committed files.
 signoff:
 	$(MAKE) finish-btu_slice
 	$(MAKE) def-btu_slice-6_final views-btu_slice
 	$(MAKE) finish-toccoa_btu
-	$(MAKE) def-toccoa_btu-6_final views-toccoa_btu
+	$(MAKE) def-toccoa_btu-6_final views-toccoa_btu handoff
 	status=0; \
 	$(MAKE) -k utilization-btu_slice clock-btu_slice scan-shift-btu_slice reset-x-btu_slice equivalence-btu_slice \
 	  flat-timing-toccoa_btu budget-table scan-shift-toccoa_btu reset-x-toccoa_btu equivalence-toccoa_btu || status=1; \

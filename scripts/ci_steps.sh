@@ -1,64 +1,105 @@
 #!/usr/bin/env bash
-# Landing checks, one step a line; a step that can't run counts as failed
+# Landing checks in three phases of lanes side by side; a step that can't run counts as failed
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+mkdir -p build/ci
+steps=build/ci/steps.txt
+: > "$steps"
 
 step() {
   local name=$1
   shift
   echo "=== $name"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: passed ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAILED ($((SECONDS - start)) s)"
-  fi
+  local result=passed
+  "$@" || result=FAILED
+  echo "=== $name: $result ($((SECONDS - start)) s)"
+  echo "$result $name $((SECONDS - start))" >> "$steps"
 }
 
-# Gate every signoff verdict: PASS, OPEN or PARTIAL pass here, FAIL and ERROR don't
+# Gate a sign-off verdict: PASS, OPEN or PARTIAL pass here, FAIL and ERROR don't
 signoff_step() {
   local out=$1
-  shift
-  signoff run "$@" --out "$out" -j 12 | tee "$out.log"
+  local cores=$2
+  shift 2
+  signoff run "$@" --out "$out" -j "$cores" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.log" && [ "$status" -eq 0 ]
 }
 
-mkdir -p build/ci
+# Each line of a lane's output starts with the lane's name
+lane() {
+  local name=$1
+  shift
+  "$@" 2>&1 | sed -u "s/^/[$name] /"
+}
 
-# Model and sources
-step model python3 -m pytest -q model
-step signoff-slice-function signoff_step build/ci/slice_function signoff/btu_slice.toml --only lock,design,bench,coverage,mutants
-step signoff-top-function signoff_step build/ci/top_function signoff/toccoa_btu.toml --only lock,design,bench,coverage,mutants
-
-# Slice at full size through detailed routing, then the top through placement. The
-# top's detailed route alone takes over 90 minutes on 8 cores, too long for CI.
 slice_results=build/flow/btu_slice/results/asap7/btu_slice/base
 top_results=build/flow/toccoa_btu/results/asap7/toccoa_btu/base
-step flow-slice make -s finish-btu_slice
-step def-slice make -s def-btu_slice-3_place def-btu_slice-6_final
-step early-slice signoff_step build/ci/slice_early signoff/btu_slice.toml --early $slice_results/3_place.def
-step floorplan-slice make -s check-floorplan-btu_slice
-step layout-slice signoff_step build/ci/slice_layout signoff/btu_slice.toml --only placement,macros,grid,routing,slack
-step equivalence-slice make -s equivalence-btu_slice
-step scan-shift-slice make -s scan-shift-btu_slice
-step reset-x-slice make -s reset-x-btu_slice
-step views-slice make -s views-btu_slice
-step flow-top make -s place-toccoa_btu
-step def-top make -s def-toccoa_btu-3_place
-step early-top signoff_step build/ci/top_early signoff/toccoa_btu.toml --early $top_results/3_place.def
-step floorplan-top make -s check-floorplan-toccoa_btu
+
+# Model and benches at both levels, 11 cores
+function_checks() {
+  step model python3 -m pytest -q model
+  step function-slice signoff_step build/ci/slice_function 11 signoff/btu_slice.toml \
+    --only lock,design,bench,coverage,mutants
+  step function-top signoff_step build/ci/top_function 11 signoff/toccoa_btu.toml \
+    --only lock,design,bench,coverage,mutants
+}
+
+# Slice through detailed routing and its abstract, 4 cores
+slice_layout() {
+  step synth-slice make -s synth-btu_slice
+  step flow-slice make -s finish-btu_slice NUM_CORES=4
+  step views-slice make -s views-btu_slice
+}
+
+# Top through detailed routing, 8 cores
+top_layout() {
+  step synth-top make -s synth-toccoa_btu
+  step place-top make -s place-toccoa_btu NUM_CORES=8
+  step def-top-place make -s def-toccoa_btu-3_place
+  touch build/ci/top_placed
+  step flow-top make -s finish-toccoa_btu NUM_CORES=8
+}
+
+# Checks of the routed slice, then of the placed top once it is there, 7 cores
+layout_checks() {
+  step def-slice make -s def-btu_slice-3_place def-btu_slice-6_final
+  step early-slice signoff_step build/ci/slice_early 7 signoff/btu_slice.toml --early $slice_results/3_place.def
+  step floorplan-slice make -s check-floorplan-btu_slice
+  step layout-slice signoff_step build/ci/slice_layout 7 signoff/btu_slice.toml \
+    --only placement,macros,grid,routing,slack
+  step equivalence-slice make -s equivalence-btu_slice
+  step scan-shift-slice make -s scan-shift-btu_slice
+  step reset-x-slice make -s reset-x-btu_slice
+
+  while [ ! -e build/ci/top_placed ]; do
+    sleep 10
+  done
+  step early-top signoff_step build/ci/top_early 7 signoff/toccoa_btu.toml --early $top_results/3_place.def
+  step floorplan-top make -s check-floorplan-toccoa_btu
+}
+
+# Function checks beside the slice's layout, 11 and 4 cores
+rm -f build/ci/top_placed
+lane function function_checks &
+lane slice slice_layout &
+wait
+
+# Top's layout beside the slice's checks, 8 and 7 cores
+lane top top_layout &
+lane checks layout_checks &
+wait
+
+# Routed top, 11 and 4 cores
+step def-top-final make -s def-toccoa_btu-6_final
+lane layout step layout-top signoff_step build/ci/top_layout 11 signoff/toccoa_btu.toml \
+  --only placement,macros,grid,routing,slack &
+lane equivalence step equivalence-top make -s equivalence-toccoa_btu &
+wait
 
 echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+awk '$1 == "FAILED" { print "failed: " $2 }' "$steps"
+echo "$(grep -c '^passed' "$steps") passed, $(grep -c '^FAILED' "$steps") failed"
+! grep -q '^FAILED' "$steps"
