@@ -44,7 +44,9 @@ synth-toccoa_btu: $(BUILD)/synth/toccoa_btu/toccoa_btu.v
 # The layout flow takes our netlist as its synthesis result. Naming both files
 # with -o keeps make from running its own synthesis step again. The flow's own
 # rules redo a stage when a file that they name is newer, so every input in
-# flow/stages.mk goes to it with -o too, and the stamps alone decide.
+# flow/stages.mk goes to it with -o too, and the stamps alone decide. Its GDS
+# merge also waits on the phony check-klayout, which would redo the merge on
+# every call and give the GDS new dates inside it, so that is named with -o.
 include flow/stages.mk
 
 flow_work = $(CURDIR)/$(BUILD)/flow/$(1)
@@ -57,6 +59,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/$(1)/$(1).v \
   -o $(call flow_results,$(1))/1_2_yosys.v \
   -o $(call flow_results,$(1))/1_2_yosys.sdc \
+  -o check-klayout \
   $(foreach file,$(call flow_inputs,$(1)),-o $(abspath $(file)))
 
 # Clears the results of one stage and of those after it, which the flow then
