@@ -17,7 +17,7 @@ floorplan_scripts = $(filter-out $(after_layout) $(call later_stages,$(1)), \
 # Slice
 btu_slice.place := flow/common/scan_stitch.tcl flow/common/repair_place.tcl flow/btu_slice/repair_legal.tcl
 btu_slice.cts := flow/btu_slice/cts_pre.tcl flow/btu_slice/cts_post.tcl flow/btu_slice/scan_ends.tcl
-btu_slice.route :=
+btu_slice.route := flow/btu_slice/route_close.tcl tools/route_repair.tcl
 btu_slice.finish :=
 btu_slice.floorplan := flow/btu_slice/config.mk $(BUILD)/synth/btu_slice/btu_slice.v \
   constraints/btu_slice.func.sdc constraints/btu_slice.common.sdc \
@@ -28,7 +28,7 @@ top_slice_views := $(SLICE_VIEWS)/btu_slice.lef $(SLICE_VIEWS)/btu_slice_slow.li
 toccoa_btu.place := flow/toccoa_btu/regions.tcl flow/common/scan_stitch.tcl flow/common/repair_place.tcl \
   flow/toccoa_btu/release_buffers.tcl flow/toccoa_btu/repair_legal.tcl
 toccoa_btu.cts := flow/toccoa_btu/cts_trunk.tcl flow/toccoa_btu/cts_post.tcl
-toccoa_btu.route := flow/toccoa_btu/grt_layers.tcl flow/toccoa_btu/route_close.tcl tools/route_repair.tcl
+toccoa_btu.route := flow/toccoa_btu/grt_layers.tcl tools/net_layers.tcl flow/toccoa_btu/route_close.tcl tools/route_repair.tcl
 toccoa_btu.finish := flow/toccoa_btu/layer_rc.tcl tools/extract_faults.tcl \
   $(BUILD)/flow/btu_slice/results/asap7/btu_slice/base/6_final.gds
 toccoa_btu.floorplan := flow/toccoa_btu/config.mk $(BUILD)/synth/toccoa_btu/toccoa_btu.v \
