@@ -123,6 +123,9 @@ toccoa_btu grt, g25       5_1_grt    failed                         172 (c)
 toccoa_btu grt, g26       5_1_grt    failed                         230 (c)
 toccoa_btu grt, g28       5_1_grt    stopped
 toccoa_btu grt, g29       5_1_grt    stopped
+toccoa_btu grt, g27       5_1_grt    -404.6    -209,524             2 (c)
+toccoa_btu route, r07     5_2_route  stopped                                  (g)
+toccoa_btu grt, g30       5_1_grt    -511.1    -323,396             2 (c)
 toccoa_btu grt, g23       5_1_grt    -215.0    -80,400              0 (c)
 toccoa_btu cts, c15       4_cts      -169.7    -2,064    +1.6
 toccoa_btu grt, g19       5_1_grt                                   1 (c)
@@ -241,5 +244,9 @@ from r06's placement in a results folder of its own; both failed global
 routing after its repair (``top_clock_trunk.rst``).
 r06 is the flow of this pass on slice s3, which failed global routing after
 its repair, and g25, g26, g28 and g29 each take one of its pieces back
+(``top_global_route_g15.rst``).
+g27 is r06's tree through global routing without the repair after it, and r07
+its detailed route, stopped after the first call with 1,202,249 markers (g); g30 is
+g27 without the long-net hook, the flow of this pass's last commit
 (``top_global_route_g15.rst``).
 

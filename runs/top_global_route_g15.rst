@@ -133,6 +133,28 @@ The variants' make calls named another slice abstract on the command line, so
 the top's synthesis, which depends on the slice's Liberty, ran again and
 cleared the base results of r06; r06's figures come from its log.
 
+Without the repair after global routing
+---------------------------------------
+
+g27 is r06's placement and tree through global routing with that repair
+skipped (``SKIP_INCREMENTAL_REPAIR``): 2 gcell edges short, -404.6 ps and
+-209.5 ns, timing left to the repair on the routed database. Its detailed
+route r07 ended the router's first call with 1,202,249 markers, where top-r03's
+first iteration had 74,971::
+
+  Violations left: 751571 Short on M6, 163709 Short on M7, 80754 Cut Spacing
+  on V6, 47136 Lef58EolKeepOut on M6, ...
+  1046 at ( 519.11 254.39 ) - ( 531.75 260.33 ): more nets than tracks
+  1005 at ( 257.65 254.13 ) - ( 262.51 259.50 ): more nets than tracks
+
+Nearly all of them are on M6 and M7, and the worst places are where the spine
+meets the two channels of the north row. The long nets that the hook gives M6
+and M7 (15,707 of them) have to come down to the spine's cells and the slices'
+pins at those places, which global routing counted as free. r07 was stopped,
+and the hook is off in the flow (``TOP_LONG_NETS=1`` turns it on). g30 is g27
+again without it: 2 gcell edges short, -511.1 ps and -323.4 ns. No detailed
+route of g30 was run in this pass.
+
 What is still open
 ------------------
 

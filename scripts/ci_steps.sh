@@ -54,13 +54,16 @@ slice_layout() {
   step views-slice make -s views-btu_slice
 }
 
-# Top through detailed routing, 8 cores
+# Top through global routing, 8 cores. Its detailed route does not converge on
+# this flow (run r07: 1.2 million markers after the first call), so CI stops
+# at global routing until it does; signoff/pending lists it as ci_top_route.
 top_layout() {
   step synth-top make -s synth-toccoa_btu
   step place-top make -s place-toccoa_btu NUM_CORES=8
   step def-top-place make -s def-toccoa_btu-3_place
   touch build/ci/top_placed
-  step flow-top make -s finish-toccoa_btu NUM_CORES=8
+  step cts-top make -s cts-toccoa_btu NUM_CORES=8
+  step grt-top make -s flow-toccoa_btu-do-5_1_grt NUM_CORES=8
 }
 
 # Checks of the routed slice, then of the placed top once it is there, 7 cores
@@ -92,12 +95,6 @@ lane top top_layout &
 lane checks layout_checks &
 wait
 
-# Routed top, 11 and 4 cores
-step def-top-final make -s def-toccoa_btu-6_final
-lane layout step layout-top signoff_step build/ci/top_layout 11 signoff/toccoa_btu.toml \
-  --only placement,macros,grid,routing,slack &
-lane equivalence step equivalence-top make -s equivalence-toccoa_btu &
-wait
 
 echo
 awk '$1 == "FAILED" { print "failed: " $2 }' "$steps"

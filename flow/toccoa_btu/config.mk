@@ -118,8 +118,15 @@ export MAX_ROUTING_LAYER = M7
 # database instead (ROUTE_REPAIR_TCL).
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
+# TOP_LONG_NETS = 1 gives nets of 60 um or more M6 and M7 before global routing
+# (tools/net_layers.tcl). It eased global routing (g15) but left 1.2 million
+# markers in the first detailed route, 751,571 of them shorts on M6 (r07), so it
+# is off.
+TOP_LONG_NETS ?= 0
+ifeq ($(TOP_LONG_NETS),1)
 export NET_LAYERS_TCL = $(PROJECT_DIR)/tools/net_layers.tcl
 export NET_LAYERS_MIN_UM = 60
+endif
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_close.tcl
 export ROUTE_REPAIR_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
 
