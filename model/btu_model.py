@@ -435,21 +435,25 @@ class BeamWalk:
         return None if self.done else self.entry.node
 
 
-def walk_beam(nodes, beam, config, visit_limit=65535):
+def walk_beam(nodes, beam, config, visit_limit=65535, later=None):
+    """later is (visit, config): that visit of the beam and all after it use the second config."""
     walk = BeamWalk(beam)
     index = beam.root
     while index is not None:
         if walk.result.visits >= visit_limit:
             raise RuntimeError(f"beam {beam.beam_id} exceeds {visit_limit} visits")
-        index = walk.visit(nodes[index], config)
+        if later is not None and walk.result.visits >= later[0]:
+            index = walk.visit(nodes[index], later[1])
+        else:
+            index = walk.visit(nodes[index], config)
     return walk.result
 
 
-def run(nodes, beams, config=None):
+def run(nodes, beams, config=None, later=None):
     """Traverse every beam. nodes maps a node index to a Node or its packed 512-bit value."""
     config = config or Config()
     decoded = NodeImage(nodes)
-    return [walk_beam(decoded, beam, config) for beam in beams]
+    return [walk_beam(decoded, beam, config, later=later) for beam in beams]
 
 
 class NodeImage:

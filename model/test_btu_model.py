@@ -131,6 +131,15 @@ def test_quadrant_split_with_room():
     assert walk.entry.subtile == subtile_code(1, 1) and walk.entry.mask == 1 << 4
 
 
+def test_later_limits_start_at_their_visit():
+    beam = make_beam(mask=ONE_RAY_PER_QUADRANT)
+    node = make_node([box()])
+    old = Config(quad_limit=0)
+    new = Config(quad_limit=16)
+    assert run({0: node}, [beam], old, later=(0, new))[0].splits == 1
+    assert run({0: node}, [beam], old, later=(1, new))[0].splits == 0
+
+
 def test_ray_split_hands_off_every_inner_survivor():
     beam = make_beam(mask=(1 << 9) | (1 << 3))
     node = make_node([box(leaf=False), box(), box(leaf=False)], base=0x10)

@@ -622,6 +622,7 @@ class CaseSet:
     beams: list
     results: list
     order: list
+    later: tuple = None
 
 
 def finish(name, text, config, latency, root, beams, seed):
@@ -777,7 +778,56 @@ def long_set():
     return finish("long", text, Config(), (4, 40), root, beams, 502)
 
 
-SETS = (smoke_set, workload_set, dense_set, split_set, long_set)
+def refused_set():
+    """A beam whose limits change while its stack is nearly full, so that quadrant splits are refused."""
+    everything = dict(lo=(0, 0, 0), hi=(255, 255, 255), valid=True)
+    inner = Child(leaf=False, **everything)
+
+    def node(children, base):
+        children = children + [Child()] * (6 - len(children))
+        return Node(children=children, origin=(0, 0, 0), exponent=0, base=base)
+
+    # Levels 1 to 3 are blocks of six nodes that share the block below as children, and
+    # level 4 holds two nodes of leaves. Leaf slots of level 3 name the empty entries 21 and 22.
+    image = [node([inner] * 6, 1)]
+    image += [node([inner] * 6, 7) for _ in range(6)]
+    image += [node([inner] * 6, 13) for _ in range(6)]
+    image += [node([inner] * 2 + [Child(leaf=True, tri_minus_one=1, **everything)] * 2, 19)
+              for _ in range(6)]
+    image += [node([Child(leaf=True, tri_minus_one=2, **everything)] * 3, LEAF_RANGE + 8 * k)
+              for k in range(2)]
+    image += [empty_node(), empty_node()]
+
+    # Planes that hold everything, and one ray in each quadrant
+    open_plane = (0, 0, 0, 1)
+    mask = 0
+    for q in range(4):
+        mask |= QUADRANT_MASKS[q] & -QUADRANT_MASKS[q]
+    beams = [Beam(planes=(open_plane,) * 4, apex=(0, 0, 0), mask=mask, root=0, beam_id=0,
+                  tmax=0xFFFF, direction=(0, 0, 0))]
+
+    # The limits start at quad_limit 0, so the whole tile is pushed five entries per level down
+    # to the first level-3 node at depth 15. Its visit is the fourth, and from the fifth on
+    # quad_limit is 16, so every whole-tile entry written at depth 14 or more is refused.
+    config = Config(quad_limit=0, ray_limit=2)
+    later = (4, Config(quad_limit=16, ray_limit=2))
+    latency = (4, 40)
+    results = run(lookup(image), beams, config, later)
+    if results[0].refused_splits == 0 or results[0].splits == 0:
+        raise AssertionError("refused: the change of limits neither refuses nor makes a split")
+    text = ("One beam with one ray in each quadrant through a tree whose first three levels have "
+            "six internal children each. The set starts with quad_limit 0, so the whole tile is "
+            "pushed and the stack reaches 15 at the first level-3 node. The testbench raises "
+            "quad_limit to 16 while that visit waits for its node, so the later visits (from the "
+            "fifth on) try to split the whole tile. Entries written at depth 14 or more are "
+            "refused for want of room and those at 13 or less split. switch.hex gives the first "
+            "visit with the new limits, the new quad_limit and ray_limit, and the split and "
+            "refused split counts.")
+    order = service_order(results, latency, 602)
+    return CaseSet("refused", text, config, latency, image, beams, results, order, later)
+
+
+SETS = (smoke_set, workload_set, dense_set, split_set, long_set, refused_set)
 
 
 # Output
@@ -814,6 +864,7 @@ def figures(case):
         "splits": sum(r.splits for r in results),
         "ray_split_jobs": sum(r.ray_split_jobs for r in results),
         "overflows": sum(r.overflows for r in results),
+        "refused_splits": sum(r.refused_splits for r in results),
         "max_visits": max(r.visits for r in results),
         "leaf_per_visit_milli": leaves * 1000 // visits,
         "bank1_milli": bank_one * 1000 // visits,
@@ -863,6 +914,11 @@ def write_case(case, folder):
               (f"{record.pack():040x}" for r in results for record in r.leaves))
     write_hex(folder / "handoff.hex",
               (f"{h.pack():032x}" for r in results for h in r.handoffs))
+    if case.later is not None:
+        visit, config = case.later
+        switch = [visit, config.quad_limit, config.ray_limit, figure["splits"],
+                  sum(r.refused_splits for r in results)]
+        write_hex(folder / "switch.hex", (f"{v:016x}" for v in switch))
 
 
 def write_readme(cases, path):
@@ -929,22 +985,24 @@ def write_readme(cases, path):
                   f"to {case.latency[1]} cycles.", "",
                   f"leaf_per_visit_milli {figure['leaf_per_visit_milli']}", ""]
     header = ("set", "beams", "nodes", "visits", "leaf records", "per visit", "hand-offs",
-              "splits", "ray-split jobs", "overflows", "bank 1 share", "worst window")
+              "splits", "refused", "ray-split jobs", "overflows", "bank 1 share", "worst window")
     rows = []
     for case in cases:
         figure = figures(case)
         rows.append((case.name, str(figure["beams"]), str(figure["nodes"]), str(figure["visits"]),
                      str(figure["leaves"]), f"{figure['leaves'] / figure['visits']:.3f}",
-                     str(figure["handoffs"]), str(figure["splits"]), str(figure["ray_split_jobs"]),
+                     str(figure["handoffs"]), str(figure["splits"]), str(figure["refused_splits"]),
+                     str(figure["ray_split_jobs"]),
                      str(figure["overflows"]), f"{figure['bank1_milli'] / 1000:.3f}",
                      f"{figure['worst_window_milli'] / 1000:.3f}"))
     widths = [max(len(header[k]), *(len(row[k]) for row in rows)) for k in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
     lines += ["Figures", "-------", "",
               "Splits count quadrant splits and overflows count overflow hand-off jobs, as the",
-              "SPLITS and OVERFLOWS counters do. A ray-split job sends one hand-off per ray of",
-              "its mask, and so does an overflow job. Leaf records include the empty last",
-              "record of a beam that found no leaf.", "", rule,
+              "SPLITS and OVERFLOWS counters do. Refused counts quadrant splits that the stack",
+              "had no room for. A ray-split job sends one hand-off per ray of its mask, and so",
+              "does an overflow job. Leaf records include the empty last record of a beam that",
+              "found no leaf.", "", rule,
               "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
     for row in rows:
         lines.append("  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip())
