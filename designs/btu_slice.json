@@ -56,6 +56,7 @@
       "+test=workload",
       "+test=dense",
       "+test=jobs",
+      "+test=refused",
       "+test=geometry"
     ]
   },

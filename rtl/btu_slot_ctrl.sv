@@ -531,6 +531,10 @@ module btu_slot_ctrl
     rsp_write |-> (slot_state[rsp_slot] == WAIT_RSP));
   a_retire_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     retire_valid |-> (slot_state[retire_slot] == BUSY));
+
+  // Coverage
+  c_split_refused: cover property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    entry_valid && !entry_level && (entry_rays != '0) && (entry_rays <= cfg_quad_limit) && !split_now);
 `endif
 
 endmodule

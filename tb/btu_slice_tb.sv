@@ -123,6 +123,12 @@ module btu_slice_tb;
   int hold_off_cycles = 0;
   int reset_after_visits = -1;
 
+  // Change of limits in mid-beam (refused run): the first visit with the new limits, the
+  // limits, and the case's split and refused split counts, from the case's switch.hex
+  logic [63:0] switch_plan [0:4];
+  int requests_taken = 0;
+  longint switch_cycle = -1;
+
   btu_tb_scoreboard scoreboard;
   bit traffic_active = 0;
   bit drive_enable = 0;
@@ -265,6 +271,7 @@ module btu_slice_tb;
       end
     end
     response_cycle[slot] = -1;
+    requests_taken++;
     queue_node[bank][queue_count[bank]] = node;
     queue_slot[bank][queue_count[bank]] = slot;
     queue_at[bank][queue_count[bank]] = cycle + longint'(pick(0, forward_max));
@@ -553,6 +560,11 @@ module btu_slice_tb;
         latency_max = 30;
       end
 
+      // The limits change while the beam's stack is nearly full
+      "refused": begin
+        case_choice = "refused";
+      end
+
       // Long latencies keep every slot busy, so the beams spread over all of them
       "geometry": begin
         case_choice = "geometry";
@@ -590,6 +602,19 @@ module btu_slice_tb;
     hold_beams = 0;
   endtask
 
+  // The new limits go out once the request of the last visit with the old ones has left, so
+  // that visit's entry, written before its request, keeps the old limits and every later entry
+  // takes the new ones.
+  task automatic limit_switch();
+    while (requests_taken < int'(switch_plan[0]))
+      @(posedge clk);
+    cfg_quad_limit = 7'(switch_plan[1]);
+    cfg_ray_limit = 7'(switch_plan[2]);
+    switch_cycle = cycle;
+    bench_note($sformatf("limits changed to quad_limit %0d and ray_limit %0d after request %0d", switch_plan[1],
+                         switch_plan[2], requests_taken));
+  endtask
+
   initial begin
     int value;
     $timeformat(-9, 3, " ns", 0);
@@ -612,6 +637,19 @@ module btu_slice_tb;
     scoreboard = new();
     cfg_quad_limit = 7'(quad_limit);
     cfg_ray_limit = 7'(ray_limit);
+    if (test_name == "refused") begin
+      foreach (switch_plan[item])
+        switch_plan[item] = '1;
+      if (file_exists("tests/cases/refused/switch.hex"))
+        $readmemh("tests/cases/refused/switch.hex", switch_plan);
+      if (switch_plan[4] === '1 || beam_count != 1) begin
+        bench_error("case refused: switch.hex missing or short, or not one beam");
+        finish_run();
+      end
+      split_count[0] = int'(switch_plan[3]);
+      if (switch_plan[4] == 0)
+        bench_error("case refused: the model refuses no split");
+    end
     $display("NOTE test %s, case %s, beams %0d to %0d, seed %0d, clk %0.3f ns", test_name, case_choice, beam_first, beam_end - 1,
              seed, period_ns);
 
@@ -625,6 +663,8 @@ module btu_slice_tb;
 
     if (reset_after_visits >= 0)
       reset_sequence();
+    if (test_name == "refused")
+      limit_switch();
     wait_traffic_done();
 
     if (responses_since_reset != scoreboard.epoch_total("visits"))
@@ -637,6 +677,9 @@ module btu_slice_tb;
     if (overflows_seen != scoreboard.epoch_total("overflows"))
       bench_error($sformatf("%0d ev_overflow pulses, the model's beams have %0d overflow jobs", overflows_seen,
                             scoreboard.epoch_total("overflows")));
+    if (test_name == "refused")
+      bench_note($sformatf("%0d splits, all after the change of limits, and %0d refused for want of stack room in the model", splits_seen,
+                           switch_plan[4]));
     bench_note($sformatf("%0d cycles with two responses, %0d with one held for the backlog", double_cycles, held_for_backlog));
     if (test_name == "backpressure" && (double_cycles == 0 || held_for_backlog == 0))
       bench_error("the response bursts never filled the slice's backlog");
