@@ -234,14 +234,18 @@ module toccoa_btu_tb;
       cancelled_this_reset <= 0;
   end
 
-  // Node cache
+  // Node cache, whose reset can outlast the block's
   longint bank_accepted [2];
   int bank_outstanding [2];
   int bank_peak [2];
+  bit cache_reset_hold = 0;
+  logic cache_rst_n;
+
+  assign cache_rst_n = rst_n && !cache_reset_hold;
 
   btu_tb_node_cache #(.BANK(0)) cache0 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (cache_rst_n),
     .core_open        (core_open),
     .req_valid        (node0_req_valid),
     .req_addr         (node0_req_addr),
@@ -264,7 +268,7 @@ module toccoa_btu_tb;
 
   btu_tb_node_cache #(.BANK(1)) cache1 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (cache_rst_n),
     .core_open        (core_open),
     .req_valid        (node1_req_valid),
     .req_addr         (node1_req_addr),
@@ -1061,6 +1065,46 @@ module toccoa_btu_tb;
     wait_status(32'h1, 32'h0, 20, "core out of reset");
   endtask
 
+  // Core reset in mid-traffic where the node cache leaves reset after the block. Beams are taken
+  // while the cache is still in reset, and no request may leave before its first credit.
+  localparam int CACHE_LATE_CYCLES = 64;
+
+  task automatic core_reset_cache_late();
+    int taken = 0;
+    int requests = 0;
+    int ready_low = 0;
+    while (drive_next < (beam_order.size() * 3) / 4)
+      @(posedge clk);
+    #0.29ns;
+    cache_reset_hold = 1;
+    rst_n = 0;
+    bench_note($sformatf("core reset with the node cache late, %0d beams in flight, outstanding %0d/%0d",
+                         scoreboard.in_flight(), bank_outstanding[0], bank_outstanding[1]));
+    if (bank_outstanding[0] + bank_outstanding[1] == 0)
+      bench_error("second core reset found no request outstanding, so it is not in mid-traffic");
+    wait_status(32'h1, 32'h1, 20, "core reset seen");
+    repeat (16) @(posedge clk);
+    #0.37ns rst_n = 1;
+    while (!beam_ready)
+      @(posedge clk);
+    repeat (CACHE_LATE_CYCLES) begin
+      @(posedge clk);
+      taken += int'(beam_valid && beam_ready);
+      requests += int'(node0_req_valid) + int'(node1_req_valid);
+      ready_low += int'(!node0_rsp_ready || !node1_rsp_ready);
+    end
+    bench_note($sformatf("node cache still in reset for %0d cycles after beam_ready rose: %0d beats taken, %0d requests, rsp_ready low in %0d cycles",
+                         CACHE_LATE_CYCLES, taken, requests, ready_low));
+    if (requests != 0)
+      bench_error("node request while the node cache was in reset and had sent no credit");
+    if (ready_low != 0)
+      bench_error("nodeb_rsp_ready low with the tag FIFOs empty after reset");
+    if (taken == 0)
+      bench_error("no beat taken while the node cache was in reset");
+    #0.41ns cache_reset_hold = 0;
+    wait_status(32'h1, 32'h0, 20, "core out of reset");
+  endtask
+
   // APB reset in mid-traffic
   task automatic apb_reset_sequence();
     logic [31:0] data;
@@ -1404,7 +1448,10 @@ module toccoa_btu_tb;
       start_traffic(beam_order.size());
 
     case (test_name)
-      "core_reset": core_reset_sequence();
+      "core_reset": begin
+        core_reset_sequence();
+        core_reset_cache_late();
+      end
       "apb_reset": apb_reset_sequence();
       "geometry": geometry_credit_rounds();
       "slice_rate": slice_rate_rounds();
