@@ -6,13 +6,14 @@ include tools/tools.mk
 
 LEVELS := btu_slice toccoa_btu
 
-.PHONY: help ci model cases bench function early check-floorplan abstract-btu_slice signoff handoff
+.PHONY: help ci model cases bench proofs function early check-floorplan abstract-btu_slice signoff handoff
 
 help:
-	@echo "make ci                  landing checks (model, benches, mutants, both levels through detailed routing, early and layout sign-off, floorplan, equivalence)"
+	@echo "make ci                  landing checks (model, benches, mutants, the slice routed and the top through global routing, early and layout sign-off, floorplan, equivalence)"
 	@echo "make model               reference model tests"
 	@echo "make cases               regenerate the case sets"
 	@echo "make bench               sign-off's bench checks at both levels"
+	@echo "make proofs              proofs that the mutants the benches cannot catch change no output"
 	@echo "make place-LEVEL         layout of LEVEL through placement (btu_slice, toccoa_btu)"
 	@echo "make early-LEVEL         early sign-off of LEVEL on its placed DEF"
 	@echo "make check-floorplan-LEVEL  floorplan and scan targets of LEVEL"
@@ -34,6 +35,12 @@ cases:
 bench:
 	signoff run signoff/btu_slice.toml --only lock,design,bench --out build/signoff/btu_slice.bench
 	signoff run signoff/toccoa_btu.toml --only lock,design,bench --out build/signoff/toccoa_btu.bench
+
+# Surviving mutants shown equal to the RTL: a slot's near distance reaches no slice output, and the
+# output queue's ray_beam reload holds while the job queue keeps its room
+proofs:
+	python3 scripts/register_cone.py designs/btu_slice.json 'u_slot_ctrl.g_slot[37].near_q'
+	formal/prove.sh formal/out_queue_miter.sby rtl/btu_out_queue.sv formal/slice_106.sed
 
 # Early sign-off on the placed DEF of a level
 early-%: def-%-3_place
