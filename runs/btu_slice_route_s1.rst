@@ -9,21 +9,21 @@ find their positions from the core and die, so the stack pairs stand halfway
 up the lower core and the pins spread over the slightly wider edge. Run s1 is
 ``make finish-btu_slice`` from an empty flow folder, 4.6 minutes on 4 threads.
 
-==========================  ============  ============  ============
-Figure                      Run 16        u62 (trial)   s1
-==========================  ============  ============  ============
-die (um)                    250.4 x 221.9 242.8 x 215.2 251.9 x 207.4
-core (um2)                  53,551        50,285        50,260
-utilization                 58.2%         62.1%         62.3%
-setup WNS, final            +22.8 ps      +13.0 ps      +25.5 ps
-hold WNS, final             +2.1 ps       +0.5 ps       +2.9 ps
-router markers              0             0             0
-standard cells (um2)        17,617        17,681        17,752
-SLVT share of cells         8.2%          8.7%          9.5%
-clock insertion, SS (ps)    265.7-306.2   251.2-297.6   270.7-326.9
-clock skew, SS (ps)         40.4          46.5          56.3
-clock insertion, FF (ps)    159.6-187.1                 164.0-204.0
-==========================  ============  ============  ============
+==========================  ==============  ==============  ==============
+Figure                      Run 16          u62 (trial)     s1
+==========================  ==============  ==============  ==============
+die (um)                    250.4 x 221.9   242.8 x 215.2   251.9 x 207.4
+core (um2)                  53,551          50,285          50,260
+utilization                 58.2%           62.1%           62.3%
+setup WNS, final            +22.8 ps        +13.0 ps        +25.5 ps
+hold WNS, final             +2.1 ps         +0.5 ps         +2.9 ps
+router markers              0               0               0
+standard cells (um2)        17,617          17,681          17,752
+SLVT share of cells         8.2%            8.7%            9.5%
+clock insertion, SS (ps)    265.7-306.2     251.2-297.6     270.7-326.9
+clock skew, SS (ps)         40.4            46.5            56.3
+clock insertion, FF (ps)    159.6-187.1                     164.0-204.0
+==========================  ==============  ==============  ==============
 
 Slacks are the flow's final report on its extracted wires. Utilization and
 SLVT share are ``make utilization-btu_slice``, which now also fails a slice
