@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks in three phases of lanes side by side; a step that can't run counts as failed
+# Landing checks in two phases of lanes side by side; a step that can't run counts as failed
 set -u
 cd "$(dirname "$0")/.."
 
