@@ -249,4 +249,5 @@ g27 is r06's tree through global routing without the repair after it, and r07
 its detailed route, stopped after the first call with 1,202,249 markers (g); g30 is
 g27 without the long-net hook, the flow of this pass's last commit
 (``top_global_route_g15.rst``).
-
+``toccoa_btu_route_r03_units.png`` draws top-r03's registers by unit
+(``scripts/unit_picture.py`` on its routed DEF).
