@@ -58,6 +58,8 @@ export IO_PLACER_H         = M4 M6
 export IO_PLACER_V         = M3 M5 M7
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+# Repairs buffer for slew and load limits only, not against crosstalk
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/tools/signoff_parts.tcl
 
 # Placement
 export PLACE_DENSITY                = 0.55
@@ -111,12 +113,10 @@ export HOLD_SLACK_MARGIN = 6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# No repair between global and detailed routing. On this pass's placements the
-# first global route leaves at most 3 gcell edges short, and the repair after it
-# (about 13,000 buffers for slew and capacitance, 1,000 for hold) left 172 to 230
-# short and stopped the flow (r06, g25, g26). Timing is repaired on the routed
-# database instead (ROUTE_REPAIR_TCL).
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair between global and detailed routing runs. Its noise cures, about
+# 12,000 buffers for crosstalk on the nets over the slices, overflowed the routes
+# (r06, g25, g26) and are off (signoff_parts.tcl). SKIP_INCREMENTAL_REPAIR = 1
+# leaves the whole repair to the routed database (ROUTE_REPAIR_TCL).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
 # TOP_LONG_NETS = 1 gives nets of 60 um or more M6 and M7 before global routing
 # (tools/net_layers.tcl). It eased global routing (g15) but left 1.2 million
