@@ -8,7 +8,7 @@ LAYOUT_STAGES := floorplan place cts route finish
 
 # Scripts that read a finished layout
 after_layout := flow/common/views.tcl flow/common/write_def.tcl flow/common/save_picture.tcl \
-  flow/common/report_stage.tcl flow/btu_slice/views.tcl flow/toccoa_btu/final_views.tcl
+  flow/common/report_stage.tcl flow/common/mode_sdc.tcl flow/btu_slice/views.tcl flow/toccoa_btu/final_views.tcl
 
 later_stages = $(foreach stage,place cts route finish,$($(1).$(stage)))
 floorplan_scripts = $(filter-out $(after_layout) $(call later_stages,$(1)), \

@@ -16,13 +16,14 @@ proc write_view_sdc {files view_sdc} {
   close $channel
 }
 
-# The kit's cells of one corner, every flavour
-proc read_cell_liberty {corner} {
+# The kit's cells of one corner, every flavour, into the named scene if any
+proc read_cell_liberty {corner {scene ""}} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+  set scene_args [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt {LVT RVT SLVT} {
     foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$date.lib$suffix
+      read_liberty {*}$scene_args $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$date.lib$suffix
     }
   }
 }
