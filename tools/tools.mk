@@ -117,16 +117,18 @@ picture-%: def-%
 
 # Slice abstract, one corner a session
 # From the routed slice with its extracted wires; SLICE_VIEW_STAGE=3_place gives
-# the early views from estimates.
+# the early views from estimates. SLICE_FINAL points at another results folder
+# of the slice.
+SLICE_FINAL := $(call flow_results,btu_slice)
 SLICE_VIEW_STAGE ?= 6_final
-slice_view_spef = $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(call flow_results,btu_slice)/6_final.spef)
-$(STAMPS)/views-btu_slice: $(call flow_results,btu_slice)/$(SLICE_VIEW_STAGE).odb $(slice_view_spef) \
+slice_view_spef = $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(SLICE_FINAL)/6_final.spef)
+$(STAMPS)/views-btu_slice: $(SLICE_FINAL)/$(SLICE_VIEW_STAGE).odb $(slice_view_spef) \
   flow/btu_slice/views.tcl flow/common/views.tcl constraints/btu_slice.func.sdc constraints/btu_slice.common.sdc
 
 $(SLICE_VIEWS)/btu_slice.lef: $(STAMPS)/views-btu_slice
 	mkdir -p $(@D)
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_DB=$(call flow_results,btu_slice)/$(SLICE_VIEW_STAGE).odb VIEW_SPEF=$(slice_view_spef) VIEW_DIR=$(@D) $(LAYPNR) -exit flow/btu_slice/views.tcl \
+	  VIEW_CORNER=$$corner VIEW_DB=$(SLICE_FINAL)/$(SLICE_VIEW_STAGE).odb VIEW_SPEF=$(slice_view_spef) VIEW_DIR=$(@D) $(LAYPNR) -threads 4 -exit flow/btu_slice/views.tcl \
 	    > $(@D)/$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -134,7 +136,6 @@ $(SLICE_VIEWS)/btu_slice.lef: $(STAMPS)/views-btu_slice
 views-btu_slice: $(SLICE_VIEWS)/btu_slice.lef
 
 # Checks of the routed slice
-SLICE_FINAL := $(call flow_results,btu_slice)
 SLICE_CHECKS := $(BUILD)/check/btu_slice
 BROKEN_CHAIN ?= 7
 
@@ -303,23 +304,74 @@ $(TOP_VIEWS)/toccoa_btu.lef: $(STAMPS)/views-toccoa_btu
 	mkdir -p $(@D)
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/6_final.spef VIEW_DIR=$(@D) \
-	    SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit flow/toccoa_btu/final_views.tcl \
+	    SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -threads 4 -exit flow/toccoa_btu/final_views.tcl \
 	    > $(@D)/$$corner.log 2>&1 || { tail -5 $(@D)/$$corner.log; exit 1; }; \
 	done
 
 .PHONY: views-toccoa_btu
 views-toccoa_btu: $(TOP_VIEWS)/toccoa_btu.lef
 
+# Constraints of each mode, written out as plain SDC on the routed layout
+$(STAMPS)/mode-sdc-btu_slice: $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.spef flow/common/mode_sdc.tcl \
+  flow/common/views.tcl $(wildcard constraints/btu_slice.*.sdc)
+$(STAMPS)/mode-sdc-toccoa_btu: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef flow/common/mode_sdc.tcl \
+  flow/common/views.tcl $(wildcard constraints/toccoa_btu.*.sdc) $(addprefix $(SLICE_VIEWS)/btu_slice_,slow.lib fast.lib)
+
+define mode_sdc
+$(BUILD)/flow/$(1)/sdc/$(1).func.sdc: $(STAMPS)/mode-sdc-$(1)
+	mkdir -p $$(@D)
+	for mode in func shift; do \
+	  MODE_LEVEL=$(1) MODE_SDC=constraints/$(1).$$$$mode.sdc MODE_DB=$(2)/6_final.odb MODE_SPEF=$(2)/6_final.spef \
+	    MODE_OUT=$$(@D)/$(1).$$$$mode.sdc SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYPNR) -threads 4 -exit flow/common/mode_sdc.tcl > $$(@D)/$$$$mode.log 2>&1 \
+	    || { tail -5 $$(@D)/$$$$mode.log; exit 1; }; \
+	done
+endef
+$(eval $(call mode_sdc,btu_slice,$(SLICE_FINAL)))
+$(eval $(call mode_sdc,toccoa_btu,$(TOP_FINAL)))
+
+# Every view is copied with its line in the folder's MANIFEST. A LEF without
+# supply pins or obstructions, or a Liberty whose session read another corner's
+# cells, fails the hand-off.
+handoff_view = scripts/handoff_view.sh $(HANDOFF)/$(1)
+
 define handoff_level
-.PHONY: handoff-$(1)
-handoff-$(1): $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(2)/6_final.sdc $(3)/$(1).lef
+.PHONY: handoff-$(1) handoff-views-$(1)
+handoff-views-$(1): $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(3)/$(1).lef $(BUILD)/flow/$(1)/sdc/$(1).func.sdc
+	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(2)/6_final.sdc $(HANDOFF)/$(1)/$(1).sdc
-	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typical.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
-	ls -l $(HANDOFF)/$(1)
+	grep -q "USE POWER" $(3)/$(1).lef && grep -q "USE GROUND" $(3)/$(1).lef && grep -q "^  OBS" $(3)/$(1).lef \
+	  || { echo "$(3)/$(1).lef: no supply pins or no obstructions"; exit 1; }
+	for corner in slow typical fast; do \
+	  cells=$$$$(grep -o "asap7sc7p5t_[A-Z]*_[A-Z]*_[A-Z]*_nldm" $(3)/$$$$corner.log | cut -d_ -f4 | sort -u); \
+	  test "$$$$cells" = "$$$$(echo $$$$corner | sed 's/slow/SS/; s/typical/TT/; s/fast/FF/')" \
+	    || { echo "$(3)/$$$$corner.log: cells of $$$$cells read"; exit 1; }; \
+	done
+	$(call handoff_view,$(1)) $(1).gds $(2)/6_final.gds "final stage GDS$(4)"
+	$(call handoff_view,$(1)) $(1).v $(2)/6_final.v "final stage netlist"
+	$(call handoff_view,$(1)) $(1).spef $(2)/6_final.spef "final stage extraction, for SS, TT and FF alike: the kit has one set of extraction rules"
+	$(call handoff_view,$(1)) $(1).lef $(3)/$(1).lef "make views-$(1), from 6_final.odb"
+	for corner in slow typical fast; do \
+	  $(call handoff_view,$(1)) $(1)_$$$$corner.lib $(3)/$(1)_$$$$corner.lib \
+	    "make views-$(1), $$$$corner corner alone in its session, func constraints without set_driving_cell, 6_final.spef"; \
+	done
+	for mode in func shift; do \
+	  $(call handoff_view,$(1)) $(1).$$$$mode.sdc $(BUILD)/flow/$(1)/sdc/$(1).$$$$mode.sdc \
+	    "constraints/$(1).$$$$mode.sdc read on 6_final.odb with 6_final.spef, port budgets resolved to a reference register"; \
+	done
 endef
 $(eval $(call handoff_level,btu_slice,$(SLICE_FINAL),$(SLICE_VIEWS)))
-$(eval $(call handoff_level,toccoa_btu,$(TOP_FINAL),$(TOP_VIEWS)))
+$(eval $(call handoff_level,toccoa_btu,$(TOP_FINAL),$(TOP_VIEWS), with the six slices' GDS merged in))
+
+handoff-btu_slice: handoff-views-btu_slice
+	$(call handoff_view,btu_slice) budget_table.rst doc/budget_table.rst "make budget-table"
+	ls -l $(HANDOFF)/btu_slice
+
+# Flat timing of both levels, one mode and corner a log
+flat_logs := $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_CHECKS)/flat_$(mode)_$(corner).log))
+handoff-toccoa_btu: handoff-views-toccoa_btu $(flat_logs)
+	for log in $(flat_logs); do \
+	  grep -q "^mode" $$log || { echo "$$log: no timing summary"; exit 1; }; \
+	  $(call handoff_view,toccoa_btu) $$(basename $$log) $$log "make flat-timing-toccoa_btu on both levels' 6_final"; \
+	done
+	ls -l $(HANDOFF)/toccoa_btu
