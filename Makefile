@@ -20,7 +20,8 @@ help:
 	@echo "make budget-table        slice budget table from the flat timing reports, with proposed budgets"
 	@echo "make budget-apply        the proposed budgets written into the slice's SDC, then the table again"
 	@echo "make abstract-btu_slice  slice metal that the slice's LEF leaves uncovered"
-	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, the slice budget table and flat timing"
+	@echo "make handoff-LEVEL       the same for one level from its present results, or from SLICE_FINAL or TOP_FINAL"
 	@echo "make signoff             every level from a clean checkout to GDS, the own checks, then sign-off"
 
 ci:
@@ -97,8 +98,13 @@ abstract-btu_slice: $(SLICE_VIEWS)/btu_slice.lef
 	  || { cat $(SLICE_CHECKS)/abstract_cover.log; exit 1; }
 	tail -1 $(SLICE_CHECKS)/abstract_cover.log
 
-# Hand-off views of both levels, from their final stages
-handoff: handoff-btu_slice handoff-toccoa_btu
+# Hand-off views of both levels from a clean checkout: both layouts to their
+# final stages, flat timing, then the views and their copies in build/handoff
+handoff:
+	$(MAKE) finish-btu_slice
+	$(MAKE) finish-toccoa_btu
+	$(MAKE) flat-timing-toccoa_btu
+	$(MAKE) handoff-btu_slice handoff-toccoa_btu
 
 # Picture of a saved stage with each unit's registers in a colour of their own:
 # make unit-picture-btu_slice-6_final PICTURE=runs/NAME.png
@@ -119,12 +125,11 @@ signoff:
 	$(MAKE) finish-btu_slice
 	$(MAKE) def-btu_slice-6_final views-btu_slice
 	$(MAKE) finish-toccoa_btu
-	$(MAKE) def-toccoa_btu-6_final views-toccoa_btu handoff
+	$(MAKE) def-toccoa_btu-6_final views-toccoa_btu
 	status=0; \
-	$(MAKE) -k utilization-btu_slice clock-btu_slice scan-shift-btu_slice reset-x-btu_slice equivalence-btu_slice \
-	  flat-timing-toccoa_btu budget-table scan-shift-toccoa_btu reset-x-toccoa_btu equivalence-toccoa_btu || status=1; \
 	$(MAKE) -k utilization-btu_slice clock-btu_slice scan-shift-btu_slice reset-x-btu_slice equivalence-btu_slice abstract-btu_slice \
-	  flat-timing-toccoa_btu scan-shift-toccoa_btu reset-x-toccoa_btu equivalence-toccoa_btu || status=1; \
+	  flat-timing-toccoa_btu budget-table scan-shift-toccoa_btu reset-x-toccoa_btu equivalence-toccoa_btu || status=1; \
+	$(MAKE) handoff-btu_slice handoff-toccoa_btu || status=1; \
 	signoff run signoff/btu_slice.toml -j 4 || status=1; \
 	signoff run signoff/toccoa_btu.toml -j 6 || status=1; \
 	exit $$status
