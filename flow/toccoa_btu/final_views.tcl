@@ -25,7 +25,11 @@ write_timing_model -library_name toccoa_btu_$corner -cell_name toccoa_btu $dir/t
 
 # LEF
 # Every layer that the block uses is closed over the whole die, since the chip
-# reaches the block only at its edge pins.
+# reaches the block only at its edge pins. The clock pins are marked as such for
+# the chip's tree.
 if {$corner eq "slow"} {
+  foreach clock {clk pclk} {
+    [[ord::get_db_block] findBTerm $clock] setSigType CLOCK
+  }
   write_abstract_lef -bloat_occupied_layers $dir/toccoa_btu.lef
 }
