@@ -2,105 +2,310 @@
 Integrating toccoa-btu
 =======================
 
-toccoa-btu is a hard block of 775.872 um by 484.92 um (1.6:1), long east-west,
-with six hardened ``btu_slice`` partitions of 251.856 um by 207.36 um inside.
-The outline follows from the slice's size at 62% utilization (*toccoa-btu*,
-section Slice size). The GPU
-places one per shader cluster. Its ports, records and registers are
-specified in *toccoa-btu interface*.
+toccoa-btu is a hard block that walks beams through a compressed BVH. It takes
+beams on its west edge, fetches nodes from the two banks of the node cache on
+its north edge, and sends leaf records east and single-ray hand-offs back west.
+The GPU places one per shader cluster. Inside are six hardened ``btu_slice``
+partitions of 251.856 um by 207.36 um in two rows of three, with the top's
+logic in a spine between the rows and in a port strip along the north edge.
+The floorplan of this pass gives a block of 775.872 um by 484.92 um (1.6:1,
+*toccoa-btu*, section Block outline). The last routed top, ``top-r03``, is
+771.39 um by 514.08 um, on the previous slice of 250.398 um by 221.94 um. The
+LEF of a hand-off always carries the outline of the run it came from.
+
+The ports, records and registers are specified in *toccoa-btu interface*.
+These notes give what the team that places the block needs, with the run
+behind each figure. The top has not been routed at the present outline, so
+the top's figures below come from ``top-r03`` or are estimates, and they will
+be replaced by those of the final run.
 
 
-Pins and edges
-==============
+Ports and budgets
+=================
+
+Every port is timed against ``clk`` except APB and scan bit 143, which are on
+``pclk``. Input and output delays count from the mean clock arrival at the
+block's registers, so the chip's tree must bring the neighbouring blocks'
+registers to that same point. ``-max`` is the time used outside the block and
+``-min`` is 0 for every port. For example, ``beam_data`` must reach its pin
+within 340 ps of the clock edge at that mean, which leaves the block
+847 - 340 - 25 = 482 ps, and a receiver of ``leaf_data`` gets 380 ps after
+the pin. The block is characterized with a ``BUFx4_ASAP7_75t_L`` driver and a
+10 fF load on every port.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Interface
      - Ports
-     - Clock
-     - External delay
-   * - west
-     - beams in, hand-offs out, toward the shader cores
-     - ``beam_*``, ``handoff_*``
-     - ``clk``
-     - 340 ps beams, 465 ps hand-offs
-   * - north
-     - node cache banks 0 and 1
-     - ``node0_*``, ``node1_*``
-     - ``clk``
+     - Pins
+     - Layers
+     - ``-max`` in and out
+   * - west, within the spine
+     - ``beam_valid``, ``beam_last``, ``beam_data[383:0]`` in, ``beam_ready``
+       out
+     - 387
+     - M4, M6
+     - 340 ps
+   * - west, within the spine
+     - ``handoff_valid``, ``handoff_data[127:0]`` out, ``handoff_ready`` in
+     - 130
+     - M4, M6
+     - 465 ps
+   * - north, 240 um each side of the centre
+     - ``node0_*`` west of the centre, ``node1_*`` east of it (six ports
+       each)
+     - 1,128
+     - M3, M5, M7
      - 425 ps
-   * - east
-     - leaf records, toward the triangle units
-     - ``leaf_*``
-     - ``clk``
+   * - east, within the spine
+     - ``leaf_valid``, ``leaf_data[159:0]`` out, ``leaf_ready`` in
+     - 162
+     - M4, M6
      - 380 ps
+   * - south, in the two channels of the south row
+     - ``apb_*`` (``pclk``)
+     - 81
+     - M3, M5, M7
+     - 2.0 ns
    * - south
-     - APB, resets, scan
-     - ``apb_*``, ``rst_n``, ``pclk``, ``presetn``, ``scan_*``
-     - ``pclk`` for APB
-     - 2.0 ns for APB
+     - ``rst_n``, ``presetn``
+     - 2
+     - M3, M5, M7
+     - 847 ps to the synchronizer, no hold check
+   * - south
+     - ``scan_en``, ``scan_in[143:0]``, ``scan_out[143:0]``
+     - 289
+     - M3, M5, M7
+     - 50 ps in func, 2.0 ns in shift
    * - south-west corner
-     - core clock
      - ``clk``
+     - 1
+     - M7
      -
+   * - south, west channel
+     - ``pclk``
+     - 1
+     - M3, M5, M7
      -
 
-External delays count from the mean clock arrival at the block's registers,
-so the chip's tree must bring the neighbouring blocks' registers to that same
-point. Every input goes into a register after one buffer, except
-``leaf_ready`` and ``handoff_ready``, which drive the enables of their port's
-output and skid registers. Every output comes from a register, or from
-registers through a few gates, through one buffer. The block is characterized with a BUFx4 (LVT) driver and a 10 fF load
-at every port.
-
-The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh,
-which leaves no layer for chip signals over it.
+Every input goes into a register after one buffer, except ``leaf_ready`` and
+``handoff_ready``, which drive the enables of their port's output and skid
+registers. Every output comes from a register through at most a few gates and
+one buffer. ``scan_en`` is held by case analysis in both modes and has no
+budget. The reset pins go straight into their synchronizers, so they are
+bounded only by the wire to them (``set_max_delay -ignore_clock_latency``) and
+carry no hold check.
 
 
-Clocks and resets
-=================
+Clocks
+======
 
-``clk`` runs at 847 ps in functional mode and 5 ns in scan shift. ``pclk`` runs
-at 5 ns in both and is asynchronous to ``clk``. The block's insertion delay
-from the ``clk`` pin is at most 650 ps (planned 600), with at most 120 ps of
-skew across its registers.
+``clk`` runs at 847 ps in the functional mode and at 5 ns in scan shift.
+``pclk`` runs at 5 ns in both and is asynchronous to ``clk``. Every value that
+crosses between them goes through a synchronized handshake. ``clk`` enters on
+M7 at the south-west corner, under ``u_slice0`` (3.968 um to 4.0 um from the
+west edge in ``top-r03``). ``pclk`` has a small tree near the APB registers.
 
-``rst_n`` and ``presetn`` are active low and may be asserted asynchronously.
-The block synchronizes both, so the clocks must run during a reset. ``rst_n``
-must stay low for at least 16 ``clk`` cycles and ``presetn`` for at least 4
-``pclk`` cycles. The block's core ports follow ``rst_n`` from the fifth ``clk``
-edge after it changes, while the node cache follows the pin at once, so a
-shorter core reset could lose the cache's first credits. Each can be used alone. A core reset leaves APB usable, and an
-APB reset leaves the traffic running with the default configuration. The
-node cache must take ``rst_n`` as its own reset.
+The specification allows 650 ps of insertion from the ``clk`` pin to any flop
+or SRAM at SS and 120 ps of skew across both levels. The plan gives 330 ps to
+the top's tree up to the slice pins and 300 ps to the slice (*toccoa-btu*,
+section Clock budget). These figures are known:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - insertion, ``clk`` pin to any flop or SRAM, SS
+     - 650 ps
+     - 708.3 to 813.0 ps, misses by 163 ps
+     - ``top-r03``, the flow's tree, flat with extracted wires, no derates
+   * - skew across both levels, SS
+     - 120 ps
+     - 104.8 ps
+     - ``top-r03``
+   * - insertion and skew, FF
+     -
+     - 457.6 to 547.7 ps, skew 90.1 ps
+     - ``top-r03``
+   * - ``clk`` pin to the six slice pins, SS
+     - 330 ps planned
+     - 461.6 to 501.0 ps
+     - ``top-r03`` (run record *Slice budgets against top-r03*)
+   * - insertion and skew with the clock trunk, SS
+     - 650 ps, 120 ps
+     - at most 606.6 ps, skew 64.4 ps
+     - ``top-r04``, previous outline, left 3,991 router markers
+   * - slice pin to the slice's flops, SS
+     - 300 ps planned, skew 60 ps
+     - 267.4 to 373.2 ps, skew 105.8 ps
+     - slice s3, ``make clock-btu_slice``
+
+The trunk that meets the insertion limit (``TOP_CLOCK_TRUNK=1``) has not yet
+routed on a whole top, so the flow builds the tree builder's own tree, whose
+insertion is open (``signoff/pending``, row ``top_clock_insertion``). Until
+the final run, integration can count only on the specification's 650 ps and
+120 ps, and should know that the last routed top missed the first. The
+Liberty views of a hand-off carry the insertion of the run they come from,
+and the chip's tree should be balanced against them. ``pclk``'s insertion
+has not been measured.
+
+
+Resets
+======
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted
+asynchronously. The block synchronizes both and uses them synchronously, so
+the clocks must run during a reset. ``rst_n`` must stay low for at least 16
+``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles. A core reset
+reaches every unit of the top and every slice on the 4th ``clk`` edge after
+the pin changes, and the ports close or open from the 5th. An APB reset
+reaches the APB logic after 2 ``pclk`` edges, and the port closes or opens
+from the 3rd. The node cache must take ``rst_n`` as its own reset. It leaves
+reset at the pin, while the block leaves five cycles later, which is why the
+pulse must be long.
+
+Each reset can be used alone. What the ports do while one domain is in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Core reset alone
+     - APB reset alone
+   * - ``beam_ready``
+     - low, then high with no first beat held
+     - unaffected
+   * - ``beam_valid``, ``beam_last``, ``beam_data``
+     - ignored
+     - unaffected
+   * - ``leaf_valid``, ``handoff_valid``
+     - low, and low after the reset until new beams give records
+     - unaffected
+   * - ``leaf_ready``, ``handoff_ready``
+     - ignored
+     - unaffected
+   * - ``nodeb_req_valid``
+     - low, and low after the reset until a credit has arrived
+     - unaffected
+   * - ``nodeb_req_credit``
+     - ignored, the credit count held at 0
+     - unaffected
+   * - ``nodeb_rsp_ready``
+     - low, then high because the tag FIFOs are empty
+     - unaffected
+   * - ``nodeb_rsp_valid``, ``nodeb_rsp_data``
+     - ignored
+     - unaffected
+   * - ``apb_*``
+     - usable, and reads of core-side registers end at once with
+       ``apb_pslverr``
+     - ``apb_pready`` and ``apb_pslverr`` low, ``apb_prdata`` 0, so no
+       transfer completes
+
+A core reset loses the work in the block, clears the counters and returns the
+core configuration to its defaults until the APB side sends CONFIG again. An
+APB reset returns CONFIG to its defaults, which then reach the core, and
+leaves the traffic running. A beat, a credit or an APB access offered in the
+first cycle after a reset ends waits until the port is open and is then taken
+normally. *toccoa-btu interface*, section Resets, gives the full rules.
 
 
 Node cache
 ==========
 
-Each bank takes 48-bit requests without a ready, against credits, and returns
-512-bit nodes in request order on a valid/ready port. The block's credit count
-is 0 after a core reset, and after its own reset the cache sends 16 credit
-pulses per bank, only while ``nodeb_rsp_ready`` is high. The cache then returns
-a credit for every queue entry it frees, holds a response while ready is low,
-and drops its queue on ``rst_n``. The block keeps at most 64 requests
-outstanding per bank, and it reaches two visits per cycle only when each bank
-answers within about 62 cycles. *toccoa-btu interface*, section Node cache,
-gives the full contract.
+Each bank has a request port without a ready, a credit input and a
+valid/ready response port. The block's arbiter keeps an in-order FIFO of 64
+(slice, slot) tags per bank, so responses carry no tag and must come back in
+request order. The contract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - request
+     - ``nodeb_req_valid`` high for one cycle with the byte address
+       ``index << 6``. Bits 5:0 are 0 and bit 6 is the bank. The cache must
+       take every request.
+   * - issue
+     - at most one request per bank per cycle, only against a credit and a
+       free tag
+   * - credits after the cache's reset
+     - 16 pulses per bank, sent only in cycles where ``nodeb_rsp_ready`` is
+       high
+   * - credits after that
+     - one pulse for every queue entry the cache frees. The block never holds
+       more than 16 credits per bank (an assertion in ``btu_node_arb``).
+   * - outstanding
+     - at most 64 requests per bank, from the request to the acceptance of its
+       response
+   * - responses
+     - in request order per bank, at most one per cycle, held with valid high
+       and the data stable while ready is low
+   * - ready low
+     - only in a cycle where both banks' next responses are for one slice that
+       can take only one more. One bank is held, and never in two cycles in a
+       row.
+   * - reset
+     - the cache drops its queued requests and undelivered responses on
+       ``rst_n``
+
+A response takes 5 cycles from the block port to the slice's port register.
+A tag is taken at the grant, two cycles before its request reaches the cache,
+and is given back when its response reaches the response path's first stage
+at the pins, so two visits per cycle
+need each bank to answer within about 61 cycles of a request (*toccoa-btu*,
+section Throughput). The credit rule works whichever side leaves reset first,
+because the cache waits for ready and the block waits for credits.
 
 
 Power
 =====
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps, over an M8 and M9 mesh
-that covers the whole block. The chip's grid lands on them. The static IR drop
-limit of 3% per rail counts from these pins, 1.0% within the slices and 2.0%
-in the top, so any drop in the chip's grid above them must be budgeted
-separately. The SRAMs count 3 mW for each of the 30 ``fakeram7_64x256`` and
-5 mW for each of the 24 ``fakeram_256x128``, 210 mW in all. Cell power comes
-from the throughput workload.
+``VDD`` and ``VSS`` are pins on the block's M9 straps, which the chip's grid
+lands on. In the present grid the M9 straps are 1.6 um wide, with a ``VDD``
+and a ``VSS`` strap 1.32 um either side of each slice column's centre line, at
+a pitch of 21.708 um (*toccoa-btu*, section Top grid). M8 straps of 1.6 um
+every 5.4 um carry the current down to M7 and the slices' M6 pins.
+
+The specification allows 3% of static IR drop per rail from these pins down.
+The drops of the two levels add, so the top's grid takes 2.0% and each slice
+1.0%, the limits of the two sign-off configurations. The chip's own grid above
+the pins is not part of this share. Our analysis takes every M9 pin as an
+ideal source along its whole length, so the chip must supply the straps
+evenly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Share
+     - Figure
+     - Run
+   * - top's grid
+     - 2.0%
+     - 5.47% on ``VDD``, 5.40% on ``VSS``, fails
+     - ``top-r03`` sign-off
+   * - top's present grid
+     - 2.0%
+     - 0.76% on ``VDD``, 1.00% on ``VSS``, an estimate
+     - ``top-r03``'s routed layout with the present grid spliced in (run
+       record *Top power grid*)
+   * - each slice
+     - 1.0%
+     - 0.79%
+     - slice run 16 sign-off
+
+The block draws 650 mW in the throughput workload at TT (``top-r03``
+sign-off), of which each slice takes 99.76 mW (slice run 16). That is 0.93 A
+per rail at 0.7 V. The SRAMs count 3 mW for each of the 30
+``fakeram7_64x256`` and 5 mW for each of the 24 ``fakeram_256x128``, 210 mW
+in all, because their views carry no power, so every power and drop figure is
+an estimate.
 
 
 Scan
@@ -110,130 +315,194 @@ Scan
    :header-rows: 1
 
    * - Ports
-     - Use
+     - Chains
+     - Clock
    * - ``scan_en``
-     - 0 in functional mode, 1 to shift
-   * - ``scan_in[119:0]``, ``scan_out[119:0]``
-     - 20 chains per slice, bits ``20s`` to ``20s + 19`` for ``u_slice<s>``
+     - 0 in the functional mode, 1 to shift
+     -
+   * - ``scan_in[20s+19:20s]``, ``scan_out[20s+19:20s]``
+     - the 20 chains of ``u_slice<s>``, 945 or 946 flops each
+     - ``clk``
    * - ``scan_in[142:120]``, ``scan_out[142:120]``
-     - the top's 23 chains on ``clk``
+     - the top's 23 chains, 997 or 998 flops each
+     - ``clk``
    * - ``scan_in[143]``, ``scan_out[143]``
-     - the top's chain on ``pclk``
+     - the top's chain of 111 flops
+     - ``pclk``
 
-Every flop is scanned, and a chain holds at most about 1,000 flops of one
-clock domain and one level. In shift mode both clocks run at 5 ns. Clock gates
-take their test enable from ``scan_en``, so every gated clock runs during
-shift. The scan outputs are low until the chains are stitched.
+Every flop is scanned, and a chain stays within one clock domain and one
+level. No chain ends on a synchronizer's first stage. In shift mode both clocks
+run at 5 ns with ``scan_en`` high. Clock gates take their test enable from
+``scan_en``, so every gated clock runs during shift. The scan flop
+(``SDFHx*``) has only an inverted output, so some chains invert. Our chain
+tracer (``scripts/scan_chains.py``) lists every chain with its length and
+polarity. The chain lengths above are from ``make scan-shift-toccoa_btu`` on
+``top-r03``, which shifted 256 bits intact through all 144 chains with both
+resets held high. The flow stitches the chains (``SCAN_CHAINS`` in each
+level's settings), so chain order and lengths change from run to run.
+
+Capture runs with ``scan_en`` low and is timed as the functional mode. No test
+patterns were generated.
+
+
+Routing layers
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Slices
+     - Top
+   * - M1
+     - cell pins and rails
+     - cell pins and rails
+   * - M2 to M5
+     - signals, M5 supply straps
+     - signals, M5 supply straps, pins on M3, M4 and M5
+   * - M6
+     - supply pins
+     - signals, supply straps, pins
+   * - M7
+     - not used
+     - signals, supply pairs, ``clk`` and pins
+   * - M8
+     -
+     - supply mesh
+   * - M9
+     -
+     - supply mesh and the block's supply pins
+
+The block's LEF obstructs M1 to M9 over the whole die, so the chip routes no
+signal over the block and reaches it only at its edge pins.
 
 
 Slice constraint set
 ====================
 
 The six slices are one hardened block with one constraint set,
-``constraints/btu_slice.func.sdc`` and ``constraints/btu_slice.shift.sdc``.
-It gives each port group an input or output delay counted from the mean clock
-arrival at the slice's flops, and it assumes that the clock reaches the
-slice's ``clk`` pin at a fixed source latency after the block's clock pin. The
-slice's layout, abstract and sign-off all come from this set, so it must hold
-for every copy as placed.
+``constraints/btu_slice.func.sdc`` and ``constraints/btu_slice.shift.sdc``
+over ``constraints/btu_slice.common.sdc``. It assumes that the clock reaches
+the slice's ``clk`` pin 300 ps after the block's clock pin, and gives each
+port group a budget counted from the mean clock arrival at the slice's flops:
 
-The first budgets were planned from the distance between a slice's pins and
-the top's registers in the spine (*toccoa-btu*, section Hierarchical timing).
-They are set once more from flat timing of both levels with extracted wires.
-For each port, the flat run gives its worst context over the six copies, which
-is the delay that the copy's surroundings really take before or after the
-pin, and each group's budget becomes the worst context of its ports plus a
-20 ps margin (*toccoa-btu*, section Budgets, defines the context and the
-rules). *Slice budget table* lists every port and group with its worst
-context, its budget and the difference. It is generated by ``make
-budget-table`` and must show every port inside its budget, no budget more than
-85 ps looser than its port's worst context, and clean flat timing. The table
-in this hand-off compares the first budgets with ``top-r03`` and fails. No
-group meets its setup budget there. The top's registers on the slice ports do
-not stand next to the pins as planned. The three worst input paths that we
-traced take six to eleven cells and 390 to 580 ps from the top register's
-output to the slice pin, and the top's tree reaches the slice pins at 462 to
-501 ps at SS against the assumed 300 ps. The set is rebudgeted once the top
-routes with its new tree and collection paths.
+.. list-table::
+   :header-rows: 1
 
-To place the slice somewhere else, keep its views and constraints and treat
-each budget as a contract on the new parent. Every input must arrive within
-its ``-max`` after the slice's mean flop clock and no earlier than its
-``-min``, every output must be given the time that its ``-max`` and ``-min``
-leave, and the clock must reach the slice pin no later than the source
-latency. The parent's registers must be balanced to the slice's mean flop
-clock for these numbers to mean the same thing. We check a new parent the way
-we check this one, with flat timing of both levels and the per-port contexts
-that ``scripts/flat_timing.tcl`` writes, read against the slice's SDC by
-``scripts/budget_table.tcl``. A port outside its budget needs a change in the
-parent, or a new budget with the slice laid out and signed off again. A budget
-looser than its context is safe for the parent, and the 85 ps rule only keeps
-the slice from paying for margin that no context uses.
+   * - Group
+     - Ports
+     - ``-max``
+     - ``-min``
+   * - ``spine_inputs``
+     - ``rst_n``, ``cfg_*``, ``bm_*`` inputs, the four credits
+     - 110 ps
+     - 0
+   * - ``response_inputs``
+     - ``nrsp0_*``, ``nrsp1_*``
+     - 130 ps
+     - 0
+   * - ``spine_outputs``
+     - ``bm_credit``, ``rq0_*``, ``rq1_*``, ``lf_*``, ``ho_*``, ``ev_*``
+       outputs
+     - 70 ps
+     - 0
+   * - scan
+     - ``scan_in*``, ``scan_out*``
+     - 350 ps in func, 2.3 ns in shift
+     - 0
+
+These first budgets were planned from the floorplan, with each slice port
+registered in the spine about 40 um from its pin. A clock-to-output at SS
+(59 ps), a buffer driving the wire (40 ps) and the wire (5 ps) give the
+inputs 110 ps. The response stage drives both slices of a column, which gives
+130 ps. The outputs need the wire, the top's input buffer and its register's
+setup, 70 ps (*toccoa-btu*, section Hierarchical timing).
+
+The set is then budgeted once more from flat timing of both levels with
+extracted wires. For each port, flat timing gives its worst context over the
+six copies, the delay that the copy's surroundings really take before or
+after the pin (*toccoa-btu*, section Worst context of a slice port). Each
+group's budget becomes the worst context of its ports plus a 20 ps margin.
+After that, every port must lie inside its budget, no budget may be more than
+85 ps looser than its port's worst context, and flat timing must be clean.
+``make budget-table`` checks all three and writes *Slice budget table*, which
+is in the slice's hand-off. Against ``top-r03`` the first budgets fail: every
+group misses setup (the spine inputs reach 644.4 ps against 110, the responses
+752.8 ps against 130, the outputs 808.1 ps against 70) and the clock reaches
+the slice pins at 501.0 ps against 300. The top's registers on the slice ports
+do not stand next to the pins there, so the set will be rebudgeted once the
+top routes with its column registers (run record *Slice budgets against
+top-r03*).
+
+To place the slice somewhere else, keep its views and its constraint set and
+treat each budget as a contract on the new parent. An input must arrive no
+later than its ``-max`` after the slice's mean flop clock and no earlier than
+its ``-min``, an output leaves the parent the time between its ``-max`` and
+``-min``, and the clock must reach the slice pin within the source latency.
+The parent's registers must be balanced to the slice's mean flop clock for
+these numbers to mean the same thing. A new parent is checked the way we check
+this one, with ``make flat-timing-toccoa_btu`` writing the per-port contexts
+and ``make budget-table`` reading them against the slice's SDC. A port outside
+its budget needs a change in the parent, or a new budget with the slice laid
+out and signed off again. A budget looser than its context is safe for the
+parent, and the 85 ps rule only keeps the slice from paying for margin that no
+context uses.
 
 
 Hand-off views
 ==============
 
+``make handoff`` builds both levels and writes the views into
+``build/handoff/toccoa_btu`` and ``build/handoff/btu_slice``, each with a
+``MANIFEST`` of its sources. The README lists the targets.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - Block
+     - Slice
    * - GDS
-     - the block with its six slices merged
+     - the block with its six slices merged in
+     - the slice
    * - LEF
-     - the block's abstract, and the slice abstract
+     - all layers obstructed, ``VDD`` and ``VSS`` on M9
+     - M1 to M5 obstructed with a notch at each pin, ``VDD`` and ``VSS`` on
+       M6
    * - Liberty
-     - the block at the slow, typical and fast corners
-   * - netlist
-     - the routed block and slice netlists
-   * - SPEF
-     - extracted parasitics of the top and of the slice
+     - SS, TT and FF, each written with its corner alone
+     - the same
+   * - netlist, SPEF
+     - final netlist and its parasitics
+     - the same
    * - SDC
-     - the block's functional and shift constraints, and the slice
-       constraint set with its budget table
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``, and the budget table
    * - timing reports
-     - flat timing across both levels with extracted parasitics
+     - flat timing of both levels, each mode at SS and FF
+     -
 
-The SRAM views are typical only, so every timing figure through an SRAM is an
+One SPEF serves every corner, because the kit's flow has a single set of
+extraction rules. The Liberty views are written from the functional
+constraints without ``set_driving_cell``, so that no driver's delay is counted
+into the arcs. The SDC files are plain SDC, with each port budget taken from
+the register nearest the mean clock arrival of the routed layout. The SRAM
+views are typical only, so every timing figure through an SRAM is an
 estimate.
 
 
-Status
-======
+What was not checked
+====================
 
-Nothing is signed off yet. The slice has been placed but not routed, and the
-top has no layout record yet. The slice budgets are planned figures and are set
-once from flat timing. The measured figures so far are these:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Target
-     - Measured
-     - Source
-   * - workload visits per 1,000 cycles
-     - at least 1,950
-     - 1,980
-     - ``signoff run signoff/toccoa_btu.toml --only design,bench``
-   * - visit loop from the slice's input port
-     - ``13 + PASSES`` (15)
-     - 15
-     - ``signoff run signoff/btu_slice.toml --only design,bench``
-   * - slice cells at three lanes
-     - none (planned 50,000)
-     - 89,699
-     - run record *Slice trial synthesis*
-   * - top cells of its own
-     - none (planned 35,000)
-     - 47,938, the slices counted as one cell each
-     - ``make synth-toccoa_btu``
-   * - slice setup slack after placement, slow corner
-     - 0 ps or more
-     - +24.4 ps, an estimate on the SRAMs' typical-only model
-     - run 5 in *Slice placement, run 2*
-   * - slice utilization after placement
-     - 62% at most
-     - 55%
-     - run 5 in *Slice placement, run 2*
+- The top has not been routed at the present outline. Every figure of the top
+  in these notes is from ``top-r03`` (previous outline, slice run 16) or is an
+  estimate, and ``top-r03`` does not sign off (setup -196.9 ps, hold
+  -23.6 ps, 25 router markers, 406 DRC markers and 119 LVS shorts at the
+  slices' pin edges, 5.47% drop).
+- The block's Liberty was not compared with flat timing at the block's ports.
+- ``pclk``'s insertion and skew were not measured.
+- Scan capture, test patterns and coverage of faults were not run.
+- The chip's grid above the M9 pins and any current density limit were not
+  analysed, because the kit gives no current limits.
+- The slice constraint set has not been rebudgeted, and it fails against
+  ``top-r03``.
