@@ -144,9 +144,10 @@ section Clock budget). These figures are known:
      - 267.4 to 373.2 ps, skew 105.8 ps
      - slice s3, ``make clock-btu_slice``
 
-The trunk that meets the insertion limit (``TOP_CLOCK_TRUNK=1``) has not yet
-routed on a whole top, so the flow builds the tree builder's own tree, whose
-insertion is open (``signoff/pending``, row ``top_clock_insertion``). Until
+The trunk that met the insertion limit in ``top-r04`` (``TOP_CLOCK_TRUNK=1``)
+has not yet routed clean on a whole top, so the flow builds the tree
+builder's own tree, whose insertion is open (``signoff/pending``, row
+``top_clock_insertion``). Until
 the final run, integration can count only on the specification's 650 ps and
 120 ps, and should know that the last routed top missed the first. The
 Liberty views of a hand-off carry the insertion of the run they come from,
@@ -426,7 +427,7 @@ group's budget becomes the worst context of its ports plus a 20 ps margin.
 After that, every port must lie inside its budget, no budget may be more than
 85 ps looser than its port's worst context, and flat timing must be clean.
 ``make budget-table`` checks all three and writes *Slice budget table*, which
-is in the slice's hand-off. Against ``top-r03`` the first budgets fail: every
+is in the slice's hand-off. Against ``top-r03`` the first budgets fail. Every
 group misses setup (the spine inputs reach 644.4 ps against 110, the responses
 752.8 ps against 130, the outputs 808.1 ps against 70) and the clock reaches
 the slice pins at 501.0 ps against 300. The top's registers on the slice ports
