@@ -84,14 +84,17 @@ export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/release_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_legal.tcl
 
 # Clock tree
-# LVT buffers from the clock pin. The slices' views carry their own insertion, so
-# the builder balances the top's registers against the slices' flops. Timing is
-# repaired only once the constraints have been read again against the built tree.
-# TOP_CLOCK_TRUNK = 1 builds our own trunk on M6 and M7 first (cts_trunk.tcl) and
-# the builder only the trees below its register taps. A trunk stage of about 140 um
-# is the fastest per micron for a BUFx12f on the least-width wire (toccoa-btu,
-# Clocking). The whole top has not routed clean with it yet.
-TOP_CLOCK_TRUNK ?= 0
+# Our own trunk on M6 and M7 from the clock pin to each column, then the builder
+# only below its register taps (cts_trunk.tcl). A trunk stage of about 140 um is
+# the fastest per micron for a BUFx12f on the least-width wire (toccoa-btu,
+# Clocking). With the repairs' noise cures off, the trunk's global route (g32) ends
+# with 1 gcell edge short, -360.1 ps and -88.1 ns, and 24,000 hold buffers against
+# 40,000 for the builder's whole tree (g31: 0 short, -365.6 ps, -135.7 ns).
+# TOP_CLOCK_TRUNK = 0 gives the builder's tree from the clock pin, with LVT
+# buffers; the slices' views carry their own insertion, so the builder balances
+# the top's registers against the slices' flops. Timing is repaired only once
+# the constraints have been read again against the built tree.
+TOP_CLOCK_TRUNK ?= 1
 ifeq ($(TOP_CLOCK_TRUNK),1)
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_trunk.tcl
 export CLOCK_STAGE_UM = 140
