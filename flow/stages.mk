@@ -17,9 +17,9 @@ floorplan_scripts = $(filter-out $(after_layout) $(call later_stages,$(1)), \
 # Slice
 btu_slice.place := flow/common/scan_stitch.tcl flow/common/repair_place.tcl flow/btu_slice/repair_legal.tcl
 btu_slice.cts := flow/btu_slice/cts_pre.tcl flow/btu_slice/cts_post.tcl flow/btu_slice/scan_ends.tcl
-btu_slice.route := flow/btu_slice/route_close.tcl tools/route_repair.tcl
+btu_slice.route := flow/btu_slice/grt_layers.tcl tools/clock_layers.tcl flow/btu_slice/route_close.tcl tools/route_repair.tcl
 btu_slice.finish :=
-btu_slice.floorplan := flow/btu_slice/config.mk $(BUILD)/synth/btu_slice/btu_slice.v \
+btu_slice.floorplan := flow/btu_slice/config.mk tools/signoff_parts.tcl $(BUILD)/synth/btu_slice/btu_slice.v \
   constraints/btu_slice.func.sdc constraints/btu_slice.common.sdc \
   $(call floorplan_scripts,btu_slice)
 

@@ -35,11 +35,17 @@ export MACRO_PLACEMENT_TCL = $(BTU_FLOW)/btu_slice/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export POST_FLOORPLAN_TCL = $(BTU_FLOW)/btu_slice/floorplan.tcl
+# Repairs buffer for slew and load limits only, not against crosstalk
+export SIGNOFF_PARTS_TCL = $(BTU_ROOT)/tools/signoff_parts.tcl
 export PDN_TCL = $(BTU_FLOW)/btu_slice/pdn.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(BTU_FLOW)/btu_slice/grt_layers.tcl
+export CLOCK_LAYERS_TCL = $(BTU_ROOT)/tools/clock_layers.tcl
+export CLOCK_LAYERS = M4-M5
+export CLOCK_LAYERS_MIN_UM = 40
 export POST_DETAIL_ROUTE_TCL = $(BTU_FLOW)/btu_slice/route_close.tcl
 export ROUTE_REPAIR_TCL = $(BTU_ROOT)/tools/route_repair.tcl
 

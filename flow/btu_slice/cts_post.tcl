@@ -118,11 +118,12 @@ estimate_parasitics -placement
 # scan_en tree
 # scan_en is held by case analysis in both modes, so its nets get neither wires
 # in the estimate nor slew, and no repair ever sees them. Sign-off still checks
-# their slew. Here the hold is lifted for one repair_design with a 20% margin,
-# because the routed tree came out 20% slower than its estimate.
+# their slew. Here the hold is lifted for one repair_design with a 35% margin,
+# because the routed tree came out up to 31% slower than its estimate (s3: 334.9
+# ps routed at clock gates' SE pins that this repair had held under 256 ps).
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 35 -cap_margin 35
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 

@@ -1,3 +1,4 @@
-# Slice floorplan additions: pins, then scan flops
+# Slice floorplan additions: repair settings, pins, then scan flops
+source $::env(SIGNOFF_PARTS_TCL)
 source $::env(BTU_FLOW)/btu_slice/pins.tcl
 source $::env(BTU_FLOW)/common/scan_swap.tcl
