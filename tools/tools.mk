@@ -235,6 +235,7 @@ flat-clock-toccoa_btu-%:
 	  FLAT_MODE=func FLAT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
 	    FLAT_TOP_NETLIST=$(TOP_CHECKS)/$*.v FLAT_TOP_SPEF=$(TOP_CHECKS)/$*.spef \
 	    FLAT_SLICE_NETLIST=$(SLICE_FINAL)/6_final.v FLAT_SLICE_SPEF=$(SLICE_FINAL)/6_final.spef \
+	    FLAT_CONTEXTS=$(TOP_CHECKS)/contexts_$*_$$corner.txt \
 	    $(LAYPNR) -threads 4 -exit scripts/flat_timing.tcl > $(TOP_CHECKS)/flat_$*_$$corner.log 2>&1 \
 	    || { tail -5 $(TOP_CHECKS)/flat_$*_$$corner.log; exit 1; }; \
 	  grep -A2 "^mode" $(TOP_CHECKS)/flat_$*_$$corner.log; \
