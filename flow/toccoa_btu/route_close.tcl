@@ -12,9 +12,12 @@ proc route_markers {report} {
   return $count
 }
 
+# They cleared a few dozen markers (top-r03: 81 to 25) but not a thousand (r08:
+# 1,548 after the first call, then 1,922 and 1,797 within the next), so they run
+# only from 500 markers down.
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 set calls 0
-while {[route_markers $report] != 0 && $calls < 3} {
+while {[route_markers $report] > 0 && [route_markers $report] <= 500 && $calls < 3} {
   incr calls
   utl::info FLW 941 "Detailed route again ($calls) from [route_markers $report] markers."
   detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
