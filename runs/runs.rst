@@ -145,6 +145,7 @@ toccoa_btu grt, g31       5_1_grt    -365.6    -135,748             0 (c)
 toccoa_btu route, r08     5_2_route  stopped                                  1,797
 toccoa_btu grt, g32       5_1_grt    -360.1    -88,074              1 (c)
 toccoa_btu grt, r09       5_1_grt    -302.5    -31,263              1 (c)
+toccoa_btu route, r09     5_2_route  -233.9    -7,684    -8.6                1,359
 ========================  =========  ========  ========  =========  ========  ===  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -269,4 +270,5 @@ value was not kept.
 g31 and g32 are the top's global route with the noise cures off, g31 with the
 builder's tree and g32 with the clock trunk, and r08 is g31's detailed route,
 stopped during its first further call (``top_route_g31.rst``). r09 is the flow
-with the trunk on slice s7.
+with the trunk on slice s7; its route stage stopped on unrouted nets after the
+repair, and its row gives the extracted figures of the first detailed route.

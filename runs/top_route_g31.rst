@@ -1,5 +1,5 @@
-Top global and detailed route without noise cures (runs g31, g32, r08)
-======================================================================
+Top global and detailed route without noise cures (runs g31, g32, r08, r09)
+===========================================================================
 
 Every placement of the previous pass with the collector's review fixes failed
 global routing after its repair (r06, g25, g26: 172 to 230 gcell edges short),
@@ -70,9 +70,47 @@ alternately, one every 0.134 um). The new abstract, which obstructs M1 to M5
 up to the edge, leaves no slice metal for the router to use there as
 top-r03's uncovered strip did.
 
+Trunk on slice s7 (r09)
+-----------------------
+
+r09 is the flow of commit 16a031d from the floorplan on slice s7, with the
+trunk and further detailed routes only from 500 markers down.
+
+========================================  ==========
+Figure                                    r09
+========================================  ==========
+setup WNS, global route (ps)              -302.5
+setup TNS, global route (ns)              -31.3
+gcell edges short                         1
+hold buffers, tree and global route       20,211
+markers after the first detailed route    1,359
+  of them M7 shorts                       522
+  within 3 um of the north row's edge     654
+  within 3 um of the south row's edge     369
+setup WNS, routed and extracted (ps)      -233.9
+setup TNS, routed and extracted (ns)      -7.7
+hold WNS, routed and extracted (ps)       -8.6
+pins at or over slew and load limits      570
+markers after the repair and finish_route 906
+========================================  ==========
+
+Of the 20,178 hold buffers counted at global route, 11,880 feed data inputs
+(7,490 in the response path, most of them in the north port strip behind the
+node response ports) and 7,205 feed scan inputs. The flow stopped after the
+route stage: the repair on extracted wires took back and rerouted cells round
+the markers, and the flow's check found nets left unrouted
+(``Design has unrouted nets``), so no final database, GDS or sign-off of r09
+exists. The flat clock estimate of r09's tree (``make
+flat-clock-toccoa_btu-4_1_cts``) gives 642.9 to 754.0 ps of insertion at SS,
+111.1 ps of skew, against 650 and 120 ps: the slices' flops are reached at
+650.8 to 754.0 ps, about 390 ps at the slice pins plus 290 inside.
+
 What is still open
 ------------------
 
-The top does not route clean at this outline. Fewer hold buffers (the trunk)
-take some load off the spine; the spine's height and the number of slice
-pins per edge are the next things to examine.
+The top does not route clean at this outline. The trunk and s7 brought the
+first call from 1,548 markers to 1,359 and the routed setup TNS to -7.7 ns, but
+three quarters of the markers stay at the slices' pin edges. The spine's load
+(20,000 hold buffers, half of them behind the port strip's inputs and the scan
+links between gated branches), its height, and the slices' pin count per edge
+are the next things to examine.
