@@ -25,5 +25,12 @@ while {[route_markers $report] > 0 && [route_markers $report] <= 500 && $calls <
 utl::info FLW 942 "Detailed route left [route_markers $report] markers after $calls more calls."
 
 # Repair on the extracted wires and the last markers, by the router's own commands
+# From more than 500 markers the repair takes back most of its rounds among them,
+# and on r09 (1,359 markers) it and the marker search after it left nets
+# unrouted, which stops the stage. The route then stays as the calls left it.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_calls.odb
-source $::env(ROUTE_REPAIR_TCL)
+if {[route_markers $report] <= 500} {
+  source $::env(ROUTE_REPAIR_TCL)
+} else {
+  utl::warn FLW 943 "No repair on extracted wires: [route_markers $report] markers."
+}
