@@ -137,16 +137,18 @@ section Clock budget). These figures are known:
      - ``top-r03`` (run record *Slice budgets against top-r03*)
    * - insertion and skew with the clock trunk, SS
      - 650 ps, 120 ps
-     - at most 606.6 ps, skew 64.4 ps
-     - ``top-r04``, previous outline, left 3,991 router markers
+     - 642.9 to 754.0 ps, skew 111.1 ps
+     - r09, the flow's trunk at this outline, flat on the tree's placement
+       estimate with the slices' extracted wires
    * - slice pin to the slice's flops, SS
      - 300 ps planned, skew 60 ps
-     - 267.4 to 373.2 ps, skew 105.8 ps
-     - slice s3, ``make clock-btu_slice``
+     - 266.1 to 346.6 ps, skew 80.5 ps
+     - slice s8, ``make clock-btu_slice``
 
-The trunk that met the insertion limit in ``top-r04`` (``TOP_CLOCK_TRUNK=1``)
-has not yet routed clean on a whole top, so the flow builds the tree
-builder's own tree, whose insertion is open (``signoff/pending``, row
+The flow builds its own trunk from the ``clk`` pin to each slice column and
+register group (``TOP_CLOCK_TRUNK=1``, the default). On r09 it reaches the
+slice pins at about 390 ps, so the slices' flops come 100 ps past the limit,
+and no top with it has a final database yet (``signoff/pending``, row
 ``top_clock_insertion``). Until
 the final run, integration can count only on the specification's 650 ps and
 120 ps, and should know that the last routed top missed the first. The

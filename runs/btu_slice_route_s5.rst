@@ -35,22 +35,34 @@ Fixes
   and M5 before global routing (``CLOCK_LAYERS_TCL``).
 - s6: s5 with the routed tree evened out after detailed routing. The step
   changed nothing and was dropped.
-- s7: s5 again in the project's build folder, the slice of the flow's commit.
+- s7: s5 again in the project's build folder. Its whole sign-off ended
+  SIGNOFF OPEN with only electrical open: four clock gates' SE pins at
+  322.7 ps against 320 ps, still behind a BUFx3 of the scan_en tree with 20
+  loads.
+- s8: s7 with every buffer and inverter of the scan_en tree (1,025 cells)
+  swapped to its SLVT twin after the repair on extracted wires. The twins
+  have the same footprint and pins, so the wires stay as routed. Sign-off's
+  electrical check passes on it.
 
 =============================  ========  ========  ========  ========  ========
 Figure                         s3        s4        s5        s6        s7
 =============================  ========  ========  ========  ========  ========
-hold ends, first hold repair   2,874     2,880     1,620     1,620
+hold ends, first hold repair   2,874     2,880     1,620     1,620     1,620
   after global route
-worst hold there (ps)          -140.4    -151.0    -69.8     -69.8
-hold buffers of that repair    7,294     7,078     5,467     5,467
-setup WNS, final (ps)          +1.2      0         0         0
-router markers                 0         0         0         0
-utilization, routed            63.6%     63.5%     62.8%     62.8%
-SLVT share of cells            9.2%      10.4%     8.8%
-clock skew, SS (ps)            105.8     114.9     80.5      80.5
-latest flop clock, SS (ps)     373.2               346.6     346.6
+worst hold there (ps)          -140.4    -151.0    -69.8     -69.8     -69.8
+hold buffers of that repair    7,294     7,078     5,467     5,467     5,467
+setup WNS, final (ps)          +1.2      met       met       +10.5     +10.3
+router markers                 0         0         0         0         0
+utilization, routed            63.6%     63.5%     62.8%     62.8%     62.8%
+SLVT share of cells            9.2%      10.4%     8.8%                8.8%
+clock skew, SS (ps)            105.8     114.9     80.5      80.5      80.5
+latest flop clock, SS (ps)     373.2               346.6     346.6     346.6
 =============================  ========  ========  ========  ========  ========
+
+s8 has s7's figures but for 9.7% SLVT. Of its own checks, the scan shift
+through all 20 chains (which fails with chain 7 cut), the four-state reset,
+equivalence of the routed netlist and the abstract's cover pass, and
+utilization and skew fail as above.
 
 Figures from the flow's logs and final report, ``make utilization-btu_slice``
 and ``make clock-btu_slice``. s4 to s6 ran in a build folder of their own.
@@ -58,7 +70,7 @@ and ``make clock-btu_slice``. s4 to s6 ran in a build folder of their own.
 What is still open
 ------------------
 
-s5 still misses both targets, by less. The latest flops are the two gated
+s5 to s8 still miss both targets, by less. The latest flops are the two gated
 branches above, up to 58 ps after the mean of 288.5 ps, while 99% of the flops
 lie within 268.6 and 318.9 ps. The tree reports 26.3 ps of skew on its own
 estimate, so those branches lose about 50 ps between the tree and the routed

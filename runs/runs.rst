@@ -141,6 +141,7 @@ btu_slice route, s4       6_final    met       0                    0 (b)     0 
 btu_slice route, s5       6_final    met       0                    0 (b)     0    63%
 btu_slice route, s6       6_final    +10.5     0                    0 (b)     0    17,955, 63%
 btu_slice route, s7       6_final    +10.3     0                    0 (b)     0    17,955, 63%
+btu_slice route, s8       6_final    +10.3     0                    0 (b)     0    17,955, 63%
 toccoa_btu grt, g31       5_1_grt    -365.6    -135,748             0 (c)
 toccoa_btu route, r08     5_2_route  stopped                                  1,797
 toccoa_btu grt, g32       5_1_grt    -360.1    -88,074              1 (c)
@@ -265,7 +266,8 @@ s4 to s7 are the slice with the repairs' noise cures off, the scan_en tree
 repaired at 35% margin, and from s5 on the longer clock nets held to M4 and M5;
 s6 added a step that evens the routed tree out, which changed nothing and was
 dropped, and s7 is s5 in the project's build folder
-(``btu_slice_route_s5.rst``). "met" is a final setup slack over zero whose
+(``btu_slice_route_s5.rst``). s8 is s7 with the scan_en tree in SLVT after the
+routed repair. "met" is a final setup slack over zero whose
 value was not kept.
 g31 and g32 are the top's global route with the noise cures off, g31 with the
 builder's tree and g32 with the clock trunk, and r08 is g31's detailed route,
