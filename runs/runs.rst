@@ -147,6 +147,7 @@ toccoa_btu route, r08     5_2_route  stopped                                  1,
 toccoa_btu grt, g32       5_1_grt    -360.1    -88,074              1 (c)
 toccoa_btu grt, r09       5_1_grt    -302.5    -31,263              1 (c)
 toccoa_btu route, r09     5_2_route  -233.9    -7,684    -8.6                1,359
+toccoa_btu route, r10     6_final    -201.1    -7,374    -27.8      1 (c)     1,388
 ========================  =========  ========  ========  =========  ========  ===  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -274,3 +275,6 @@ builder's tree and g32 with the clock trunk, and r08 is g31's detailed route,
 stopped during its first further call (``top_route_g31.rst``). r09 is the flow
 with the trunk on slice s7; its route stage stopped on unrouted nets after the
 repair, and its row gives the extracted figures of the first detailed route.
+r10 is the flow of commit a1c2a09 on slice s8, routed to GDS
+without the repair on extracted wires (1,388 markers); its row gives flat
+timing with both levels' extracted wires (``runs/signoff/toccoa_btu_flat_r10.txt``).
