@@ -131,8 +131,8 @@ Figures
 -------
 
 ``signoff run signoff/btu_slice.toml --only lock,design,bench,coverage,mutants
--j 4`` and the same for ``signoff/toccoa_btu.toml``. Lock is N/A, because a
-working copy has no ``../shared/lock`` beside it.
+-j 4`` and the same for ``signoff/toccoa_btu.toml``. Lock is N/A in that
+working copy, which had no copy of the locked limits to compare against.
 
 ==================  ======================  ======================
 Check               slice                   top
