@@ -38,6 +38,19 @@ if {$corner eq "slow"} {
   # the pin on either side and open to the die edge, so the top enters it in line
   # from outside and no other net fits in the notch. M6 and M7 stay open between
   # the supply pins for the top's wires across the slice.
+  #
+  # On a layer whose spacing grows with width (M4 to M7: 0.072 um next to metal
+  # wider than 0.025 um), a wide obstruction beside the notch would ask 0.072 um
+  # of a wire in it, so no wire could enter the pin in line: the top's router
+  # then dropped a via into each M5 pin from M6 and M7, and those hops met the
+  # wires crossing the slices there. The obstruction beside such a notch is
+  # therefore drawn as a fence one minimum width wide, one spacing off the pin,
+  # and the wide obstruction keeps the wide spacing from the pin. That is what
+  # the slice holds: its own router kept any wider metal that runs beside a pin
+  # that far from it, so within that distance lies only metal of minimum width on
+  # the pin's neighbouring tracks, which the fences cover. The gap between fence
+  # and wide obstruction is narrower than a wire with its spacings, and
+  # make abstract-btu_slice finds any slice shape left in it.
   write_abstract_lef $dir/btu_slice.abstract.lef
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -45,6 +58,8 @@ if {$corner eq "slow"} {
   set width [$die xMax]
   set height [$die yMax]
 
+  # Per pin box: x0 x1 bottom, and the half widths of its notch and of the
+  # room kept from wide obstructions
   set notches [dict create]
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -54,11 +69,15 @@ if {$corner eq "slow"} {
       foreach box [$bpin getBoxes] {
         set layer [$box getTechLayer]
         set spacing [$layer getSpacing]
+        set wide_spacing $spacing
+        if {[$layer hasV55SpacingRules]} {
+          set wide_spacing [expr {max($spacing, [$layer findV55Spacing $dbu [expr {$height - [$box yMin]}]])}]
+        }
         if {[$box yMax] != $height} {
           error "views.tcl: pin [$bterm getName] is not on the north edge, which the notches assume"
         }
         dict lappend notches [$layer getName] \
-          [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}] [$box yMin]]
+          [list [$box xMin] [$box xMax] [$box yMin] $spacing $wide_spacing [$layer getWidth] [$bterm getName]]
       }
     }
   }
@@ -73,23 +92,46 @@ if {$corner eq "slow"} {
     # Between the notch bottoms, the rows of the die beside the notches that reach lower
     foreach y0 [lrange $bottoms 0 end-1] y1 [lrange $bottoms 1 end] {
       set x 0
+      set free {}
       foreach notch $layer_notches {
-        lassign $notch x0 x1 bottom
+        lassign $notch x0 x1 bottom spacing wide_spacing min_width name
         if {$bottom > $y0} {
           continue
         }
-        if {$x0 > $x} {
-          lappend rects [list $x $y0 $x0 $y1]
+        lappend free [list [expr {$x0 - $spacing}] [expr {$x1 + $spacing}] $name]
+        if {$x0 - $wide_spacing > $x} {
+          lappend rects [list $x $y0 [expr {$x0 - $wide_spacing}] $y1]
         }
-        set x [expr {max($x, $x1)}]
+        set x [expr {max($x, $x1 + $wide_spacing)}]
+        if {$wide_spacing > $spacing} {
+          if {$wide_spacing - $spacing < $min_width} {
+            error "views.tcl: layer $layer keeps less room from wide metal than a fence needs"
+          }
+          lappend rects [list [expr {$x0 - $spacing - $min_width}] $y0 [expr {$x0 - $spacing}] $y1 fence]
+          lappend rects [list [expr {$x1 + $spacing}] $y0 [expr {$x1 + $spacing + $min_width}] $y1 fence]
+        }
       }
       if {$x < $width} {
         lappend rects [list $x $y0 $width $y1]
+      }
+      # A fence must leave every notch of the row free
+      foreach rect $rects {
+        if {[lindex $rect 4] ne "fence" || [lindex $rect 1] != $y0} {
+          continue
+        }
+        foreach span $free {
+          lassign $span f0 f1 name
+          if {[lindex $rect 0] < $f1 && [lindex $rect 2] > $f0} {
+            error "views.tcl: a fence on $layer reaches into the notch of pin $name"
+          }
+        }
       }
     }
 
     foreach rect $rects {
       lassign $rect x0 y0 x1 y1
+      set x0 [expr {max($x0, 0)}]
+      set x1 [expr {min($x1, $width)}]
       if {$x1 > $x0 && $y1 > $y0} {
         append obstruction [format "      RECT %.3f %.3f %.3f %.3f ;\n" \
           [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
