@@ -130,8 +130,21 @@ proc clock_buffer {name master x y input {trunk 1}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $block $master $name]
-  set x [expr {int($x - [$master getWidth] / 2)}]
-  set y [expr {int($y - [$master getHeight] / 2)}]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set x [expr {int($x - $width / 2)}]
+  set y [expr {int($y - $height / 2)}]
+
+  # Cells that meet at one place, such as the trunk's end and the centre column's
+  # cell, are set two rows apart. Left on one another, legalization moved them
+  # about 15 um apart through the crowded spine centre (r10), and the centre
+  # column's slices got the clock 40 to 55 ps late.
+  while {[lsearch -exact [lmap box $::clock_cell_boxes {
+      expr {$x < [lindex $box 2] && $x + $width > [lindex $box 0]
+        && $y < [lindex $box 3] && $y + $height > [lindex $box 1]}}] 1] >= 0} {
+    set y [expr {$y + 2 * $height}]
+  }
+  lappend ::clock_cell_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   foreach region [$block getRegions] {
@@ -167,7 +180,11 @@ proc register_tap {name x y input} {
 }
 
 set ::trunk_nets [list $clock_net]
-set ::trunk_master BUFx12f_ASAP7_75t_L
+set ::clock_cell_boxes {}
+
+# SLVT trunk cells reached the east column 29 ps sooner than LVT at 128 um
+# stages (runs/top_clock_trunk.rst), and there are about 30 of them.
+set ::trunk_master BUFx12f_ASAP7_75t_SL
 
 # Root and trunk
 # The pin lies under the south row, so the root stands at the spine's edge straight
