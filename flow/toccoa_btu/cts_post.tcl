@@ -21,12 +21,20 @@ estimate_parasitics -placement
 # scan_en tree
 # scan_en is held by case analysis in both modes, so no repair sees its nets
 # while sign-off still checks their slew. We lift the case analysis for one
-# repair_design.
+# repair_design. At a 20% margin, and with later repairs free to resize the
+# tree, r11 ended with 78 clock gates' SE pins over the 320 ps limit at SS (up
+# to 903 ps), so the margin is the slice's 35% and the tree is kept as sized.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 35 -cap_margin 35
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_en_tree.tcl]
+set scan_en_cells [scan_en_tree_cells]
+foreach inst $scan_en_cells {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 965 "scan_en tree: [llength $scan_en_cells] buffers and inverters kept as sized."
 
 # Repair
 repair_timing_helper

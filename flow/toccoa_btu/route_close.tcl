@@ -34,3 +34,21 @@ if {[route_markers $report] <= 500} {
 } else {
   utl::warn FLW 943 "No repair on extracted wires: [route_markers $report] markers."
 }
+
+# scan_en tree in SLVT
+# No repair times the tree, which is held constant in both modes. Each buffer and
+# inverter takes its SLVT twin, of the same footprint and pins, so the wires stay.
+source [file join [file dirname [info script]] scan_en_tree.tcl]
+set swapped 0
+foreach inst [scan_en_tree_cells] {
+  if {[regexp {^((?:BUF|INV)\w+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> cell]} {
+    set twin [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+    if {$twin ne "NULL"} {
+      $inst setDoNotTouch 0
+      $inst swapMaster $twin
+      $inst setDoNotTouch 1
+      incr swapped
+    }
+  }
+}
+utl::info FLW 966 "scan_en tree: $swapped buffers and inverters in SLVT."
