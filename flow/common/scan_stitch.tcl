@@ -131,14 +131,22 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
   if {[llength $bands] > $chains} {
     set bands [list $by_y]
   }
-  set total [llength $by_y]
 
-  set shares {}
-  foreach band $bands {
-    lappend shares [expr {max(1, round(double($chains) * [llength $band] / $total))}]
+  # Each chain in turn goes to the band whose chains are longest, which keeps the
+  # longest chain as short as the bands allow. Shares rounded in proportion to
+  # the flops gave the port strip 4 chains of 1,107 flops against 1,037 in the
+  # spine (r11), over the 5% that the floorplan check allows.
+  set shares [lrepeat [llength $bands] 1]
+  for {set given [llength $bands]} {$given < $chains} {incr given} {
+    set longest 0
+    for {set index 1} {$index < [llength $bands]} {incr index} {
+      if {double([llength [lindex $bands $index]]) / [lindex $shares $index]
+          > double([llength [lindex $bands $longest]]) / [lindex $shares $longest]} {
+        set longest $index
+      }
+    }
+    lset shares $longest [expr {[lindex $shares $longest] + 1}]
   }
-  set largest [lsearch -exact $shares [tcl::mathfunc::max {*}$shares]]
-  lset shares $largest [expr {[lindex $shares $largest] + $chains - [tcl::mathop::+ {*}$shares]}]
 
   # Stripes of each band, numbered from west to east over all bands
   set stripes {}
