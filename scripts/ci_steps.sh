@@ -54,16 +54,16 @@ slice_layout() {
   step views-slice make -s views-btu_slice
 }
 
-# Top through global routing, 8 cores. Its detailed route does not converge on
-# this flow (run r07: 1.2 million markers after the first call), so CI stops
-# at global routing until it does; signoff/pending lists it as ci_top_route.
+# Top through detailed routing, 8 cores, then its router markers and slack
+# against signoff/pending
 top_layout() {
   step synth-top make -s synth-toccoa_btu
   step place-top make -s place-toccoa_btu NUM_CORES=8
   step def-top-place make -s def-toccoa_btu-3_place
   touch build/ci/top_placed
-  step cts-top make -s cts-toccoa_btu NUM_CORES=8
-  step grt-top make -s flow-toccoa_btu-do-5_1_grt NUM_CORES=8
+  step flow-top make -s finish-toccoa_btu NUM_CORES=8
+  step def-top make -s def-toccoa_btu-6_final
+  step layout-top signoff_step build/ci/top_layout 7 signoff/toccoa_btu.toml --only routing,slack
 }
 
 # Checks of the routed slice, then of the placed top once it is there, 7 cores
