@@ -148,6 +148,11 @@ toccoa_btu grt, g32       5_1_grt    -360.1    -88,074              1 (c)
 toccoa_btu grt, r09       5_1_grt    -302.5    -31,263              1 (c)
 toccoa_btu route, r09     5_2_route  -233.9    -7,684    -8.6                1,359
 toccoa_btu route, r10     6_final    -201.1    -7,374    -27.8      1 (c)     1,388
+toccoa_btu grt, r11       5_1_grt    -341.9    -51,879              0 (c)
+toccoa_btu route, r11     6_final    -231.5    -30,143   -3.7       0 (c)     58
+toccoa_btu route, r12     6_final    -245.1    -14,153   -9.3       0 (c)     12
+toccoa_btu route, r13     6_final    -237.0    -15,313   +4.8       0 (c)     0
+toccoa_btu route, r14     6_final    -265.6    -17,268   -1.2       0 (c)     0
 ========================  =========  ========  ========  =========  ========  ===  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -278,3 +283,10 @@ repair, and its row gives the extracted figures of the first detailed route.
 r10 is the flow of commit a1c2a09 on slice s8, routed to GDS
 without the repair on extracted wires (1,388 markers); its row gives flat
 timing with both levels' extracted wires (``runs/signoff/toccoa_btu_flat_r10.txt``).
+r11 is the flow with the fenced M5 pin notches of the slice abstract and the
+trunk's cells set apart and in SLVT, r12 its placement with the input port
+registers on taps of their own (dropped: 226 ps of skew), and r13 its
+placement with the top's scan_en tree kept as sized; their rows give flat
+timing and the markers left after the routed repair (``top_route_r11.rst``).
+r14 is r13 with the scan chains shared out by the longest chain, the flow of
+commit ``7bd413d``. ``toccoa_btu_route_r13_units.png`` draws r13's registers by unit.
