@@ -1117,11 +1117,12 @@ The tree builder then builds only the trees below the four taps.
 Every trunk cell is a BUFx12f (SLVT), and every trunk net routes on M6 and M7
 at the least width and twice the spacing. The branch to the centre column is as
 long as the others: it runs 131 um east and comes back. All six slice pins
-therefore see the same cells and the same wire, at every corner. Cells that fall on one place, such as the trunk's last cell and the centre
-column's cell, are set two rows apart, since legalization otherwise moved them
-about 15 um through the crowded spine centre. The script
-``flow/toccoa_btu/cts_trunk.tcl`` finds the clock pin, the slices and their
-pins, the register groups and the fences by query, so it follows a new outline.
+therefore see the same cells and the same wire, at every corner. Cells that
+fall on one place, such as the trunk's last cell and the centre column's cell,
+are set two rows apart, since legalization otherwise moved them about 15 um
+through the crowded spine centre. The script ``flow/toccoa_btu/cts_trunk.tcl``
+finds the clock pin, the slices and their pins, the register groups and the
+fences by query, so it follows a new outline.
 The flow builds it with ``TOP_CLOCK_TRUNK=1``, and keeps the tree builder's own
 tree from the pin until the top routes clean with the trunk.
 
@@ -1144,13 +1145,14 @@ that 20 ps remain for the slice's new outline.
 
 The 330 ps go to the pin wire and six cells on about 690 um of trunk to the
 farthest pins. The pin wire costs about 57 ps with extracted wires. On the
-least-width M6 a stage of about 130 um adds some 15 ps of wire to the 30 to
-40 ps of a BUFx12f. Stages of 128 to 160 um were the fastest in a chain from
-the root to the east column (397 to 400 ps at the slice pin on the placement
+least-width M6 a stage of about 130 um adds some 15 ps of wire to the 30 to 40
+ps of a BUFx12f. Stages of 128 to 160 um were the fastest in a chain from the
+root to the east column (397 to 400 ps at the slice pin on the placement
 estimate, against 419 ps for 92 um and 404 ps for 214 um). BUFx16f was 7 ps
 slower there, BUFx24 24 ps slower and INVx13 pairs the same as BUFx12f.
-``CLOCK_STAGE_UM`` is therefore 140. SLVT cells saved 29 ps more in that chain, and
-with the slice pins at 380 to 430 ps in r10 the trunk now takes them (about 30 cells). A wire five times the least width, the next that the layers' width
+``CLOCK_STAGE_UM`` is therefore 140. SLVT cells saved 29 ps more in that chain,
+and with the slice pins at 380 to 430 ps in r10 the trunk now takes them (about
+30 cells). A wire five times the least width, the next that the layers' width
 tables allow, gained 4 ps in a trial route, because the cells take most of each
 stage.
 

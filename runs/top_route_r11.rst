@@ -47,8 +47,8 @@ Runs
 
 r11 is the flow with both changes, from the floorplan on slice s8. r12 is r11's
 placement with the input port registers on taps of one cell (below). r13 is
-r11's placement with the scan_en tree repaired at 35% margin, kept as sized
-and swapped to SLVT after the routed repair (``flow/toccoa_btu/scan_en_tree.tcl``).
+r11's placement with the scan_en tree repaired at 35% margin, kept as sized and
+swapped to SLVT after the routed repair (``flow/toccoa_btu/scan_en_tree.tcl``).
 Flat figures are from ``make flat-timing-toccoa_btu`` with both levels'
 extracted wires, SS for setup and insertion, FF for hold.
 
@@ -95,8 +95,8 @@ depends on how its nets route, which the flow does not hold yet.
 
 r13's first call ended with 5 markers and its report with none, so no further
 call ran, and its repair on extracted wires left no marker (laypnr's
-finish_route count). We have not found which part of its change cleared the west end; its
-hold buffers are within 3% of r11's. It is the top of this pass.
+finish_route count). We have not found which part of its change cleared the
+west end; its hold buffers are within 3% of r11's. It is the top of this pass.
 
 What is still open
 ------------------
@@ -106,10 +106,12 @@ column's stage 4 across two columns (``u_node_ret.g_bank[1].stage3_data_q`` in
 the east column's register group to ``g_column[0].stage4_data_q`` in the
 west's), and through the node arbiter's grant logic, and both have the launch
 clock 86 to 120 ps after the capture clock: the gated trees below the column
-taps end at up to 700 ps, against about 570 ps for the ungated ones. In r13's worst path (``g_bank[0].stage3_data_q[463]`` to
+taps end at up to 700 ps, against about 570 ps for the ungated ones. In r13's
+worst path (``g_bank[0].stage3_data_q[463]`` to
 ``g_column[2].stage4_data_q[463]``, -237.0 ps) the launch clock is 95 ps after
 the capture clock, and the data crosses about 390 um through 13 repeaters of
-INVx2 to BUFx3 size at 40 to 118 ps each (868 ps from the register's output to the next one's input). The repair after global routing stopped with the note that
-at this slack 1% of the period was worth 1.7% of area and that a higher price
-of area (``set_opt_config -area_per_period``) goes further, and the top's cells
-fill little of its die. Insertion is 708.2 ps against 650 ps.
+INVx2 to BUFx3 size at 40 to 118 ps each (868 ps from the register's output to
+the next one's input). The repair after global routing stopped with the note
+that at this slack 1% of the period was worth 1.7% of area and that a higher
+price of area (``set_opt_config -area_per_period``) goes further, and the top's
+cells fill little of its die. Insertion is 708.2 ps against 650 ps.
