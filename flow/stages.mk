@@ -31,6 +31,6 @@ toccoa_btu.cts := flow/toccoa_btu/cts_trunk.tcl flow/toccoa_btu/cts_post.tcl flo
 toccoa_btu.route := flow/toccoa_btu/grt_layers.tcl tools/net_layers.tcl flow/toccoa_btu/route_close.tcl tools/route_repair.tcl
 toccoa_btu.finish := flow/toccoa_btu/layer_rc.tcl tools/extract_faults.tcl \
   $(BUILD)/flow/btu_slice/results/asap7/btu_slice/base/6_final.gds
-toccoa_btu.floorplan := flow/toccoa_btu/config.mk tools/signoff_parts.tcl $(BUILD)/synth/toccoa_btu/toccoa_btu.v \
+toccoa_btu.floorplan := flow/toccoa_btu/config.mk tools/signoff_parts.tcl tools/top_repairs.tcl $(BUILD)/synth/toccoa_btu/toccoa_btu.v \
   constraints/toccoa_btu.func.sdc constraints/toccoa_btu.common.sdc $(top_slice_views) \
   $(call floorplan_scripts,toccoa_btu)

@@ -58,8 +58,9 @@ export IO_PLACER_H         = M4 M6
 export IO_PLACER_V         = M3 M5 M7
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
-# Repairs buffer for slew and load limits only, not against crosstalk
-export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/tools/signoff_parts.tcl
+# Repairs buffer for slew and load limits only, not against crosstalk, and
+# pay more area for speed than by default
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/tools/top_repairs.tcl
 
 # Placement
 export PLACE_DENSITY                = 0.55
