@@ -41,7 +41,7 @@ clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
-threads: 4
+threads: ${EQCHECK_THREADS:-3}
 budget_wall_s: 3600
 report_json: 'report.json'
 log_file: 'eqcheck.log'
