@@ -65,6 +65,7 @@ Change to the job                         Netlist      Result               Time
 Both resets named, held for 16 cycles     ``4_cts``    stopped, no verdict  31 min
 Copies of clock gates allowed             ``4_cts``    no answer, 272 open  13 min 18 s
 First clock cycle not compared            ``5_1_grt``  no answer, 272 open  13 min 17 s
+Registers may be copied, four ticks free  ``5_1_grt``  no answer, 272 open  15 min 21 s
 None, copies folded into their originals  ``5_1_grt``  equivalent           23 s
 None, folded, one AND2 made an OR2        ``5_1_grt``  not equivalent       1 min 58 s
 ========================================  ===========  ===================  ===========
@@ -74,9 +75,10 @@ cycles (the shortest that the specification allows, clocks running), its
 listing of what the reset sets gives all 167 clock gate latches, copies
 included, as 0 after the reset. That is the case in silicon too. The run with
 that reset was still searching after 31 minutes of its 60 minute budget and
-was stopped to leave time for the other runs. The other two changes treat
-copies only for registers paired one to one, or let the first cycle go, and
-neither found a partner for any of the 272. The checker's lines are in
+was stopped to leave time for the other runs. The other three changes treat
+copies only for registers paired one to one, let the first cycle go, or let
+registers be copied with the first four cycles unseen, and none found a
+partner for any of the 272. The checker's lines are in
 ``tools/logs/toccoa_btu_equivalence.txt``.
 
 What was not run
