@@ -2,12 +2,13 @@
 source [file join [file dirname [info script]] signoff_parts.tcl]
 
 # Price of speed
-# At the stock price (1.2% of area for 1% of period far from the target) the
-# repairs crossed 390 um of the spine with 13 repeaters of INVx2 to BUFx3 size,
-# and the repair after global routing stopped with RSZ-9933, which names a
-# higher price. The slices and the top's cells leave the spine and the port
-# strip room, so the top takes 20, the middle of the range that laypnr gives
-# for a core with room. Ends that can still close are closed while the worst
-# one misses.
-set_opt_config -area_per_period 20 -close_reachable 1
+# TOP_AREA_PRICE, where given, is the share of area that 1% of the period is
+# worth to the repairs (the stock price is 1.2), and ends that can still close
+# are closed while the worst one misses. At 20, r15 met setup in sign-off
+# (+14.4 ps against r14's -257.8 ps), but the spine's west end then routed with
+# 63 markers, and the route stage took 113 minutes here, too long for CI. The
+# flow keeps the stock price until the west end has room.
+if {[info exists ::env(TOP_AREA_PRICE)] && $::env(TOP_AREA_PRICE) ne ""} {
+  set_opt_config -area_per_period $::env(TOP_AREA_PRICE) -close_reachable 1
+}
 report_opt_config
