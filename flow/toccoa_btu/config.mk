@@ -58,9 +58,13 @@ export IO_PLACER_H         = M4 M6
 export IO_PLACER_V         = M3 M5 M7
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
-# Repairs buffer for slew and load limits only, not against crosstalk, and
-# pay more area for speed than by default
+# Repairs buffer for slew and load limits only, not against crosstalk.
+# TOP_AREA_PRICE=20 has them pay more area for speed: r15 met setup in
+# sign-off with it, but left 63 router markers in the spine's west end after
+# a route stage of 113 minutes (runs/top_route_r15.rst), so it is not the
+# default yet.
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/tools/top_repairs.tcl
+export TOP_AREA_PRICE ?=
 
 # Placement
 export PLACE_DENSITY                = 0.55
