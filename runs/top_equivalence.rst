@@ -63,6 +63,8 @@ Fixes tried
 Change to the job                         Netlist      Result               Time
 ========================================  ===========  ===================  ===========
 Both resets named, held for 16 cycles     ``4_cts``    stopped, no verdict  31 min
+The same, to the full budget             ``4_cts``    no answer            60 min
+The same, unset registers chosen freely   ``4_cts``    no answer            42 min
 Copies of clock gates allowed             ``4_cts``    no answer, 272 open  13 min 18 s
 First clock cycle not compared            ``5_1_grt``  no answer, 272 open  13 min 17 s
 Registers may be copied, four ticks free  ``5_1_grt``  no answer, 272 open  15 min 21 s
@@ -75,7 +77,12 @@ cycles (the shortest that the specification allows, clocks running), its
 listing of what the reset sets gives all 167 clock gate latches, copies
 included, as 0 after the reset. That is the case in silicon too. The run with
 that reset was still searching after 31 minutes of its 60 minute budget and
-was stopped to leave time for the other runs. The other three changes treat
+was stopped to leave time for the other runs. Run again to its full budget,
+it ended without an answer: its search for a relation between the registers
+used up its share after 2,567 s, and the checker noted that the reset leaves
+some registers unset and that the proof might hold if those were chosen after
+the reset. With that option (``unset_registers: chosen_after_reset``) the
+search used up its share after 2,522 s and found no relation either. The other three changes treat
 copies only for registers paired one to one, let the first cycle go, or let
 registers be copied with the first four cycles unseen, and none found a
 partner for any of the 272. The checker's lines are in
@@ -84,9 +91,8 @@ partner for any of the 272. The checker's lines are in
 What was not run
 ----------------
 
-- No fix is in the repository. The routed check stays open until the reset
-  runs to its full budget on a routed netlist and passes, or the trunk stops
-  copying gates. Without copies, the trees behind the response path's stage
+- No fix is in the repository. The routed check stays open until a job that
+  the checker can decide is found, or the trunk stops copying gates. Without copies, the trees behind the response path's stage
   gates took 270 to 300 ps (``runs/top_clock_tree.rst``).
 - ``r15`` had not finished its detailed route repair by the time of these runs,
   so no netlist from ``5_route`` or ``6_final`` was checked. They keep the
