@@ -1,5 +1,5 @@
 Slice scan chains in leaf order, and the late gated branches (runs s9 to s11)
-==========================================================================
+=============================================================================
 
 s8 signs off but misses two of the slice's own targets: 62.8% utilization
 against 62% within 0.5 points, and 80.5 ps of clock skew at SS against 60 ps.
@@ -26,16 +26,13 @@ inputs) and the repair on extracted wires 2,582.
 Stage by stage from the clock pin, with extracted wires against the tree's
 estimate:
 
-=========================================  ==========  =========  =========
-Net (driver)                               HPWL / wire  estimate   routed
-=========================================  ==========  =========  =========
-``clknet_leaf_0_clk`` (BUFx12, 7 pins,     163 / 243   16.1 ps    47.2 ps
-feeds the gates)
-``clknet_0__020787_`` (BUFx16f behind      174 / 262   13.3 ps    28.0 ps
-``g_operands[1]``'s gate)
-``clknet_0__020711_`` (BUFx16f behind      206 / 285   18.1 ps    48.8 ps
-``g_hold[3]``'s gate)
-=========================================  ==========  =========  =========
+=============================================  ===========  ========  ========
+Net and driver                                 HPWL / wire  estimate  routed
+=============================================  ===========  ========  ========
+``clknet_leaf_0_clk``, BUFx12 to the gates     163 / 243    16.1 ps   47.2 ps
+``clknet_0__020787_``, ``g_operands[1]``'s     174 / 262    13.3 ps   28.0 ps
+``clknet_0__020711_``, ``g_hold[3]``'s         206 / 285    18.1 ps   48.8 ps
+=============================================  ===========  ========  ========
 
 All three are on M4 and M5 (the ``CLOCK_LAYERS`` of s5): 81 um M4 and 181 um
 M5 for ``g_operands[1]``'s, 136 um M4 and 150 um M5 for ``g_hold[3]``'s,
@@ -105,9 +102,9 @@ With fewer hold buffers, the repairs after global routing also move fewer
 wires, and the late branches lost less: the latest flop came at 337.7 ps
 against 346.6 ps.
 
-=================================  ========  ========  ========  ========
+=================================  ========  ========  ========
 Figure                             s8        s10       s11
-=================================  ========  ========  ========  ========
+=================================  ========  ========  ========
 hold buffers, tree's stage         14,146    7,941     8,150
 hold buffers, global routing       5,467     2,741     3,879
 hold buffers, routed repair        2,582     5         599
@@ -122,7 +119,7 @@ clock skew, SS (ps)                80.5      111.2     67.7
 clock skew, FF (ps)                          not run   57.2
 setup / hold, routed repair (ps)   +10.4 /   +0.6 /    +2.8 /
                                    +10.7     +6.4      +11.2
-=================================  ========  ========  ========  ========
+=================================  ========  ========  ========
 
 Sign-off's slack, electrical and clocks checks on s11
 (``signoff run signoff/btu_slice.toml --only slack,electrical,clocks``):

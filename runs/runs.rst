@@ -8,71 +8,71 @@ estimated wires. Overflow and DRC counts need a global and a detailed route, and
 are left empty before them. Area is that of the standard cells, without the
 SRAMs and taps. Utilization counts cells and macros over the core.
 
-========================  =========  ========  ========  =========  ========  ===  ===============
-Run                       Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2), use
-========================  =========  ========  ========  =========  ========  ===  ===============
-btu_slice synth, 1 lane   synthesis  +7 (e)                                        11,982
-btu_slice synth, 2 lanes  synthesis  +7 (e)                                        12,960
-btu_slice synth, 3 lanes  synthesis  +7 (e)                                        13,808
-btu_slice synth, 6 lanes  synthesis  +12 (e)                                       16,298
-btu_slice place, run 1    3_place    -16.3     -120.3    -9.7                      17,355, 61%
-btu_slice place, run 2    3_place    -23.7     -23.7     -8.8                      17,340, 58%
-btu_slice place, run 3    3_place    +27.9     0         -12.2                     16,693, 56%
-btu_slice place, run 4    3_place    +21.6     0         0.0                       17,291, 58%
-btu_slice place, run 5    3_place    +24.4     0         0.0                       15,946, 55%
-btu_slice cts, run 5      4_cts      -7.4      -7.4      +2.6                      17,553, 58%
+========================  =========  ========  ========  =========  ========  =====  ===============
+Run                       Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2), use
+========================  =========  ========  ========  =========  ========  =====  ===============
+btu_slice synth, 1 lane   synthesis  +7 (e)                                          11,982
+btu_slice synth, 2 lanes  synthesis  +7 (e)                                          12,960
+btu_slice synth, 3 lanes  synthesis  +7 (e)                                          13,808
+btu_slice synth, 6 lanes  synthesis  +12 (e)                                         16,298
+btu_slice place, run 1    3_place    -16.3     -120.3    -9.7                        17,355, 61%
+btu_slice place, run 2    3_place    -23.7     -23.7     -8.8                        17,340, 58%
+btu_slice place, run 3    3_place    +27.9     0         -12.2                       16,693, 56%
+btu_slice place, run 4    3_place    +21.6     0         0.0                         17,291, 58%
+btu_slice place, run 5    3_place    +24.4     0         0.0                         15,946, 55%
+btu_slice cts, run 5      4_cts      -7.4      -7.4      +2.6                        17,553, 58%
 btu_slice grt, run 5      5_1_grt                                   3280 (a)
-btu_slice route, run 6    6_final    -4.3      -4.3      +0.8       0 (b)     3    18,029, 59%
-btu_slice route, run 7    6_final    +0.2      0         +3.1       0 (b)     0    17,970, 59%
-btu_slice route, run 8    6_final    -3.3      -3.3      +3.3       0 (b)     0    17,839, 59%
-btu_slice route, run 9    6_final    +11.0     0         -2.8       0 (b)     0    17,883, 59%
-btu_slice route, run 10   6_final    +1.7      0         -0.5       0 (b)     0    17,897, 59%
+btu_slice route, run 6    6_final    -4.3      -4.3      +0.8       0 (b)     3      18,029, 59%
+btu_slice route, run 7    6_final    +0.2      0         +3.1       0 (b)     0      17,970, 59%
+btu_slice route, run 8    6_final    -3.3      -3.3      +3.3       0 (b)     0      17,839, 59%
+btu_slice route, run 9    6_final    +11.0     0         -2.8       0 (b)     0      17,883, 59%
+btu_slice route, run 10   6_final    +1.7      0         -0.5       0 (b)     0      17,897, 59%
 btu_slice grt, run 11     5_1_grt    -23.7     -52.0     +2.4       0 (b)
-btu_slice route, run 12   6_final    -13.3     -13.3     +5.9       0 (b)     0    17,701, 58%
-btu_slice route, run 13   6_final    -2.4      -2.4      -0.0       0 (b)     0    17,549, 58%
-btu_slice route, run 14   6_final    +26.8     0         +5.4       0 (b)     0    17,470, 58%
-btu_slice route, run 15   6_final    +18.6     0         +2.6       0 (b)     0    17,302, 58%
-toccoa_btu synth, s00     synthesis  -224 (e)                                       8,677
-toccoa_btu synth, s01     synthesis  -242 (e)                                       8,692
-toccoa_btu synth, s02     synthesis  -189 (e)                                       8,711
+btu_slice route, run 12   6_final    -13.3     -13.3     +5.9       0 (b)     0      17,701, 58%
+btu_slice route, run 13   6_final    -2.4      -2.4      -0.0       0 (b)     0      17,549, 58%
+btu_slice route, run 14   6_final    +26.8     0         +5.4       0 (b)     0      17,470, 58%
+btu_slice route, run 15   6_final    +18.6     0         +2.6       0 (b)     0      17,302, 58%
+toccoa_btu synth, s00     synthesis  -224 (e)                                         8,677
+toccoa_btu synth, s01     synthesis  -242 (e)                                         8,692
+toccoa_btu synth, s02     synthesis  -189 (e)                                         8,711
 toccoa_btu place, p01     3_place    -661      -4,998
 toccoa_btu place, p02     3_place    -50       -551
 toccoa_btu place, p03     3_place    -398      -22,016
 toccoa_btu place, p04     3_place    -164      -9,608
 toccoa_btu place, p05     3_place    -241      -31,466
-toccoa_btu place, p06     3_place    -53       -382                                12,125
-toccoa_btu place, p07     3_place    -262      -43,875                             13,627
-toccoa_btu place, p07m    3_place    -687      -298,109                            14,775
-toccoa_btu place, p08     3_place    -58       -303                                12,935
-toccoa_btu place, p08m    3_place    -371      -39,626                             13,568
-toccoa_btu place, p09     3_place    -236      -39,770                             14,617
-toccoa_btu place, p09n    3_place    -87       -761                                13,025
-toccoa_btu place, p10     3_place    -303      -23,317                             13,365
-toccoa_btu place, p10n    3_place    -91       -839                                12,999
-toccoa_btu place, p11     3_place    -91       -1,110                              13,082
-toccoa_btu place, p12a    3_4        -61       -1,225                              13,278
-toccoa_btu place, p12     3_place    -706      -6,391                              12,876
-toccoa_btu place, p12b    3_place    -594      -19,931                             13,095
-toccoa_btu place, p13     3_place    -207      -18,098                             12,760
-toccoa_btu place, p13n    3_place    -90       -360                                13,173
-toccoa_btu place, p14     3_place    -78       -157                                12,923
+toccoa_btu place, p06     3_place    -53       -382                                  12,125
+toccoa_btu place, p07     3_place    -262      -43,875                               13,627
+toccoa_btu place, p07m    3_place    -687      -298,109                              14,775
+toccoa_btu place, p08     3_place    -58       -303                                  12,935
+toccoa_btu place, p08m    3_place    -371      -39,626                               13,568
+toccoa_btu place, p09     3_place    -236      -39,770                               14,617
+toccoa_btu place, p09n    3_place    -87       -761                                  13,025
+toccoa_btu place, p10     3_place    -303      -23,317                               13,365
+toccoa_btu place, p10n    3_place    -91       -839                                  12,999
+toccoa_btu place, p11     3_place    -91       -1,110                                13,082
+toccoa_btu place, p12a    3_4        -61       -1,225                                13,278
+toccoa_btu place, p12     3_place    -706      -6,391                                12,876
+toccoa_btu place, p12b    3_place    -594      -19,931                               13,095
+toccoa_btu place, p13     3_place    -207      -18,098                               12,760
+toccoa_btu place, p13n    3_place    -90       -360                                  13,173
+toccoa_btu place, p14     3_place    -78       -157                                  12,923
 toccoa_btu place, p14n    3_place    -68       -174
-toccoa_btu place, p15     3_place    -88       -1,238                              12,809
-toccoa_btu place, p16     3_place    -255      -2,137                              12,732
-toccoa_btu place, p17     3_place    -42.6     -391.7                              12,657, 88%
-toccoa_btu place, p17n    3_place    -74       -701                                12,807
-toccoa_btu place, p18     3_place    -66       -1,758                              12,672
-toccoa_btu place, p19     3_place    -251      -14,431                             12,607
-toccoa_btu place, p20     3_place    -131      -3,190                              12,543
-toccoa_btu place, p21     3_place    -213      -4,466                              12,617
-toccoa_btu synth, s03     synthesis  -85 (e)                                        8,910
-toccoa_btu place, p22     3_place    +2.4      0                                   13,033, 88%
+toccoa_btu place, p15     3_place    -88       -1,238                                12,809
+toccoa_btu place, p16     3_place    -255      -2,137                                12,732
+toccoa_btu place, p17     3_place    -42.6     -391.7                                12,657, 88%
+toccoa_btu place, p17n    3_place    -74       -701                                  12,807
+toccoa_btu place, p18     3_place    -66       -1,758                                12,672
+toccoa_btu place, p19     3_place    -251      -14,431                               12,607
+toccoa_btu place, p20     3_place    -131      -3,190                                12,543
+toccoa_btu place, p21     3_place    -213      -4,466                                12,617
+toccoa_btu synth, s03     synthesis  -85 (e)                                          8,910
+toccoa_btu place, p22     3_place    +2.4      0                                     13,033, 88%
 toccoa_btu place, p23     3_4        -267      -10,193
 toccoa_btu place, p24     3_4        -220      -7,837
 toccoa_btu place, p25     3_4        -116      -6,062
 toccoa_btu place, p26     3_place    +29.5     0
 toccoa_btu cts, p26       4_cts      -256      -4,177    -92
-toccoa_btu place, p27     3_place    +25.7     0                                   12,965, 87%
+toccoa_btu place, p27     3_place    +25.7     0                                     12,965, 87%
 toccoa_btu place, p28     3_place    -94.7     -638
 toccoa_btu cts, c01       4_cts      -17.6     -401      +6.0
 toccoa_btu cts, c02       4_cts      -10.5     -233      +4.9
@@ -85,20 +85,20 @@ toccoa_btu grt, g02       5_1_grt                                   68 (c)
 toccoa_btu grt, g03       5_1_grt                                   57 (c)
 toccoa_btu grt, g04       5_1_grt                                   63 (c)
 toccoa_btu grt, g05       5_1_grt                                   590 (c)
-toccoa_btu grt, g06       5_1_grt    -208      -81,223   -24.6      0 (c)          16,881
+toccoa_btu grt, g06       5_1_grt    -208      -81,223   -24.6      0 (c)            16,881
 toccoa_btu grt, g07       5_1_grt                                   223 (c)
 toccoa_btu grt, g08       5_1_grt                                   12 (c)
-toccoa_btu place, p29     3_place    +15.6     0                                   12,972, 87%
+toccoa_btu place, p29     3_place    +15.6     0                                     12,972, 87%
 toccoa_btu cts, c10       4_cts      -34.7     -100      +6.0
-toccoa_btu grt, g09       5_1_grt    -227      -58,115              0 (c)          16,818
-btu_slice route, run 16   6_final    +22.8     0         +2.1       0 (b)     0    17,617, 58%
+toccoa_btu grt, g09       5_1_grt    -227      -58,115              0 (c)            16,818
+btu_slice route, run 16   6_final    +22.8     0         +2.1       0 (b)     0      17,617, 58%
 toccoa_btu place, p30     3_place    -88.1     -324.7
 toccoa_btu cts, c12       4_cts      -169.7    -2,064    +1.6
 toccoa_btu grt, g10       5_1_grt    -197.2    -60,137              1 (c)
-toccoa_btu route, r03     6_final    -194.1    -45,796   -14.0      1 (c)     25   16,260
-btu_slice route, u62      6_final    +13.0     0         +0.5       0 (b)     0    17,832, 62%
+toccoa_btu route, r03     6_final    -194.1    -45,796   -14.0      1 (c)     25     16,260
+btu_slice route, u62      6_final    +13.0     0         +0.5       0 (b)     0      17,832, 62%
 toccoa_btu grt, g11       5_1_grt    -182.5    -34,441              1 (c)
-btu_slice route, s1       6_final    +25.5     0         +2.9       0 (b)     0    17,752, 62%
+btu_slice route, s1       6_final    +25.5     0         +2.9       0 (b)     0      17,752, 62%
 toccoa_btu place, p31     3_place    -909.5    -44,862
 toccoa_btu place, p32     3_place    -168.7    -365
 toccoa_btu place, p33     3_place    -167.1    -417
@@ -116,7 +116,7 @@ toccoa_btu grt, g17       5_1_grt    failed
 toccoa_btu place, p40     3_place    -357.8    -18,078
 toccoa_btu grt, g22       5_1_grt    failed                         277 (c)
 btu_slice route, s2       6_final    -49.4     -1,089               0 (b)     0
-btu_slice route, s3       6_final    +1.2      0                    0 (b)     0    18,405, 64%
+btu_slice route, s3       6_final    +1.2      0                    0 (b)     0      18,405, 64%
 toccoa_btu grt, g24       5_1_grt    failed                         188 (c)
 toccoa_btu grt, r06       5_1_grt    failed                         212 (c)
 toccoa_btu grt, g25       5_1_grt    failed                         172 (c)
@@ -137,23 +137,31 @@ toccoa_btu grt, g20       5_1_grt                                   1 (c)
 toccoa_btu cts, c20       4_cts      -157.2    -1,644    +1.4
 toccoa_btu grt, g21       5_1_grt    -94.8                          7 (c)
 toccoa_btu route, r04     5_2_route                                           (f)
-btu_slice route, s4       6_final    met       0                    0 (b)     0    64%
-btu_slice route, s5       6_final    met       0                    0 (b)     0    63%
-btu_slice route, s6       6_final    +10.5     0                    0 (b)     0    17,955, 63%
-btu_slice route, s7       6_final    +10.3     0                    0 (b)     0    17,955, 63%
-btu_slice route, s8       6_final    +10.3     0                    0 (b)     0    17,955, 63%
+btu_slice route, s4       6_final    met       0                    0 (b)     0      64%
+btu_slice route, s5       6_final    met       0                    0 (b)     0      63%
+btu_slice route, s6       6_final    +10.5     0                    0 (b)     0      17,955, 63%
+btu_slice route, s7       6_final    +10.3     0                    0 (b)     0      17,955, 63%
+btu_slice route, s8       6_final    +10.3     0                    0 (b)     0      17,955, 63%
+btu_slice grt, s9         5_1_grt    stopped
+btu_slice route, s10      6_final    +0.6      0         +6.4       0 (b)     0      17,295, 61%
+btu_slice route, s11      6_final    +2.8      0         +11.2      0 (b)     0      17,316, 61%
 toccoa_btu grt, g31       5_1_grt    -365.6    -135,748             0 (c)
 toccoa_btu route, r08     5_2_route  stopped                                  1,797
 toccoa_btu grt, g32       5_1_grt    -360.1    -88,074              1 (c)
 toccoa_btu grt, r09       5_1_grt    -302.5    -31,263              1 (c)
-toccoa_btu route, r09     5_2_route  -233.9    -7,684    -8.6                1,359
+toccoa_btu route, r09     5_2_route  -233.9    -7,684    -8.6                 1,359
 toccoa_btu route, r10     6_final    -201.1    -7,374    -27.8      1 (c)     1,388
 toccoa_btu grt, r11       5_1_grt    -341.9    -51,879              0 (c)
 toccoa_btu route, r11     6_final    -231.5    -30,143   -3.7       0 (c)     58
 toccoa_btu route, r12     6_final    -245.1    -14,153   -9.3       0 (c)     12
 toccoa_btu route, r13     6_final    -237.0    -15,313   +4.8       0 (c)     0
 toccoa_btu route, r14     6_final    -265.6    -17,268   -1.2       0 (c)     0
-========================  =========  ========  ========  =========  ========  ===  ===============
+toccoa_btu route, r15     6_final    +7.5      0         -27.6      0 (c)     63
+toccoa_btu grt, r16       5_1_grt    -45.3     -3,005    -3.5       0 (c)
+toccoa_btu grt, r17       5_1_grt    -83.8     -717      -151.7     0 (c)
+toccoa_btu grt, r19       5_1_grt    -11.1     -11       +0.0       0 (c)
+toccoa_btu route, r20     6_final    -265.6    -17,268   -1.2       0 (c)     0
+========================  =========  ========  ========  =========  ========  =====  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
 from an earlier state of the RTL (92,030 cells), run 5 from the RTL of the lane
@@ -273,7 +281,12 @@ repaired at 35% margin, and from s5 on the longer clock nets held to M4 and M5;
 s6 added a step that evens the routed tree out, which changed nothing and was
 dropped, and s7 is s5 in the project's build folder
 (``btu_slice_route_s5.rst``). s8 is s7 with the scan_en tree in SLVT after the
-routed repair. "met" is a final setup slack over zero whose
+routed repair. s9 held the long clock nets to 1.15 times their
+spanning tree, which global routing did not keep to, and was stopped in
+detailed routing; s10 added copies of the wide clock gates and the chains in
+leaf order, and s11 the chains in leaf order alone. Neither is in the flow,
+which stays at s8 (``btu_slice_route_s9.rst``; s10 and s11's slacks are the
+routed repair's). "met" is a final setup slack over zero whose
 value was not kept.
 g31 and g32 are the top's global route with the noise cures off, g31 with the
 builder's tree and g32 with the clock trunk, and r08 is g31's detailed route,
@@ -290,3 +303,13 @@ placement with the top's scan_en tree kept as sized; their rows give flat
 timing and the markers left after the routed repair (``top_route_r11.rst``).
 r14 is r13 with the scan chains shared out by the longest chain, the flow of
 commit ``7bd413d``. ``toccoa_btu_route_r13_units.png`` draws r13's registers by unit.
+r15 is the flow of commit ``7a21a80``, whose repairs pay a price of 20 in area
+for speed (``TOP_AREA_PRICE=20`` from commit ``f1810c9`` on), built from an empty
+build folder; its row gives flat timing and the markers left after the routed
+repair. r16, r17 and r19 start from r15's placement and their rows give the
+repair's own figures after global routing: r16 with the clock nets on M6 and
+M7, r17 with that and delay cells for hold, r19 with delay cells and the scan
+chains in the tree's leaf order. r17 and r19 were stopped in their first
+detailed route, and r18 (r17 without the clock layers) in global routing.
+r20 is the flow of commit ``f1810c9`` (the stock price again) from the
+floorplan on, and rebuilds r14 (``top_route_r15.rst``).

@@ -63,7 +63,7 @@ Fixes tried
 Change to the job                         Netlist      Result               Time
 ========================================  ===========  ===================  ===========
 Both resets named, held for 16 cycles     ``4_cts``    stopped, no verdict  31 min
-The same, to the full budget             ``4_cts``    no answer            60 min
+The same, to the full budget              ``4_cts``    no answer            43 min
 The same, unset registers chosen freely   ``4_cts``    no answer            42 min
 Copies of clock gates allowed             ``4_cts``    no answer, 272 open  13 min 18 s
 First clock cycle not compared            ``5_1_grt``  no answer, 272 open  13 min 17 s
