@@ -27,7 +27,8 @@ btu_slice.floorplan := flow/btu_slice/config.mk tools/signoff_parts.tcl $(BUILD)
 top_slice_views := $(SLICE_VIEWS)/btu_slice.lef $(SLICE_VIEWS)/btu_slice_slow.lib $(SLICE_VIEWS)/btu_slice_fast.lib
 toccoa_btu.place := flow/toccoa_btu/regions.tcl flow/common/scan_stitch.tcl flow/common/repair_place.tcl \
   flow/toccoa_btu/release_buffers.tcl flow/toccoa_btu/repair_legal.tcl
-toccoa_btu.cts := flow/toccoa_btu/cts_trunk.tcl flow/toccoa_btu/cts_post.tcl flow/toccoa_btu/scan_en_tree.tcl
+toccoa_btu.cts := flow/toccoa_btu/cts_trunk.tcl flow/toccoa_btu/cts_post.tcl flow/toccoa_btu/scan_en_tree.tcl \
+  flow/toccoa_btu/scan_order.tcl
 toccoa_btu.route := flow/toccoa_btu/grt_layers.tcl tools/net_layers.tcl flow/toccoa_btu/route_close.tcl tools/route_repair.tcl
 toccoa_btu.finish := flow/toccoa_btu/layer_rc.tcl tools/extract_faults.tcl \
   $(BUILD)/flow/btu_slice/results/asap7/btu_slice/base/6_final.gds

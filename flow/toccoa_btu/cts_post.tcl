@@ -36,6 +36,14 @@ foreach inst $scan_en_cells {
 }
 utl::info FLW 965 "scan_en tree: [llength $scan_en_cells] buffers and inverters kept as sized."
 
+# Chains in leaf order
+# Placement stitched the chains before the tree existed, and in r15 the 297
+# scan links that missed hold at FF joined flops behind different clock gates.
+# From r15's placement this order took the links between leaf nets from 17,205
+# to 2,243 (r19, runs/top_route_r15.rst).
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # Repair
 repair_timing_helper
 source [file join [file dirname [info script]] release_buffers.tcl]
