@@ -59,12 +59,13 @@ export IO_PLACER_V         = M3 M5 M7
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 # Repairs buffer for slew and load limits only, not against crosstalk.
-# TOP_AREA_PRICE=20 has them pay more area for speed: r15 met setup in
-# sign-off with it, but left 63 router markers in the spine's west end after
-# a route stage of 113 minutes (runs/top_route_r15.rst), so it is not the
-# default yet.
+# TOP_AREA_PRICE has them pay more area for speed: at 20, r15 met setup in
+# sign-off, where the stock price (TOP_AREA_PRICE empty, r14) missed by
+# 257.8 ps (runs/top_route_r15.rst). r15 left router markers in the spine's
+# west end, where the beam inputs' hold buffers had no room; regions.tcl now
+# gives them room.
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/tools/top_repairs.tcl
-export TOP_AREA_PRICE ?=
+export TOP_AREA_PRICE ?= 20
 
 # Placement
 export PLACE_DENSITY                = 0.55

@@ -18,13 +18,27 @@ proc span {um} {
 # the registers it reads cost 100 to 300 ps in trials. So each fence holds only registers
 # that must sit at one spot, and the logic follows its nets. The request queues, the tag
 # FIFO's storage and stages 3 and 4 find the spine's centre and their columns by themselves.
-# The end fences stand back 5 um from the pins, where the port buffers go. The arbiter
+# The end fences stand back 5 um from the pins, where the port buffers go.
+#
+# At the west end the beam input registers have a fence of their own, 12 to 24 um
+# from the pins, and the rest of the end's registers stand east of it. Each beam
+# input needs about 40 ps of delay at FF for hold (the 5% derates on both clock
+# paths, with no common path credited against the reference pin), four to five
+# buffers a bit. In r15 the placer pulled the input registers to the end fence's
+# west side, and the hold buffers then filled x = 5 to 10 um beyond the rows'
+# room (1,431 hold buffers and 424 registers in those 5 um, 34.8 pins per um2)
+# while x = 15 to 30 um stayed nearly empty. The router's markers stood there.
+# The 7 um between the port buffers and the input fence, and the fence's own
+# spare room, now take the hold buffers. The arbiter
 # fence holds the pick, its counters and the grant register at the centre, between the
 # queues they read and the request port registers in the port strip. The ready fence keeps
 # the tag FIFO's registered heads and the ready mux next to the response ports.
 set fences [list \
-  west_end [list [list [expr {$block_west + [span 5]}] $spine_low [expr {$block_west + [span 40]}] $spine_high]] {
-    {^u_dispatch\.(in_|hold_|held_q|second_q|target_q|credit|total_q|ready_q|send_|u_pick)}
+  west_in [list [list [expr {$block_west + [span 12]}] $spine_low [expr {$block_west + [span 24]}] $spine_high]] {
+    {^u_dispatch\.in_}
+  } \
+  west_end [list [list [expr {$block_west + [span 24]}] $spine_low [expr {$block_west + [span 42]}] $spine_high]] {
+    {^u_dispatch\.(hold_|held_q|second_q|target_q|credit|total_q|ready_q|send_|u_pick)}
     {^u_collect\.u_handoff\.(out_|skid_|u_pick|sent)}
     {^u_collect\.u_handoff\.g_column\[0\]\.}
     {^u_reset\.handoff_rst_n\[0\]}
