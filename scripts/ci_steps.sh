@@ -55,7 +55,8 @@ slice_layout() {
 }
 
 # Top through detailed routing, 8 cores, then its router markers and slack
-# against signoff/pending
+# against signoff/pending, in two sign-off runs side by side on 7 cores each
+# (the checks lane has ended by then)
 top_layout() {
   step synth-top make -s synth-toccoa_btu
   step place-top make -s place-toccoa_btu NUM_CORES=8
@@ -63,7 +64,9 @@ top_layout() {
   touch build/ci/top_placed
   step flow-top make -s finish-toccoa_btu NUM_CORES=8
   step def-top make -s def-toccoa_btu-6_final
-  step layout-top signoff_step build/ci/top_layout 7 signoff/toccoa_btu.toml --only routing,slack
+  step routing-top signoff_step build/ci/top_routing 7 signoff/toccoa_btu.toml --only routing &
+  step slack-top signoff_step build/ci/top_slack 7 signoff/toccoa_btu.toml --only slack &
+  wait
 }
 
 # Checks of the routed slice, then of the placed top once it is there, 7 cores
