@@ -8,7 +8,9 @@
 # the top's chain outputs low. The job names no reset: with two clocks eqcheck
 # counts no reset tick, so the netlist is proved from any power-up state. The
 # control rule is off, as it must be with two clocks, so the clock-domain
-# crossings rest on the sign-off crossing check.
+# crossings rest on the sign-off crossing check. The clock trunk's gate copies are
+# folded into their originals first, because eqcheck pairs no register behind a copy's
+# extra latch when the job names no reset.
 set -e
 netlist=$(realpath "$1")
 root=$(pwd)
@@ -16,6 +18,10 @@ work=$(realpath -m "$2")
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 rm -rf "$work"
 mkdir -p "$work/in"
+
+# Gate copies folded
+python3 "$root/scripts/fold_gate_copies.py" "$netlist" "$work/folded.v"
+netlist=$work/folded.v
 
 # Reference
 sources=$(sed -e 's/#.*//' rtl/files.f | xargs)
