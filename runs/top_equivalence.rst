@@ -91,11 +91,69 @@ partner for any of the 272. The checker's lines are in
 What was not run
 ----------------
 
-- No fix is in the repository. The routed check stays open until a job that
-  the checker can decide is found, or the trunk stops copying gates. Without copies, the trees behind the response path's stage
-  gates took 270 to 300 ps (``runs/top_clock_tree.rst``).
+- No job change decided the check. The fold below settles it instead. Without
+  copies, the trees behind the response path's stage gates took 270 to 300 ps
+  (``runs/top_clock_tree.rst``), so the trunk keeps them.
 - ``r15`` had not finished its detailed route repair by the time of these runs,
   so no netlist from ``5_route`` or ``6_final`` was checked. They keep the
   trunk's 40 copies, and the route repair can change more.
 - ``r13``'s netlist was not kept, so its 309 registers were not matched copy by
   copy against its own trunk.
+
+Folding the copies in the check
+-------------------------------
+
+The fold is now a step of the check. ``scripts/fold_gate_copies.py`` runs on the
+netlist before the checker's inputs are prepared, and folds a clock gate into
+another whose name it carries with a group suffix (``_388000``, ``_strip``) only
+when the netlist shows that both make the same gated clock. We require the
+following of every copy:
+
+- both cells are ICG cells with the same pins;
+- ENA, and SE too, comes from one net that the original's also comes from,
+  through buffers and an even number of inverters on each side;
+- CLK comes from one net that the original's also comes from, through clock
+  buffers and inverters with the same parity of inversions on both sides.
+
+The copy's gated clock net is then joined to the original's and the copy is
+deleted. A copy that fails any condition stops the check with its name and the
+reason, and so does a netlist with copy-like gate names and no original for
+any of them. The trace is needed after routing. In r20, 25 of the 35 copies
+take their enable through buffers rather than from the original's net, every
+copy has its own clock leaf, and three enables pass an odd number of inverters
+on each side of the nearest common net
+(``u_node_ret.g_bank[1].u_stage2_gate.u_icg_388000`` has 3 inversions from
+``net388058`` and its original 1). Those pair up one inverter further back.
+
+We ran the check on r20's routed netlist (``6_final``) with 3 threads, then on
+the same netlist with one logic cell changed, and on two bad copies of it. The
+fold counted 35 copies, as many as the trunk reported adding in r20 (r15's
+``4_cts`` and ``5_1_grt`` netlists give 40). The times are for the whole
+script, with the checker's own wall time in parentheses.
+
+==============================================  ==============  ===================
+Netlist                                         Result          Time
+==============================================  ==============  ===================
+r15 ``4_cts``, before the fold                  no answer       13 min 41 s
+r20 ``6_final``, 35 copies folded               equivalent      28 s (21 s)
+r20, cell ``_049804_`` AND2x2 made OR2x2        not equivalent  2 min 19 s (2 min 14 s)
+r20, one copy's ENA moved to another net        fold refused    2 s
+r20, an inverter added before one copy's CLK    fold refused    3 s
+==============================================  ==============  ===================
+
+The proof compared all 9,596 points (425 outputs and 8,790 slice pins) with
+24,363 registers on each side. The changed cell was reported at ``apb_pready``,
+as in the diagnosis on r15. Both refusals named
+``u_node_ret.g_bank[0].u_stage2_gate.u_icg_126000``::
+
+   ENA (_031282_) and its original's (net395883) share no source net
+   CLK has 1 inversions from clk_trunk_2_net, its original's has 0
+
+``tests/test_fold_gate_copies.py`` keeps these two cases, a copy with no
+original and a good fold, on a netlist of a few cells (pytest, under a second).
+The checker's lines of these runs are in ``tools/logs/toccoa_btu_equivalence.txt``.
+
+The fold reads buffers and inverters by their cell names (``BUF``, ``HB``,
+``INV``, ``CKINV`` with pins A and Y), not from the Liberty files. The timing of
+a copy against its original is left to the slack checks. The scan shift and
+reset checks of r20's routed netlist were not run here.
