@@ -11,17 +11,14 @@
 # groups follow one another in the mean of their flops' places in the stitched
 # order, and the flops of a group keep that order among themselves. In the
 # slice the same order took the links between leaves from 12,531 to 4,142.
-# SCAN_CHAINS names the chains of this level, and SCAN_NOT_LAST the flops that
-# must not end one, as in scan_stitch.tcl. A link is followed through buffers,
+# SCAN_CHAINS names the chains of this level, as in scan_stitch.tcl. The ends
+# stay as stitched, so no flop that must not end a chain comes to end one. A
+# link is followed through buffers,
 # inverters and delay cells, the clock inverters among them: the repair also
 # drives a flop's output through a CKINVDCx16, and in r19 three chains that
 # passed one were left as stitched.
 
 set block [ord::get_db_block]
-set not_last {}
-if {[info exists ::env(SCAN_NOT_LAST)]} {
-  set not_last $::env(SCAN_NOT_LAST)
-}
 
 # The next scan input, or the pin that leads to scan_out, behind a net through
 # buffers and inverters, with the cells passed on the way
@@ -95,12 +92,10 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
 }
 foreach index $chain_indices {
   set bterm [$block findBTerm "scan_in\[$index\]"]
-  # The chain as stitched: its flops, the net that feeds the first, the pin
-  # that leads to scan_out, and the cells between the links
+  # The chain as stitched: its flops and the cells between the links
   set flops {}
   set passed_cells {}
   set net [$bterm getNet]
-  set first_feed ""
   while {1} {
     lassign [order_next_link $net] kind iterm passed
     if {$kind eq ""} {
@@ -110,9 +105,6 @@ foreach index $chain_indices {
       set passed_cells [concat $passed_cells $passed]
     }
     if {$kind eq "end"} break
-    if {$first_feed eq ""} {
-      set first_feed [$iterm getNet]
-    }
     lappend flops [$iterm getInst]
     set net [order_qn_net $block [$iterm getInst]]
   }
@@ -122,10 +114,10 @@ foreach index $chain_indices {
     lappend kept $index
     continue
   }
-  set end_iterm $iterm
 
   # Leaves in the mean of their flops' places
   set leaf_flops [dict create]
+  set flop_leaf [dict create]
   set leaf_sum [dict create]
   set place 0
   set previous ""
@@ -133,6 +125,7 @@ foreach index $chain_indices {
   foreach flop $flops {
     set leaf [list [[[$flop findITerm CLK] getNet] getName] [expr {$place < $half}]]
     dict lappend leaf_flops $leaf $flop
+    dict set flop_leaf $flop $leaf
     dict incr leaf_sum $leaf $place
     if {$previous ne "" && $leaf ne $previous} {
       incr crossings_before
@@ -148,28 +141,40 @@ foreach index $chain_indices {
   foreach entry [lsort -real -index 0 $ranked] {
     set order [concat $order [dict get $leaf_flops [lindex $entry 1]]]
   }
-  set end [expr {[llength $order] - 1}]
-  while {$end > 0 && [lsearch -exact [lmap pattern $not_last {string match $pattern [[lindex $order $end] getName]}] 1] >= 0} {
-    set order [lreplace $order $end-1 $end [lindex $order $end] [lindex $order $end-1]]
-    incr end -1
-  }
+
+  # Chain ends kept
+  # The first and last flops stay where the stitch put them, next to their scan
+  # ports, and the links to the ports stay as they are. The path to scan_out can
+  # pass a cell that also drives logic, and moving that cell's input to another
+  # flop changed the function (r21, found by the equivalence check).
+  set head [lindex $flops 0]
+  set tail [lindex $flops end]
+  set order [lsearch -all -inline -not -exact $order $head]
+  set order [lsearch -all -inline -not -exact $order $tail]
+  set order [concat [list $head] $order [list $tail]]
   incr length_before [order_length $flops]
   incr length_after [order_length $order]
   incr links_before [expr {[llength $flops] - 1}]
   incr links_after [expr {[llength $order] - 1}]
-  incr crossings_after [expr {[llength $ranked] - 1}]
-
-  # Stitched again: each scan input straight onto the QN net of the flop before it
+  set previous ""
   foreach flop $order {
+    set leaf [dict get $flop_leaf $flop]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr crossings_after
+    }
+    set previous $leaf
+  }
+
+  # Stitched again: each scan input but the first straight onto the QN net of the
+  # flop before it
+  foreach flop [lrange $order 1 end] {
     [$flop findITerm SI] disconnect
   }
-  set net $first_feed
-  foreach flop $order {
+  set net [order_qn_net $block $head]
+  foreach flop [lrange $order 1 end] {
     [$flop findITerm SI] connect $net
     set net [order_qn_net $block $flop]
   }
-  $end_iterm disconnect
-  $end_iterm connect $net
 
   # Buffers and inverters that served only the old links
   foreach inst [lreverse $passed_cells] {
