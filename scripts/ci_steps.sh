@@ -41,6 +41,7 @@ top_results=build/flow/toccoa_btu/results/asap7/toccoa_btu/base
 # Model and benches at both levels, 11 cores
 function_checks() {
   step model python3 -m pytest -q model
+  step fold-test python3 -m pytest -q tests/test_fold_gate_copies.py
   step function-slice signoff_step build/ci/slice_function 11 signoff/btu_slice.toml \
     --only lock,design,bench,coverage,mutants
   step function-top signoff_step build/ci/top_function 11 signoff/toccoa_btu.toml \

@@ -82,11 +82,8 @@ def check_copy(copy, original, cells, drivers, ports):
         if not common:
             return f"{pin} ({copy_pins[pin]}) and its original's ({original_pins[pin]}) share no source net"
 
-        # The clock may pass inverters in pairs or singly, the enables only in pairs
-        if pin == "CLK":
-            valid = [source for source in common if source[1] % 2 == source[2] % 2]
-        else:
-            valid = [source for source in common if source[1] % 2 == 0 and source[2] % 2 == 0]
+        # Equal parity from one net gives both pins the same value
+        valid = [source for source in common if source[1] % 2 == source[2] % 2]
         if not valid:
             net, copy_inversions, original_inversions = common[0]
             return (f"{pin} has {copy_inversions} inversions from {net}, its original's "

@@ -100,3 +100,25 @@ def test_copy_without_original_fails(tmp_path):
     result, _ = fold(tmp_path, NETLIST.replace(r"\u_stage.u_icg  ", r"\u_stage.u_gate  "))
     assert result.returncode != 0
     assert "match no original" in result.stderr
+
+
+def with_inverted_enables(text, original_too):
+    extra = (" INVx1_ASAP7_75t_R en_inverter_0 (.A(en),\n    .Y(en_inverted_0));\n"
+             " INVx1_ASAP7_75t_R en_inverter_1 (.A(en),\n    .Y(en_inverted_1));\n"
+             " ICGx1_ASAP7_75t_L \\u_stage.u_icg_388000  ")
+    text = text.replace(" ICGx1_ASAP7_75t_L \\u_stage.u_icg_388000  ", extra)
+    text = text.replace(COPY, COPY.replace("en_buffered", "en_inverted_1"))
+    if original_too:
+        text = text.replace(r"\u_stage.u_icg  (.ENA(en),", r"\u_stage.u_icg  (.ENA(en_inverted_0),")
+    return text
+
+
+def test_enables_inverted_alike_fold(tmp_path):
+    result, _ = fold(tmp_path, with_inverted_enables(NETLIST, True))
+    assert result.returncode == 0, result.stderr
+
+
+def test_inverted_enable_fails(tmp_path):
+    result, _ = fold(tmp_path, with_inverted_enables(NETLIST, False))
+    assert result.returncode != 0
+    assert "u_stage.u_icg_388000: ENA has 1 inversions from en" in result.stderr
