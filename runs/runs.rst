@@ -161,6 +161,7 @@ toccoa_btu grt, r16       5_1_grt    -45.3     -3,005    -3.5       0 (c)
 toccoa_btu grt, r17       5_1_grt    -83.8     -717      -151.7     0 (c)
 toccoa_btu grt, r19       5_1_grt    -11.1     -11       +0.0       0 (c)
 toccoa_btu route, r20     6_final    -265.6    -17,268   -1.2       0 (c)     0
+toccoa_btu route, r21     6_final    +4.1      0         +5.3       0 (c)     0
 ========================  =========  ========  ========  =========  ========  =====  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -313,3 +314,9 @@ chains in the tree's leaf order. r17 and r19 were stopped in their first
 detailed route, and r18 (r17 without the clock layers) in global routing.
 r20 is the flow of commit ``f1810c9`` (the stock price again) from the
 floorplan on, and rebuilds r14 (``top_route_r15.rst``).
+r21 is the flow of commit ``eff4347`` from the floorplan on: the price of 20 by
+default, the beam input registers in a fence of their own and the scan chains
+in the tree's leaf order. Its row gives sign-off's slack check (not flat
+timing) and the markers left after the routed repair. Its netlist fails the
+equivalence check, from a fault in the scan reorder that r22 mends
+(``top_route_r21.rst``).
