@@ -102,9 +102,9 @@ to the scan ports, as stitched. Its links between leaf nets came to 2,791. The
 netlist written after the tree is proved equal to the RTL (30 s). Its global
 route report read -113.1 ps and -692.0 ps in all (r21: -70.2 ps and
 -475.6 ps), and the repair's last rows +9.0 ps of setup and +6.0 ps of hold.
-Its first detailed route stood at 1,501 markers after five rounds (r21: 1,055)
-when this record was written, and it had not finished by the landing, so no
-sign-off figure of r22 exists yet.
+Its first detailed route stood at 456 markers after eight rounds (r21: 274),
+and it was stopped there at the landing, so no sign-off figure of r22 exists
+yet.
 
 Not run
 -------
