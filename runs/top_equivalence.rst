@@ -110,10 +110,9 @@ when the netlist shows that both make the same gated clock. We require the
 following of every copy:
 
 - both cells are ICG cells with the same pins;
-- ENA, and SE too, comes from one net that the original's also comes from,
-  through buffers and an even number of inverters on each side;
-- CLK comes from one net that the original's also comes from, through clock
-  buffers and inverters with the same parity of inversions on both sides.
+- ENA, SE and CLK each come from one net that the original's pin also comes
+  from, through buffers and inverters with the same parity of inversions on
+  both sides.
 
 The copy's gated clock net is then joined to the original's and the copy is
 deleted. A copy that fails any condition stops the check with its name and the
@@ -123,7 +122,11 @@ take their enable through buffers rather than from the original's net, every
 copy has its own clock leaf, and three enables pass an odd number of inverters
 on each side of the nearest common net
 (``u_node_ret.g_bank[1].u_stage2_gate.u_icg_388000`` has 3 inversions from
-``net388058`` and its original 1). Those pair up one inverter further back.
+``net388058`` and its original 1). A first version asked for an even count on
+both sides, which those met one inverter further back, but r21's netlist has
+two stage-2 copies whose enables and their originals' pass 3 inversions each
+from their nearest common net and from no net further back, so the rule is
+now the same parity, as for the clock.
 
 We ran the check on r20's routed netlist (``6_final``) with 3 threads, then on
 the same netlist with one logic cell changed, and on two bad copies of it. The
