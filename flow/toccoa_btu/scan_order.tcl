@@ -13,10 +13,9 @@
 # slice the same order took the links between leaves from 12,531 to 4,142.
 # SCAN_CHAINS names the chains of this level, as in scan_stitch.tcl. The ends
 # stay as stitched, so no flop that must not end a chain comes to end one. A
-# link is followed through buffers,
-# inverters and delay cells, the clock inverters among them: the repair also
-# drives a flop's output through a CKINVDCx16, and in r19 three chains that
-# passed one were left as stitched.
+# link is followed through buffers, inverters and delay cells, the clock
+# inverters among them: the repair also drives a flop's output through a
+# CKINVDCx16, and in r19 three chains that passed one were left as stitched.
 
 set block [ord::get_db_block]
 
@@ -84,6 +83,18 @@ proc order_length {flops} {
   }
   return $total
 }
+proc order_crossings {flops flop_leaf} {
+  set total 0
+  set previous ""
+  foreach flop $flops {
+    set leaf [dict get $flop_leaf $flop]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr total
+    }
+    set previous $leaf
+  }
+  return $total
+}
 set chain_indices {}
 foreach {clock first last} $::env(SCAN_CHAINS) {
   for {set chain $first} {$chain <= $last} {incr chain} {
@@ -120,17 +131,12 @@ foreach index $chain_indices {
   set flop_leaf [dict create]
   set leaf_sum [dict create]
   set place 0
-  set previous ""
   set half [expr {[llength $flops] / 2}]
   foreach flop $flops {
     set leaf [list [[[$flop findITerm CLK] getNet] getName] [expr {$place < $half}]]
     dict lappend leaf_flops $leaf $flop
     dict set flop_leaf $flop $leaf
     dict incr leaf_sum $leaf $place
-    if {$previous ne "" && $leaf ne $previous} {
-      incr crossings_before
-    }
-    set previous $leaf
     incr place
   }
   set ranked {}
@@ -156,14 +162,8 @@ foreach index $chain_indices {
   incr length_after [order_length $order]
   incr links_before [expr {[llength $flops] - 1}]
   incr links_after [expr {[llength $order] - 1}]
-  set previous ""
-  foreach flop $order {
-    set leaf [dict get $flop_leaf $flop]
-    if {$previous ne "" && $leaf ne $previous} {
-      incr crossings_after
-    }
-    set previous $leaf
-  }
+  incr crossings_before [order_crossings $flops $flop_leaf]
+  incr crossings_after [order_crossings $order $flop_leaf]
 
   # Stitched again: each scan input but the first straight onto the QN net of the
   # flop before it
