@@ -126,6 +126,12 @@ foreach index $chain_indices {
     continue
   }
 
+  # With both ends kept, a chain of one or two flops has no order to change, and
+  # one flop would otherwise be linked to itself
+  if {[llength $flops] < 3} {
+    continue
+  }
+
   # Leaves in the mean of their flops' places
   set leaf_flops [dict create]
   set flop_leaf [dict create]
