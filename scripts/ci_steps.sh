@@ -57,7 +57,7 @@ slice_layout() {
 
 # Top through detailed routing, 8 cores, then its router markers and slack
 # against signoff/pending, in two sign-off runs side by side on 7 cores each
-# (the checks lane has ended by then)
+# (the other lane has ended by then)
 top_layout() {
   step synth-top make -s synth-toccoa_btu
   step place-top make -s place-toccoa_btu NUM_CORES=8
@@ -88,19 +88,30 @@ layout_checks() {
   step floorplan-top make -s check-floorplan-toccoa_btu
 }
 
-# Function checks beside the slice's layout, 11 and 4 cores
-rm -f build/ci/top_placed
-lane function function_checks &
-lane slice slice_layout &
+# Two lanes, each starting its next part as soon as what it needs is there:
+# the function checks (11 cores) and then the routed slice's checks (7 cores),
+# beside the slice's layout (4 cores) and then the top's (8 cores). The slice's
+# checks wait for its layout, and the placed top's checks for the top's placement.
+rm -f build/ci/top_placed build/ci/slice_done
+lane_checks() {
+  function_checks
+  while [ ! -e build/ci/slice_done ]; do
+    sleep 10
+  done
+  layout_checks
+}
+lane_layout() {
+  slice_layout
+  touch build/ci/slice_done
+  top_layout
+}
+lane function lane_checks &
+lane layout lane_layout &
 wait
-
-# Top's layout beside the slice's checks, 8 and 7 cores
-lane top top_layout &
-lane checks layout_checks &
-wait
-
 
 echo
+echo "Step times (s):"
+awk '{ printf "  %-20s %-7s %6d\n", $2, $1, $3 }' "$steps"
 awk '$1 == "FAILED" { print "failed: " $2 }' "$steps"
 echo "$(grep -c '^passed' "$steps") passed, $(grep -c '^FAILED' "$steps") failed"
 ! grep -q '^FAILED' "$steps"
