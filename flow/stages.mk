@@ -15,7 +15,7 @@ floorplan_scripts = $(filter-out $(after_layout) $(call later_stages,$(1)), \
   $(wildcard flow/$(1)/*.tcl flow/common/*.tcl))
 
 # Slice
-btu_slice.place := flow/common/scan_stitch.tcl flow/common/repair_place.tcl flow/btu_slice/repair_legal.tcl
+btu_slice.place := flow/common/global_place_post.tcl flow/common/scan_stitch.tcl flow/common/port_buffers.tcl flow/common/repair_place.tcl flow/btu_slice/repair_legal.tcl
 btu_slice.cts := flow/btu_slice/cts_pre.tcl flow/btu_slice/cts_post.tcl flow/btu_slice/scan_ends.tcl
 btu_slice.route := flow/btu_slice/grt_layers.tcl tools/clock_layers.tcl flow/btu_slice/route_close.tcl tools/route_repair.tcl
 btu_slice.finish :=
@@ -25,7 +25,8 @@ btu_slice.floorplan := flow/btu_slice/config.mk tools/signoff_parts.tcl $(BUILD)
 
 # Top, with the slice's abstract from the start and its GDS in the last stage
 top_slice_views := $(SLICE_VIEWS)/btu_slice.lef $(SLICE_VIEWS)/btu_slice_slow.lib $(SLICE_VIEWS)/btu_slice_fast.lib
-toccoa_btu.place := flow/toccoa_btu/regions.tcl flow/common/scan_stitch.tcl flow/common/repair_place.tcl \
+toccoa_btu.place := flow/toccoa_btu/regions.tcl flow/common/global_place_post.tcl flow/common/scan_stitch.tcl \
+  flow/common/port_buffers.tcl flow/common/repair_place.tcl \
   flow/toccoa_btu/release_buffers.tcl flow/toccoa_btu/repair_legal.tcl
 toccoa_btu.cts := flow/toccoa_btu/cts_trunk.tcl flow/toccoa_btu/cts_post.tcl flow/toccoa_btu/scan_en_tree.tcl \
   flow/toccoa_btu/scan_order.tcl
