@@ -57,7 +57,7 @@ slice_layout() {
 
 # Top through detailed routing, 8 cores, then its router markers and slack
 # against signoff/pending, in two sign-off runs side by side on 7 cores each
-# (the other lane has ended by then)
+# (the other lane has ended by then), and the routed netlist's equivalence proof
 top_layout() {
   step synth-top make -s synth-toccoa_btu
   step place-top make -s place-toccoa_btu NUM_CORES=8
@@ -67,6 +67,7 @@ top_layout() {
   step def-top make -s def-toccoa_btu-6_final
   step routing-top signoff_step build/ci/top_routing 7 signoff/toccoa_btu.toml --only routing &
   step slack-top signoff_step build/ci/top_slack 7 signoff/toccoa_btu.toml --only slack &
+  step equivalence-top make -s equivalence-toccoa_btu &
   wait
 }
 
