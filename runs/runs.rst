@@ -145,6 +145,7 @@ btu_slice route, s8       6_final    +10.3     0                    0 (b)     0 
 btu_slice grt, s9         5_1_grt    stopped
 btu_slice route, s10      6_final    +0.6      0         +6.4       0 (b)     0      17,295, 61%
 btu_slice route, s11      6_final    +2.8      0         +11.2      0 (b)     0      17,316, 61%
+btu_slice route, s12      6_final    +26.3     0         +9.8       0 (b)     0      63%
 toccoa_btu grt, g31       5_1_grt    -365.6    -135,748             0 (c)
 toccoa_btu route, r08     5_2_route  stopped                                  1,797
 toccoa_btu grt, g32       5_1_grt    -360.1    -88,074              1 (c)
@@ -162,6 +163,8 @@ toccoa_btu grt, r17       5_1_grt    -83.8     -717      -151.7     0 (c)
 toccoa_btu grt, r19       5_1_grt    -11.1     -11       +0.0       0 (c)
 toccoa_btu route, r20     6_final    -265.6    -17,268   -1.2       0 (c)     0
 toccoa_btu route, r21     6_final    +4.1      0         +5.3       0 (c)     0
+toccoa_btu route, r23     5_2_route  stopped                                  ~2,000
+toccoa_btu route, r24     6_final    -34.2     -34.2     -7.5       0 (c)     0
 ========================  =========  ========  ========  =========  ========  =====  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -320,3 +323,8 @@ in the tree's leaf order. Its row gives sign-off's slack check (not flat
 timing) and the markers left after the routed repair. Its netlist fails the
 equivalence check, from a fault in the scan reorder that r22 mends
 (``top_route_r21.rst``).
+s12 is the slice with each port's buffer set at its pin (commit ``a2ce16b``);
+its slacks are the flow's final report. r23 is the flow of commit ``a3a1ac3``
+from the tree on r21's placement, stopped in its first detailed route after 84
+minutes. r24 is the flow of commit ``a2ce16b`` on s12 from synthesis on; its
+row gives sign-off's slack check (``top_route_r24.rst``).
