@@ -96,6 +96,7 @@ sign-off setup, worst mode and corner           +4.1 ps      -34.2 ps (1 endpoin
 sign-off hold, worst mode and corner            +5.3 ps      -7.5 ps (3 endpoints)
 slew pins over 320 ps, SS / TT / FF             101/70/46    27/19/11
 port without a buffer                           presetn      none
+sign-off clocks, port skew included             not run      pass
 equivalence of the routed netlist               fails (b)    EQUIVALENT, 34 s
 scan shift, 144 chains / four-state reset       not run      pass / pass
 flat setup / hold (both levels extracted)       not run      -2.5 / +1.0 ps
@@ -105,8 +106,8 @@ flat insertion, most / skew across both levels  not run      685.7 / 112.6 ps
 (b) the reorder fault that r22 mends.
 
 Sign-off figures are from ``signoff run signoff/toccoa_btu.toml --only
-routing`` (38 minutes) and ``--only slack,electrical,clocks``, run side by side
-at 4 threads each (``runs/signoff/toccoa_btu_r24.txt``; flat timing, equivalence, scan and reset
+routing`` (38 minutes) and ``--only slack,electrical,clocks`` (96 minutes, most
+of it the clocks check's timing audit), run side by side at 4 threads each (``runs/signoff/toccoa_btu_r24.txt``; flat timing, equivalence, scan and reset
 in ``runs/signoff/toccoa_btu_flat_r24.txt``). Flat timing is
 ``make flat-timing-toccoa_btu`` (3.5 minutes), the equivalence check ``make
 equivalence-toccoa_btu`` (36 clock gate copies folded), the scan and reset runs
