@@ -121,37 +121,33 @@ section Clock budget). These figures are known:
      - Run
    * - insertion, ``clk`` pin to any flop or SRAM, SS
      - 650 ps
-     - 708.3 to 813.0 ps, misses by 163 ps
-     - ``top-r03``, the flow's tree, flat with extracted wires, no derates
+     - 573.1 to 685.7 ps, misses by 35.7 ps
+     - r24, the flow's trunk, flat with both levels' extracted wires, no
+       derates (``make flat-timing-toccoa_btu``)
    * - skew across both levels, SS
      - 120 ps
-     - 104.8 ps
-     - ``top-r03``
+     - 112.6 ps
+     - r24
    * - insertion and skew, FF
      -
-     - 457.6 to 547.7 ps, skew 90.1 ps
-     - ``top-r03``
+     - 386.6 to 481.6 ps, skew 95.1 ps
+     - r24
    * - ``clk`` pin to the six slice pins, SS
      - 330 ps planned
-     - 461.6 to 501.0 ps
+     - not measured on r24; 461.6 to 501.0 ps on ``top-r03``
      - ``top-r03`` (run record *Slice budgets against top-r03*)
-   * - insertion and skew with the clock trunk, SS
-     - 650 ps, 120 ps
-     - 642.9 to 754.0 ps, skew 111.1 ps
-     - r09, the flow's trunk at this outline, flat on the tree's placement
-       estimate with the slices' extracted wires
    * - slice pin to the slice's flops, SS
      - 300 ps planned, skew 60 ps
-     - 266.1 to 346.6 ps, skew 80.5 ps
-     - slice s8, ``make clock-btu_slice``
+     - 262.4 to 322.5 ps, skew 60.1 ps
+     - slice s12, ``make clock-btu_slice``
 
 The flow builds its own trunk from the ``clk`` pin to each slice column and
-register group (``TOP_CLOCK_TRUNK=1``, the default). On r09 it reaches the
-slice pins at about 390 ps, so the slices' flops come 100 ps past the limit,
-and no top with it has a final database yet (``signoff/pending``, row
-``top_clock_insertion``). Until
-the final run, integration can count only on the specification's 650 ps and
-120 ps, and should know that the last routed top missed the first. The
+register group (``TOP_CLOCK_TRUNK=1``, the default). On r24, the routed top
+of the flow as it stands, the latest registers are the top's own (up to
+685.7 ps at SS), so the block misses the specification's 650 ps by 35.7 ps
+and meets its 120 ps of skew (``signoff/pending``, row
+``top_clock_insertion``). Integration should count on the measured figures
+above rather than on the specification's until the insertion is met. The
 Liberty views of a hand-off carry the insertion of the run they come from,
 and the chip's tree should be balanced against them. ``pclk``'s insertion
 has not been measured.
@@ -497,11 +493,14 @@ estimate.
 What was not checked
 ====================
 
-- The top has not been routed at the present outline. Every figure of the top
-  in these notes is from ``top-r03`` (previous outline, slice run 16) or is an
-  estimate, and ``top-r03`` does not sign off (setup -196.9 ps, hold
-  -23.6 ps, 25 router markers, 406 DRC markers and 119 LVS shorts at the
-  slices' pin edges, 5.47% drop).
+- The top at the present outline (r24, on slice s12) routes with no router
+  marker and passes sign-off's routing and clocks checks, but misses setup by
+  34.2 ps on one endpoint and hold by 7.5 ps on three, and 27 pins are over
+  the slew limit at SS (``runs/top_route_r24.rst``). The figures of these
+  notes that name ``top-r03`` (previous outline, slice run 16) or no run are
+  older or estimates, and ``top-r03`` does not sign off (setup -196.9 ps,
+  hold -23.6 ps, 25 router markers, 406 DRC markers and 119 LVS shorts at
+  the slices' pin edges, 5.47% drop).
 - The block's Liberty was not compared with flat timing at the block's ports.
 - ``pclk``'s insertion and skew were not measured.
 - Scan capture, test patterns and coverage of faults were not run.
