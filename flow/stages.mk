@@ -30,7 +30,7 @@ toccoa_btu.place := flow/toccoa_btu/regions.tcl flow/common/global_place_post.tc
   flow/toccoa_btu/release_buffers.tcl flow/toccoa_btu/repair_legal.tcl
 toccoa_btu.cts := flow/toccoa_btu/cts_trunk.tcl flow/toccoa_btu/cts_post.tcl flow/toccoa_btu/scan_en_tree.tcl \
   flow/toccoa_btu/scan_order.tcl
-toccoa_btu.route := flow/toccoa_btu/grt_layers.tcl tools/net_layers.tcl flow/toccoa_btu/route_close.tcl tools/route_repair.tcl
+toccoa_btu.route := flow/toccoa_btu/grt_layers.tcl tools/clock_layers.tcl tools/net_layers.tcl flow/toccoa_btu/route_close.tcl tools/route_repair.tcl
 toccoa_btu.finish := flow/toccoa_btu/layer_rc.tcl tools/extract_faults.tcl \
   $(BUILD)/flow/btu_slice/results/asap7/btu_slice/base/6_final.gds
 toccoa_btu.floorplan := flow/toccoa_btu/config.mk tools/signoff_parts.tcl tools/top_repairs.tcl $(BUILD)/synth/toccoa_btu/toccoa_btu.v \

@@ -132,6 +132,10 @@ export MAX_ROUTING_LAYER = M7
 # (r06, g25, g26) and are off (signoff_parts.tcl). SKIP_INCREMENTAL_REPAIR = 1
 # leaves the whole repair to the routed database (ROUTE_REPAIR_TCL).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
+# Clock nets that span 40 um or more on M6 and M7, as the slice holds its own to M4 and M5
+export CLOCK_LAYERS_TCL = $(PROJECT_DIR)/tools/clock_layers.tcl
+export CLOCK_LAYERS = M6-M7
+export CLOCK_LAYERS_MIN_UM = 40
 # TOP_LONG_NETS = 1 gives nets of 60 um or more M6 and M7 before global routing
 # (tools/net_layers.tcl). It eased global routing (g15) but left 1.2 million
 # markers in the first detailed route, 751,571 of them shorts on M6 (r07), so it

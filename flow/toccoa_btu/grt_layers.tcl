@@ -19,6 +19,11 @@ foreach group [$block getGroups] {
 }
 utl::info FLW 951 "Fences removed ahead of global routing: [llength [$block getRegions]] regions left."
 
+# Long clock nets onto the layers the trunk runs on
+if {[info exists ::env(CLOCK_LAYERS_TCL)]} {
+  source $::env(CLOCK_LAYERS_TCL)
+}
+
 # Long nets onto the upper layers
 if {[info exists ::env(NET_LAYERS_TCL)]} {
   source $::env(NET_LAYERS_TCL)
