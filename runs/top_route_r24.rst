@@ -161,5 +161,10 @@ on sign-off's parasitics.
 Not run
 -------
 
-The drc check of r24 was started with this record; lvs, ir and the whole
-sign-off were not run on r24. ``make budget-table`` was not run.
+The drc check of r24 was started at 6 threads and stopped after 88 of its 765
+windows in 40 minutes; at that pace the whole takes about six hours. A whole
+sign-off was not run. Sign-off's placement, macros, grid, power, lvs, ir,
+corners and parasitics checks pass on r24 (43 minutes at 6 threads; static
+drop 0.88% on VDD and 0.66% on VSS against 2%, 658.3 mW, an estimate since
+the SRAMs have typical views only), and antenna has
+nothing to judge in this kit (``runs/signoff/toccoa_btu_r24.txt``).

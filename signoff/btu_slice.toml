@@ -1,6 +1,8 @@
 # Sign-off of one slice, hardened once and placed six times
 include = "signoff/btu_slice.limits.toml"
 design = "designs/btu_slice.json"
+# The timing audit of s12 did not finish within the default time-out (60 minutes)
+patience = 2
 
 [vars]
 stage = "6_final"
