@@ -121,20 +121,20 @@ section Clock budget). These figures are known:
      - Run
    * - insertion, ``clk`` pin to any flop or SRAM, SS
      - 650 ps
-     - 573.1 to 685.7 ps, misses by 35.7 ps
-     - r24, the flow's trunk, flat with both levels' extracted wires, no
+     - 573.2 to 663.2 ps, misses by 13.2 ps
+     - r26, the flow's trunk, flat with both levels' extracted wires, no
        derates (``make flat-timing-toccoa_btu``)
    * - skew across both levels, SS
      - 120 ps
-     - 112.6 ps
-     - r24
+     - 90.0 ps
+     - r26
    * - insertion and skew, FF
      -
-     - 386.6 to 481.6 ps, skew 95.1 ps
-     - r24
+     - 388.6 to 461.2 ps, skew 72.6 ps
+     - r26
    * - ``clk`` pin to the six slice pins, SS
      - 330 ps planned
-     - not measured on r24; 461.6 to 501.0 ps on ``top-r03``
+     - not measured on r26; 461.6 to 501.0 ps on ``top-r03``
      - ``top-r03`` (run record *Slice budgets against top-r03*)
    * - slice pin to the slice's flops, SS
      - 300 ps planned, skew 60 ps
@@ -142,9 +142,9 @@ section Clock budget). These figures are known:
      - slice s12, ``make clock-btu_slice``
 
 The flow builds its own trunk from the ``clk`` pin to each slice column and
-register group (``TOP_CLOCK_TRUNK=1``, the default). On r24, the routed top
+register group (``TOP_CLOCK_TRUNK=1``, the default). On r26, the routed top
 of the flow as it stands, the latest registers are the top's own (up to
-685.7 ps at SS), so the block misses the specification's 650 ps by 35.7 ps
+663.2 ps at SS), so the block misses the specification's 650 ps by 13.2 ps
 and meets its 120 ps of skew (``signoff/pending``, row
 ``top_clock_insertion``). Integration should count on the measured figures
 above rather than on the specification's until the insertion is met. The
@@ -493,10 +493,11 @@ estimate.
 What was not checked
 ====================
 
-- The top at the present outline (r24, on slice s12) routes with no router
-  marker and passes sign-off's routing and clocks checks, but misses setup by
-  34.2 ps on one endpoint and hold by 7.5 ps on three, and 27 pins are over
-  the slew limit at SS (``runs/top_route_r24.rst``). The figures of these
+- The top at the present outline (r26, on slice s12) routes with no router
+  marker, passes sign-off's routing check and setup, and misses hold by
+  1.3 ps on one endpoint; 30 pins are over the slew limit at SS
+  (``runs/top_route_r26.rst``). r24, the flow before the clock layers,
+  passed sign-off's clocks, lvs and ir checks (``runs/top_route_r24.rst``). The figures of these
   notes that name ``top-r03`` (previous outline, slice run 16) or no run are
   older or estimates, and ``top-r03`` does not sign off (setup -196.9 ps,
   hold -23.6 ps, 25 router markers, 406 DRC markers and 119 LVS shorts at
