@@ -208,8 +208,8 @@ Each reset can be used alone. What the ports do while one domain is in reset:
 A core reset loses the work in the block, clears the counters and returns the
 core configuration to its defaults until the APB side sends CONFIG again. An
 APB reset returns CONFIG to its defaults, which then reach the core, and
-leaves the traffic running. A beat, a credit or an APB access offered in the
-first cycle after a reset ends waits until the port is open and is then taken
+leaves the traffic running. A beat or an APB access offered in the first
+cycle after a reset ends waits until the port is open and is then taken
 normally. *toccoa-btu interface*, section Resets, gives the full rules.
 
 

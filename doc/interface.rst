@@ -210,9 +210,13 @@ same way, the sequence beat 0 of A, beat 0 of B, beat 1 of B gives beam B
 alone.
 
 ``beam_ready`` can be low in any cycle, for example while every slot is busy.
+Outside a core reset the sender keeps ``beam_valid`` high, with the beat
+stable, until the beat is taken.
+
 The block never interprets the beam id. The testbench must keep the ids of the
 beams in the block distinct, because they are the only way to tell the output
-records apart.
+records apart. A beam stays in the block until its last hand-off has left,
+which may follow its last leaf record and is not marked.
 
 
 Node cache
@@ -241,8 +245,7 @@ reset the cache sends 16 pulses per bank, only in cycles where
 ``nodeb_rsp_ready`` is high. It then sends one pulse for every queue entry it
 frees, which can be long before the answer. The block holds
 ``nodeb_rsp_ready`` high whenever it is out of reset with its tag FIFOs empty,
-so the cache can take that as the sign that the block counts credits. The block
-counts every pulse while the core logic is out of reset.
+so the cache can take that as the sign that the block counts every pulse.
 
 This rule works whichever of the two leaves reset first. If the cache is out of
 reset first, it waits for ready. If the block is out first, it sends nothing
@@ -388,7 +391,7 @@ node is node or leaf block ``base + c``, with 42-bit wrap.
        bits 7:0, 15:8 and 23:16, hi x, y, z (u8) at 31:24, 39:32 and 47:40
    * - ``[288 + 8c +: 8]``
      - meta of child ``c``: bit 0 valid, bit 1 leaf, bits 4:2 triangle count
-       minus one (leaf only), bits 7:5 reserved
+       minus one (leaf only), bits 7:5 reserved, ignored
    * - 367:336
      - origin x, s32 world units
    * - 399:368
@@ -398,11 +401,11 @@ node is node or leaf block ``base + c``, with 42-bit wrap.
    * - 436:432
      - exponent ``e``, u5, shared by all axes
    * - 439:437
-     - reserved
+     - reserved, ignored
    * - 481:440
      - child base index, 42 bits
    * - 511:482
-     - reserved
+     - reserved, ignored
 
 Child ``c`` covers ``[o_i + lo_i * 2^e, o_i + hi_i * 2^e]`` in world units on
 axis ``i``.
@@ -570,27 +573,30 @@ Access rules:
   earlier may start later with the old value.
 * A read of a core-side register sends the request to the core and holds
   ``apb_pready`` low until the value has come back, for at most 12 ``pclk``
-  cycles of wait states. The value is the counter's content in the cycle in
-  which the core takes the request.
+  cycles of wait states with ``clk`` at 847 ps and ``pclk`` at 5 ns. ``clk``
+  may run slower, and a read then waits longer. The value is the counter's
+  content in the cycle in which the core takes the request.
 * While the APB side sees the core in reset, a read of a core-side register
   completes at once with ``apb_pslverr`` high and ``apb_prdata`` 0. A read that
   is waiting when the core enters reset ends the same way.
 * The counters are 32 bits wide, wrap, and are cleared only by the core reset.
   The testbench compares them with the model when the block is idle.
-* LEAVES and HANDOFFS hold a record from the third cycle after the one in
-  which ``leaf_valid`` and ``leaf_ready`` (or ``handoff_valid`` and
-  ``handoff_ready``) were high together. The handshake is registered next to
-  its port before it travels along the spine to the counters.
+* BEAMS_IN, VISITS, LEAVES and HANDOFFS hold an event from the third cycle
+  after the one in which it was taken at its port (beat 1, the response, the
+  record). BEAMS_DONE, SPLITS and OVERFLOWS count events inside the slices,
+  and their timing against the records is free.
 
 
 Resets
 ======
 
 Both resets are asserted asynchronously and released inside the block through
-its synchronizers. The clocks must run during a reset. ``rst_n`` must stay low
-for at least 16 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles.
-A shorter ``rst_n`` pulse is not safe, because the node cache leaves reset at
-the pin and may send credits that the block's delayed reset then clears.
+its synchronizers. The clocks must run during a reset. At other times either
+clock may stop, and a counter read or a configuration update then waits until
+both run. ``rst_n`` must stay low for at least 16 ``clk`` cycles and
+``presetn`` for at least 4 ``pclk`` cycles. A shorter ``rst_n`` pulse is not
+safe, because the node cache leaves reset at the pin and may send credits that
+the block's delayed reset then clears.
 
 .. list-table::
    :header-rows: 1
@@ -604,6 +610,10 @@ the pin and may send credits that the block's delayed reset then clears.
    * - ``presetn`` falls or rises
      - after 2 ``pclk`` edges
      - APB closes or opens from the 3rd ``pclk`` edge
+
+The logic resets on the 5th ``clk`` edge, the edge on which the ports close,
+so a transfer on that edge is lost with the work in the block. APB does the
+same on its 3rd ``pclk`` edge.
 
 The APB side sees the core in reset from at most 4 ``pclk`` cycles after the
 core logic enters reset until at most 4 ``pclk`` cycles after it leaves, and
@@ -640,7 +650,7 @@ the core logic entering reset belong to that lost work and are ignored too.
      - low until a credit has arrived
    * - ``nodeb_req_credit``
      - ignored, counter held at 0
-     - counted from the first cycle
+     - counted from the cycle before ``nodeb_rsp_ready`` rises
    * - ``nodeb_rsp_ready``
      - low
      - high, because the tag FIFOs are empty
@@ -651,8 +661,8 @@ the core logic entering reset belong to that lost work and are ignored too.
      - usable, and core-side reads fail with ``apb_pslverr``
      - core-side reads return the counters, which start at 0
 
-A beat, a credit or an APB access offered in the first cycle after the reset
-ends waits, if the block is not ready for it yet, and is then taken normally.
+A beat or an APB access offered in the first cycle after the reset ends
+waits, if the block is not ready for it yet, and is then taken normally.
 
 The core configuration returns to its defaults with the core reset, and the APB
 side sends its CONFIG value again once the core is out of reset. STATUS bit 1
@@ -816,6 +826,8 @@ credits:
   (``OUT_QUEUE_DEPTH``) and spends one per record. At most one credit pulse
   arrives per cycle on each of ``lf_credit`` and ``ho_credit``, and the slice
   never holds more than 4 credits.
+* A request on ``rq0_*`` or ``rq1_*`` in cycle ``t`` is on ``nodeb_req_*`` in
+  cycle ``t + 4`` at the earliest.
 * A record on ``lf_*`` or ``ho_*`` in cycle ``t`` is written into the top's
   queue for the slice at the end of cycle ``t + 1``, and leaves the block port
   in cycle ``t + 3`` at the earliest. Records of the column two pitches from
@@ -858,7 +870,10 @@ Ordering and conflicts
    * - ``nodeb_rsp_ready`` against tags not yet popped
      - Ready is derived from the tag of the response that can be accepted in
        the cycle. That is the FIFO head when stage 1 holds no unpopped response
-       of that bank, and the entry behind the head when it does.
+       of that bank, and the entry behind the head when it does. A bank's next
+       response is that of its oldest unanswered request that was on
+       ``nodeb_req_*`` in an earlier cycle. A request still on its way to the
+       port holds no bank.
    * - Node buffer write against a visit read
      - The write goes first and the visit's read waits for the next free
        cycle.

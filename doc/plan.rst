@@ -648,7 +648,10 @@ can take only one, one bank is held for that cycle and the banks take turns.
 
 Whether a bank is held depends on the tag of the response that can be
 accepted in the cycle. That is the FIFO head when stage 1 holds no unpopped
-response of that bank, and the entry behind the head when it does.
+response of that bank, and the entry behind the head when it does. A bank's
+next response is that of its oldest unanswered request that was on
+``nodeb_req_*`` in an earlier cycle. A request still on its way to the port
+holds no bank.
 
 ``nodeb_rsp_ready`` leaves a register through one 4:1 multiplexer. Stage 1's
 two valid bits (``stage1_valid``, one per bank) are the only part of the
