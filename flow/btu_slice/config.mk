@@ -52,7 +52,6 @@ export ROUTE_REPAIR_TCL = $(BTU_ROOT)/tools/route_repair.tcl
 # Placement
 export SCAN_CHAINS = clk 0 19
 export POST_GLOBAL_PLACE_TCL = $(BTU_FLOW)/common/global_place_post.tcl
-export PROJECT_FLOW_COMMON = $(BTU_FLOW)/common
 # Every port but the clock and scan_en (whose tree scan_stitch builds) has its
 # buffer at its pin, held there (flow/common/port_buffers.tcl)
 export PORT_BUFFERS = rst_n scan_in* scan_out* cfg_* bm_* rq* nrsp* lf_* ho_* ev_*

@@ -25,15 +25,6 @@ if {$insert_master eq "NULL"} {
 set core [$block getCoreArea]
 set skip_patterns [expr {[info exists ::env(PORT_BUFFERS_SKIP)] ? $::env(PORT_BUFFERS_SKIP) : {}}]
 
-proc port_buffer_match {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # The port's own buffer: a buffer whose input (for an input port) or output (for
 # an output port) is the only instance pin on the port net
 proc port_buffer_own {net io} {
@@ -68,11 +59,10 @@ proc port_buffer_place {inst bterm core} {
 
 set moved 0
 set inserted 0
-set count 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || ![port_buffer_match $name $::env(PORT_BUFFERS)]
-      || [port_buffer_match $name $skip_patterns]} {
+  if {[$bterm getSigType] in {POWER GROUND} || ![name_matches $name $::env(PORT_BUFFERS)]
+      || [name_matches $name $skip_patterns]} {
     continue
   }
   set net [$bterm getNet]
@@ -86,10 +76,10 @@ foreach bterm [$block getBTerms] {
   set buffer [port_buffer_own $net $io]
   if {$buffer eq ""} {
     # Everything on the port net moves behind (or ahead of) a new buffer
-    set inner [odb::dbNet_create $block "port_buffer_net_$count"]
-    set buffer [odb::dbInst_create $block $insert_master "port_buffer_$count"]
+    set inner [odb::dbNet_create $block "port_buffer_net_$inserted"]
+    set buffer [odb::dbInst_create $block $insert_master "port_buffer_$inserted"]
     if {$inner eq "NULL" || $buffer eq "NULL"} {
-      error "port_buffers.tcl: port_buffer_$count exists already"
+      error "port_buffers.tcl: port_buffer_$inserted exists already"
     }
     foreach iterm [$net getITerms] {
       $iterm disconnect
@@ -102,7 +92,6 @@ foreach bterm [$block getBTerms] {
       [$buffer findITerm A] connect $inner
       [$buffer findITerm Y] connect $net
     }
-    incr count
     incr inserted
   } else {
     incr moved

@@ -53,15 +53,6 @@ proc clock_port {net} {
   return ""
 }
 
-proc ends_badly {inst patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern [$inst getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc drives_anything {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -179,7 +170,7 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
     set order [lmap entry [concat $down $up] {lindex $entry 2}]
 
     set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [ends_badly [lindex $order $end] $not_last]} {
+    while {$end > 0 && [name_matches [[lindex $order $end] getName] $not_last]} {
       set order [lreplace $order $end-1 $end [lindex $order $end] [lindex $order $end-1]]
       incr end -1
     }

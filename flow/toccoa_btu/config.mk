@@ -84,7 +84,6 @@ export SCAN_CHAINS           = clk 120 142 pclk 143 143
 export SCAN_NOT_LAST         = *_sync.stage_q??0*
 export SCAN_PORT_EDGE        = south
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_place_post.tcl
-export PROJECT_FLOW_COMMON = $(PROJECT_DIR)/flow/common
 # The asynchronous resets keep a buffer at their pins: a repair took presetn's out
 # (flow/common/port_buffers.tcl)
 export PORT_BUFFERS = presetn rst_n
