@@ -80,7 +80,8 @@
       "+test=apb_reset",
       "+test=apb",
       "+test=geometry",
-      "+test=slice_rate"
+      "+test=slice_rate",
+      "+test=config_reset"
     ]
   },
   "macros": [

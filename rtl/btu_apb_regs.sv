@@ -213,8 +213,10 @@ module btu_apb_regs (
   );
 
   // Configuration handshake
+  // A handshake starts only once the core is seen out of reset, so the value
+  // that it carries is sampled from CONFIG after the reset has ended.
   assign config_write = access && is_config && pwrite_q;
-  assign config_start = config_state_q == IDLE && (config_pending_q || config_wanted_sync);
+  assign config_start = config_state_q == IDLE && !core_in_reset && (config_pending_q || config_wanted_sync);
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
@@ -298,6 +300,9 @@ module btu_apb_regs (
   end
 
   // Core side of the configuration
+  // The acknowledge stays high through a core reset, so that a request raised
+  // before the reset ended is answered without being taken. The APB side then
+  // starts again with the value that CONFIG holds by then.
   btu_sync #(.STAGES(2)) u_config_req_sync (
     .clk(clk),
     .d  (config_req_q),
@@ -306,7 +311,7 @@ module btu_apb_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      config_ack_q <= 1'b0;
+      config_ack_q <= 1'b1;
       config_wanted_q <= 1'b1;
       core_config_q <= CONFIG_RESET;
     end else begin

@@ -466,6 +466,18 @@ package btu_tb_case_pkg;
     return (quadrant & 2) ? {half, 32'h0} : {32'h0, half};
   endfunction
 
+  // Box and meta of child c in a node image, from the drawn geometry
+  function automatic void put_child(ref logic [511:0] node, input int c, input logic [2:0] tris);
+    for (int i = 0; i < 3; i++) begin
+      node[48*c + 8*i +: 8] = 8'(geo_low[c][i]);
+      node[48*c + 24 + 8*i +: 8] = 8'(geo_high[c][i]);
+    end
+    node[288 + 8*c] = geo_valid[c];
+    node[288 + 8*c + 1] = geo_leaf[c];
+    if (geo_leaf[c])
+      node[288 + 8*c + 2 +: 3] = tris;
+  endfunction
+
   // Beams from sparse_first up to sparse_last get masks of a few rays per quadrant, planes that hold
   // the whole node and mixed direction classes, so that nearly every visit is a ray split. Their even
   // roots have only internal children, which all become hand-off jobs, and their odd roots only leaves.
@@ -524,14 +536,7 @@ package btu_tb_case_pkg;
           geo_leaf[c] = !rays_only || beam % 2 == 1;
         else
           geo_leaf[c] = !rays_only || geometry_pick(0, 1) == 1;
-        for (int i = 0; i < 3; i++) begin
-          node[48*c + 8*i +: 8] = 8'(geo_low[c][i]);
-          node[48*c + 24 + 8*i +: 8] = 8'(geo_high[c][i]);
-        end
-        node[288 + 8*c] = geo_valid[c];
-        node[288 + 8*c + 1] = geo_leaf[c];
-        if (geo_leaf[c])
-          node[288 + 8*c + 2 +: 3] = tris[c];
+        put_child(node, c, tris[c]);
       end
       for (int i = 0; i < 3; i++)
         node[336 + 32*i +: 32] = 32'(geo_origin[i]);
@@ -607,6 +612,149 @@ package btu_tb_case_pkg;
     handoff_total = handoff_sum;
     visit_total = visit_sum;
     return index_case(name);
+  endfunction
+
+  // Configuration case
+  // Every beam is one tile of seven rays in quadrant 3 with zero planes, so every box passes and the
+  // slab test on x alone gives the near distances. The root's children 0 and 2 are leaves, and 1 and
+  // 3 are internal nodes without valid children. The quadrant split then depends only on quad_limit
+  // (16 or 4) and the ray split only on ray_limit (23 or 29 against 2), so each of the four pairs
+  // that the test writes leaves its own records. The scoreboard expects nothing of these beams,
+  // because the test sorts their records by configuration itself.
+  localparam logic [63:0] CONFIG_CASE_MASK = 64'h9040_6030_0000_0000;
+  localparam int CONFIG_CASE_BASE = 2;
+
+  function automatic bit make_config_case(string name, int count);
+    logic [511:0] node = '0;
+    case_name = name;
+    beam_count = count;
+    node_count = CONFIG_CASE_BASE + CHILD_COUNT;
+    quad_limit = 16;
+    ray_limit = 2;
+    latency_min = 4;
+    latency_max = 40;
+
+    // Root geometry
+    geo_exponent = 8;
+    geo_tmax = 65535;
+    for (int i = 0; i < 3; i++) begin
+      geo_origin[i] = 0;
+      geo_apex[i] = i == 0 ? -512 : 0;
+      geo_direction[i] = i == 0 ? 1 : 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      geo_offset[p] = 0;
+      for (int i = 0; i < 3; i++)
+        geo_normal[p][i] = 0;
+    end
+    for (int c = 0; c < CHILD_COUNT; c++) begin
+      geo_valid[c] = c < 4;
+      geo_leaf[c] = c % 2 == 0;
+      geo_low[c] = '{10 * (c + 1), 0, 0};
+      geo_high[c] = '{10 * (c + 1) + 5, 255, 255};
+    end
+
+    // Node image: the root and its six children, which are empty nodes
+    for (int c = 0; c < CHILD_COUNT; c++)
+      put_child(node, c, 3'(c + 1));
+    node[432 +: 5] = 5'(geo_exponent);
+    node[440 +: 42] = 42'(CONFIG_CASE_BASE);
+    nodes[0] = node;
+    for (int index = 1; index < node_count; index++)
+      nodes[index] = '0;
+
+    // Beams, all rooted at node 0
+    for (int beam = 0; beam < count; beam++) begin
+      logic [767:0] record = '0;
+      for (int i = 0; i < 3; i++) begin
+        record[384 + 32*i +: 32] = 32'(geo_apex[i]);
+        record[384 + 234 + 2*i +: 2] = 2'(geo_direction[i]);
+      end
+      record[384 + BEAT1_MASK +: 64] = CONFIG_CASE_MASK;
+      record[384 + BEAT1_ID +: 16] = 16'(beam);
+      record[384 + 218 +: 16] = 16'(geo_tmax);
+      beams[beam] = record;
+      counts[beam] = '0;
+    end
+    leaf_total = 0;
+    handoff_total = 0;
+    visit_total = 0;
+    return index_case(name);
+  endfunction
+
+  // Records that one beam of the configuration case gives under one pair of limits
+  logic [159:0] outcome_leaves [$];
+  logic [127:0] outcome_handoffs [$];
+  int outcome_visits;
+  int outcome_splits;
+
+  function automatic void predict_outcome(int beam, int quad, int ray);
+    logic [63:0] mask = beam_mask(beam);
+    int quadrants [$];
+    int order [CHILD_COUNT];
+    longint near [CHILD_COUNT];
+    int internal [$];
+    int survivors;
+    bit split;
+    logic [41:0] base = 42'(CONFIG_CASE_BASE);
+    logic [5:0] subtile;
+    outcome_leaves.delete();
+    outcome_handoffs.delete();
+
+    // The root visit starts with an empty stack, so a quadrant split always has room
+    for (int q = 0; q < 4; q++)
+      if ((mask & quadrant_mask(q)) != 0)
+        quadrants.push_back(q);
+    split = mask != 0 && popcount64(mask) <= quad;
+    if (split && quadrants.size() != 1)
+      bench_error($sformatf("configuration case: beam %0d has rays in %0d quadrants", beam, quadrants.size()));
+    subtile = split ? 6'(16 + quadrants[0]) : 6'd0;
+    survivors = visit_survivors(split ? 1 : 0, split ? quadrants[0] : 0, mask, order, near);
+
+    // Leaf records of the root visit
+    for (int rank = 0; rank < survivors; rank++) begin
+      int child = order[rank];
+      logic [159:0] leaf = '0;
+      if (!geo_leaf[child]) begin
+        internal.push_back(rank);
+        continue;
+      end
+      leaf[41:0] = base + 42'(child);
+      leaf[44:42] = 3'(child + 1);
+      leaf[LEAF_MASK +: 64] = mask;
+      leaf[LEAF_NEAR +: 16] = 16'(near[rank]);
+      leaf[LEAF_BEAM +: 16] = 16'(beam);
+      leaf[LEAF_SUBTILE +: 6] = subtile;
+      outcome_leaves.push_back(leaf);
+    end
+
+    // Internal survivors are handed off ray by ray, or visited, and each of those visits finds nothing
+    outcome_visits = 1;
+    if (popcount64(mask) <= ray) begin
+      foreach (internal[item])
+        for (int ray_index = 0; ray_index < 64; ray_index++) begin
+          logic [127:0] handoff = '0;
+          if (!mask[ray_index])
+            continue;
+          handoff[41:0] = base + 42'(order[internal[item]]);
+          handoff[HANDOFF_RAY +: 6] = 6'(ray_index);
+          handoff[HANDOFF_NEAR +: 16] = 16'(near[internal[item]]);
+          handoff[HANDOFF_BEAM +: 16] = 16'(beam);
+          outcome_handoffs.push_back(handoff);
+        end
+    end else begin
+      outcome_visits += internal.size();
+    end
+
+    // The final visit marks its last record, or adds an empty one
+    if (outcome_visits > 1 || outcome_leaves.size() == 0) begin
+      logic [159:0] empty = '0;
+      empty[LEAF_EMPTY] = 1'b1;
+      empty[LEAF_BEAM +: 16] = 16'(beam);
+      outcome_leaves.push_back(empty);
+    end
+    outcome_leaves[outcome_leaves.size() - 1][LEAF_LAST] = 1'b1;
+    outcome_splits = split ? 1 : 0;
   endfunction
 
 endpackage

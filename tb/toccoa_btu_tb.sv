@@ -383,6 +383,11 @@ module toccoa_btu_tb;
   longint leaves_seen = 0;
   longint handoffs_seen = 0;
 
+  // Records that a test sorts itself instead of the scoreboard
+  bit records_kept = 0;
+  logic [159:0] kept_leaves [$];
+  logic [127:0] kept_handoffs [$];
+
   function automatic bit next_ready(ready_mode_t mode, inout int phase_left, inout bit phase_high);
     case (mode)
       READY_ALWAYS: return 1;
@@ -400,7 +405,10 @@ module toccoa_btu_tb;
 
   always @(posedge clk) begin
     if (ports_defined && leaf_valid && leaf_ready) begin
-      scoreboard.leaf(leaf_data);
+      if (records_kept)
+        kept_leaves.push_back(leaf_data);
+      else
+        scoreboard.leaf(leaf_data);
       if (rst_n)
         leaves_seen <= leaves_seen + 1;
       last_progress <= cycle;
@@ -412,7 +420,10 @@ module toccoa_btu_tb;
 
   always @(posedge clk) begin
     if (ports_defined && handoff_valid && handoff_ready) begin
-      scoreboard.handoff(handoff_data);
+      if (records_kept)
+        kept_handoffs.push_back(handoff_data);
+      else
+        scoreboard.handoff(handoff_data);
       if (rst_n)
         handoffs_seen <= handoffs_seen + 1;
       last_progress <= cycle;
@@ -653,10 +664,13 @@ module toccoa_btu_tb;
     apb_penable = 1;
   endtask
 
+  realtime apb_done_time = 0;
+
   task automatic apb_end(output logic [31:0] data, output bit error, output int waits, input int limit = 80);
     waits = 0;
     forever begin
       @(posedge pclk);
+      apb_done_time = $realtime;
       if (apb_pready === 1'b1)
         break;
       waits++;
@@ -788,10 +802,12 @@ module toccoa_btu_tb;
              scoreboard.beams_sent, scoreboard.beams_cancelled, strays_accepted, scoreboard.leaf_records,
              scoreboard.handoff_records, visits_seen);
     $display("FIGURE cycles %0d", run_cycles);
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL");
+      $error("error count %0d", errors);
+    end
     $finish;
   endtask
 
@@ -900,6 +916,9 @@ module toccoa_btu_tb;
       "apb": begin
         case_choice = "split";
         stray_percent = 10;
+      end
+      "config_reset": begin
+        case_choice = "config_reset";
       end
       "slice_rate": begin
         case_choice = "dense";
@@ -1355,6 +1374,316 @@ module toccoa_btu_tb;
       $display("FIGURE slice_rate_leaf_per_kcycle %0d", (RATE_SPAN * 1000) / worst);
   endtask
 
+  // Configuration across a core reset. Each run settles CONFIG at 16/23, writes other limits around
+  // a core reset and sends seven beams from the cycle in which the ports open. A beam may use the
+  // defaults until CONFIG's value arrives, and never a value that CONFIG held before the reset.
+  localparam int CONFIG_RUNS = 4;
+  localparam int CONFIG_RUN_BEAMS = 8;
+  localparam int CONFIG_LATE_BEAMS = CONFIG_RUN_BEAMS - 1;
+  localparam int CONFIG_PAIRS = 4;
+  localparam int CONFIG_QUAD [CONFIG_PAIRS] = '{16, 16, 4, 4};
+  localparam int CONFIG_RAY [CONFIG_PAIRS] = '{2, 23, 29, 2};
+  localparam int CONFIG_OFFSETS [CONFIG_LATE_BEAMS] = '{0, 5, 10, 20, 40, 80, 200};
+  localparam int CONFIG_DRAIN_CYCLES = 3000;
+  localparam int CONFIG_QUIET_CYCLES = 200;
+  localparam int CONFIG_STATUS_READS = 60;
+  localparam logic [31:0] CONFIG_4_29 = 32'h0000_1D04;
+  localparam logic [31:0] CONFIG_4_2 = 32'h0000_0204;
+
+  longint beat0_cycle = -1;
+  realtime beat0_time = 0;
+  longint taken_cycle [];
+  realtime taken_time [];
+
+  // Cycle and time at which each beam's first beat was taken
+  always @(posedge clk) begin
+    int beam;
+    if (records_kept && beam_valid && beam_ready) begin
+      if (!beam_last) begin
+        beat0_cycle = cycle;
+        beat0_time = $realtime;
+      end else if (beat0_cycle >= 0) begin
+        beam = int'(beam_data[btu_tb_case_pkg::BEAT1_ID +: 16]);
+        taken_cycle[beam] = beat0_cycle;
+        taken_time[beam] = beat0_time;
+        beat0_cycle = -1;
+      end
+    end
+  end
+
+  function automatic string pair_text(int pair);
+    return pair < 0 ? "none of the four" : $sformatf("%0d/%0d", CONFIG_QUAD[pair], CONFIG_RAY[pair]);
+  endfunction
+
+  function automatic bit beam_ended(int beam);
+    foreach (kept_leaves[index])
+      if (int'(kept_leaves[index][btu_tb_case_pkg::LEAF_BEAM +: 16]) == beam && kept_leaves[index][btu_tb_case_pkg::LEAF_LAST])
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_beams_ended(input int first, input int last, input string what);
+    bit ended = 0;
+    for (int waited = 0; !ended && waited < CONFIG_DRAIN_CYCLES; waited++) begin
+      @(posedge clk);
+      ended = 1;
+      for (int beam = first; beam <= last; beam++)
+        ended &= beam_ended(beam);
+    end
+    if (!ended)
+      bench_error($sformatf("%s: beams %0d to %0d did not all send their last leaf record in %0d cycles", what, first, last,
+                            CONFIG_DRAIN_CYCLES));
+    repeat (CONFIG_QUIET_CYCLES) @(posedge clk);
+  endtask
+
+  // Limit pair whose records the beam sent, or -1
+  function automatic int outcome_pair(int beam, output int subtile, output int handoff_number);
+    logic [159:0] beam_leaves [$];
+    logic [127:0] beam_handoffs [$];
+    bit same;
+    subtile = -1;
+    foreach (kept_leaves[index])
+      if (int'(kept_leaves[index][btu_tb_case_pkg::LEAF_BEAM +: 16]) == beam) begin
+        beam_leaves.push_back(kept_leaves[index]);
+        if (subtile < 0 && !kept_leaves[index][btu_tb_case_pkg::LEAF_EMPTY])
+          subtile = int'(kept_leaves[index][btu_tb_case_pkg::LEAF_SUBTILE +: 6]);
+      end
+    foreach (kept_handoffs[index])
+      if (int'(kept_handoffs[index][btu_tb_case_pkg::HANDOFF_BEAM +: 16]) == beam)
+        beam_handoffs.push_back(kept_handoffs[index]);
+    handoff_number = beam_handoffs.size();
+    beam_handoffs.sort();
+
+    for (int pair = 0; pair < CONFIG_PAIRS; pair++) begin
+      predict_outcome(beam, CONFIG_QUAD[pair], CONFIG_RAY[pair]);
+      outcome_handoffs.sort();
+      same = beam_leaves.size() == outcome_leaves.size() && beam_handoffs.size() == outcome_handoffs.size();
+      for (int index = 0; same && index < beam_leaves.size(); index++)
+        same = beam_leaves[index] === outcome_leaves[index];
+      for (int index = 0; same && index < beam_handoffs.size(); index++)
+        same = beam_handoffs[index] === outcome_handoffs[index];
+      if (same)
+        return pair;
+    end
+    return -1;
+  endfunction
+
+  // Beams of one run after the core reset against CONFIG's value, then the counters
+  task automatic judge_config_run(input int run, input int first, input logic [31:0] config_value, input realtime status_time,
+                                  input longint open_cycle);
+    int new_pair = -1;
+    bit new_seen = 0;
+    bit all_known = 1;
+    int late_beams = 0;
+    longint visits = 0;
+    longint leaves = 0;
+    longint handoffs = 0;
+    longint splits = 0;
+    for (int pair = 0; pair < CONFIG_PAIRS; pair++)
+      if (config_word(CONFIG_QUAD[pair], CONFIG_RAY[pair]) == config_value)
+        new_pair = pair;
+    if (new_pair < 0)
+      bench_error($sformatf("run %0d: CONFIG reads %08h after the reset, which is none of the four limit pairs", run,
+                            config_value));
+
+    for (int beam = first; beam < first + CONFIG_LATE_BEAMS; beam++) begin
+      int subtile;
+      int handoff_number;
+      int pair = outcome_pair(beam, subtile, handoff_number);
+      bit late = taken_time[beam] > status_time;
+      bench_note($sformatf("run %0d: beam %0d taken %0d cycles after the ports opened, %s STATUS read 0: sub-tile %02h, %0d hand-offs, limits %s",
+                           run, beam, taken_cycle[beam] - open_cycle, late ? "after" : "before", subtile, handoff_number,
+                           pair_text(pair)));
+      late_beams += int'(late);
+      if (pair < 0) begin
+        bench_error($sformatf("run %0d: the records of beam %0d match none of the four limit pairs", run, beam));
+        all_known = 0;
+        continue;
+      end
+      if (pair != 0 && pair != new_pair)
+        bench_error($sformatf("run %0d: beam %0d used limits %s, neither the defaults nor CONFIG's value %s after the reset",
+                              run, beam, pair_text(pair), pair_text(new_pair)));
+      else if (pair == 0 && new_seen && new_pair != 0)
+        bench_error($sformatf("run %0d: beam %0d used the defaults after an earlier beam had used CONFIG's value %s", run,
+                              beam, pair_text(new_pair)));
+      if (late && pair != new_pair)
+        bench_error($sformatf("run %0d: beam %0d was sent after STATUS read 0 and used limits %s, not CONFIG's value %s", run,
+                              beam, pair_text(pair), pair_text(new_pair)));
+      new_seen |= pair == new_pair;
+      predict_outcome(beam, CONFIG_QUAD[pair], CONFIG_RAY[pair]);
+      visits += outcome_visits;
+      leaves += outcome_leaves.size();
+      handoffs += outcome_handoffs.size();
+      splits += outcome_splits;
+    end
+    if (late_beams == 0)
+      bench_error($sformatf("run %0d: no beam was sent after STATUS read 0", run));
+
+    // Counters of the beams sent since the reset
+    if (all_known) begin
+      expect_read(ADDR_BEAMS_IN, 32'(CONFIG_LATE_BEAMS), 0, 0, "BEAMS_IN");
+      expect_read(ADDR_BEAMS_DONE, 32'(CONFIG_LATE_BEAMS), 0, 0, "BEAMS_DONE");
+      expect_read(ADDR_VISITS, 32'(visits), 0, 0, "VISITS");
+      expect_read(ADDR_LEAVES, 32'(leaves), 0, 0, "LEAVES");
+      expect_read(ADDR_HANDOFFS, 32'(handoffs), 0, 0, "HANDOFFS");
+      expect_read(ADDR_SPLITS, 32'(splits), 0, 0, "SPLITS");
+      expect_read(ADDR_OVERFLOWS, 32'h0, 0, 0, "OVERFLOWS");
+    end
+  endtask
+
+  task automatic config_reset_run(input int run);
+    int first = run * CONFIG_RUN_BEAMS;
+    int late_first = first + 1;
+    int reset_cycles;
+    int reset_low;
+    int lead;
+    int subtile;
+    int handoff_number;
+    int pair;
+    longint fall_cycle;
+    longint written_cycle;
+    longint release_cycle;
+    longint open_cycle = -1;
+    longint status_cycle = -1;
+    realtime status_time = 0;
+    logic [31:0] written;
+    logic [31:0] config_value = '0;
+    logic [31:0] data;
+    bit error;
+    int waits;
+
+    // One beam on CONFIG 16/23
+    write_config(16, 23);
+    drive_limit = first + 1;
+    wait_beams_ended(first, first, $sformatf("run %0d", run));
+    pair = outcome_pair(first, subtile, handoff_number);
+    if (pair != 1)
+      bench_error($sformatf("run %0d: beam %0d, sent with CONFIG at 16/23 after STATUS read 0, used limits %s", run, first,
+                            pair_text(pair)));
+
+    // CONFIG writes around the core reset
+    @(posedge clk);
+    case (run)
+      // Write once the APB side sees the reset
+      0: begin
+        reset_cycles = pick(56, 60);
+        #0.29ns rst_n = 0;
+        fall_cycle = cycle;
+        wait_status(32'h1, 32'h1, 20, "core reset seen");
+        expect_write(ADDR_CONFIG, CONFIG_4_29, 0, 1, "CONFIG in core reset");
+        written = CONFIG_4_29;
+      end
+      // Write on its way as the reset comes, another inside it
+      1, 2: begin
+        reset_cycles = run == 1 ? 16 : pick(20, 60);
+        lead = pick(0, 3);
+        apb_begin(1, ADDR_CONFIG, CONFIG_4_29);
+        @(posedge pclk);
+        if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
+          bench_error($sformatf("run %0d: CONFIG write of 4/29 gave pready %0d pslverr %0d in its first access cycle", run,
+                                apb_pready, apb_pslverr));
+
+        // The next write follows at once, so that it fits inside the shortest reset
+        fork
+          begin
+            repeat (lead) @(posedge clk);
+            #0.29ns rst_n = 0;
+            fall_cycle = cycle;
+          end
+          expect_write(ADDR_CONFIG, CONFIG_4_2, 0, 1, "CONFIG in core reset");
+        join
+        written = CONFIG_4_2;
+      end
+      // APB reset and a write inside the core reset
+      default: begin
+        reset_cycles = pick(56, 60);
+        expect_write(ADDR_CONFIG, CONFIG_4_29, 0, 1, "CONFIG before the resets");
+        @(posedge clk);
+        #0.29ns rst_n = 0;
+        fall_cycle = cycle;
+        @(posedge pclk);
+        #0.6ns presetn = 0;
+        repeat (4) @(posedge pclk);
+        #1.7ns presetn = 1;
+        expect_write(ADDR_CONFIG, CONFIG_4_2, 0, 0, "CONFIG after the APB reset");
+        written = CONFIG_4_2;
+      end
+    endcase
+
+    // The first beam waits at the port through the end of the reset
+    written_cycle = cycle;
+    @(posedge clk);
+    #0.1ns;
+    while (cycle - fall_cycle < longint'(reset_cycles)) begin
+      @(posedge clk);
+      #0.1ns;
+    end
+    reset_low = int'(cycle - fall_cycle);
+    drive_limit = late_first + 1;
+    #0.27ns rst_n = 1;
+    release_cycle = cycle;
+    if (reset_low != reset_cycles)
+      bench_error($sformatf("run %0d: rst_n was low for %0d cycles, %0d planned", run, reset_low, reset_cycles));
+
+    fork
+      // Beams from the first open cycle on
+      begin
+        while (taken_cycle[late_first] < 0 && cycle - release_cycle < 100) begin
+          @(posedge clk);
+          #0.05ns;
+        end
+        open_cycle = taken_cycle[late_first];
+        if (open_cycle < 0)
+          bench_error($sformatf("run %0d: the first beam was not taken after the reset", run));
+        for (int index = 1; index < CONFIG_LATE_BEAMS; index++) begin
+          while (cycle < open_cycle + CONFIG_OFFSETS[index] - 1) begin
+            @(posedge clk);
+            #0.05ns;
+          end
+          drive_limit = late_first + index + 1;
+        end
+      end
+
+      // STATUS until the update has arrived, then CONFIG
+      begin
+        for (int attempt = 0; attempt < CONFIG_STATUS_READS && status_cycle < 0; attempt++) begin
+          apb_read(ADDR_STATUS, data, error, waits);
+          if (!error && data[1] == 1'b0) begin
+            status_time = apb_done_time;
+            status_cycle = cycle;
+          end
+        end
+        if (status_cycle < 0) begin
+          bench_error($sformatf("run %0d: STATUS bit 1 still 1 after %0d reads", run, CONFIG_STATUS_READS));
+          status_time = $realtime + 1us;
+        end
+        apb_read(ADDR_CONFIG, config_value, error, waits);
+        if (error || config_value !== written)
+          bench_error($sformatf("run %0d: CONFIG reads %08h (pslverr %0d) after the reset, %08h written last", run,
+                                config_value, error, written));
+      end
+    join
+
+    bench_note($sformatf("run %0d: %08h written last, %0d cycles into a core reset of %0d cycles, ports open %0d cycles after rst_n rose, STATUS read 0 about %0d cycles after that",
+                         run, written, written_cycle - fall_cycle, reset_low, open_cycle - release_cycle,
+                         status_cycle - open_cycle));
+    wait_beams_ended(late_first, late_first + CONFIG_LATE_BEAMS - 1, $sformatf("run %0d", run));
+    judge_config_run(run, late_first, config_value, status_time, open_cycle);
+  endtask
+
+  task automatic config_reset_runs();
+    taken_cycle = new[beam_count];
+    taken_time = new[beam_count];
+    foreach (taken_cycle[beam])
+      taken_cycle[beam] = -1;
+    records_kept = 1;
+    drive_limit = 0;
+    drive_enable = 1;
+    for (int run = 0; run < CONFIG_RUNS; run++)
+      config_reset_run(run);
+    drive_enable = 0;
+  endtask
+
   // Figures
   task automatic print_figures();
     longint span;
@@ -1380,6 +1709,7 @@ module toccoa_btu_tb;
   // Main sequence
   initial begin
     int value;
+    bit loaded;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", value))
@@ -1395,10 +1725,14 @@ module toccoa_btu_tb;
       cache_latency_min = value;
     if ($value$plusargs("latency_max=%d", value))
       cache_latency_max = value;
-    if (case_choice == "geometry" ? !make_geometry_case(case_choice, seed, GEOMETRY_BEAMS + SPARSE_BEAMS + ROOM_SPARSE_BEAMS
-                                                        + ROOM_DENSE_BEAMS, GEOMETRY_BEAMS,
-                                                        GEOMETRY_BEAMS + SPARSE_BEAMS + ROOM_SPARSE_BEAMS)
-                                  : !load_case(case_choice))
+    if (case_choice == "geometry")
+      loaded = make_geometry_case(case_choice, seed, GEOMETRY_BEAMS + SPARSE_BEAMS + ROOM_SPARSE_BEAMS + ROOM_DENSE_BEAMS,
+                                  GEOMETRY_BEAMS, GEOMETRY_BEAMS + SPARSE_BEAMS + ROOM_SPARSE_BEAMS);
+    else if (case_choice == "config_reset")
+      loaded = make_config_case(case_choice, CONFIG_RUNS * CONFIG_RUN_BEAMS);
+    else
+      loaded = load_case(case_choice);
+    if (!loaded)
       finish_run();
     if (beam_first >= beam_count)
       beam_first = 0;
@@ -1436,6 +1770,11 @@ module toccoa_btu_tb;
       apb_register_tests();
     if (config_word(quad_limit, ray_limit) != CONFIG_DEFAULT || test_name == "apb")
       write_config(quad_limit, ray_limit);
+
+    if (test_name == "config_reset") begin
+      config_reset_runs();
+      finish_run();
+    end
 
     window_target = 0;
     foreach (beam_order[position])
