@@ -1377,7 +1377,7 @@ module toccoa_btu_tb;
   // Configuration across a core reset. Each run settles CONFIG at 16/23, writes other limits around
   // a core reset and sends seven beams from the cycle in which the ports open. A beam may use the
   // defaults until CONFIG's value arrives, and never a value that CONFIG held before the reset.
-  localparam int CONFIG_RUNS = 4;
+  localparam int CONFIG_FIXED_RUNS = 4;
   localparam int CONFIG_RUN_BEAMS = 8;
   localparam int CONFIG_LATE_BEAMS = CONFIG_RUN_BEAMS - 1;
   localparam int CONFIG_PAIRS = 4;
@@ -1389,6 +1389,15 @@ module toccoa_btu_tb;
   localparam int CONFIG_STATUS_READS = 60;
   localparam logic [31:0] CONFIG_4_29 = 32'h0000_1D04;
   localparam logic [31:0] CONFIG_4_2 = 32'h0000_0204;
+
+  // The later runs place the APB logic's reset against the clk edge on which the core logic leaves
+  // reset, from 3.75 cycles before it to 2.25 after, in quarter cycles. Odd quarters keep the pclk and
+  // clk edges apart, so no run depends on the order of two edges in one time step.
+  localparam int CONFIG_APB_RUNS = 13;
+  localparam int CONFIG_APB_QUARTERS [CONFIG_APB_RUNS] = '{-15, -13, -11, -9, -7, -5, -3, -1, 1, 3, 5, 7, 9};
+  localparam int CONFIG_RUNS = CONFIG_FIXED_RUNS + CONFIG_APB_RUNS;
+  localparam int CONFIG_EDGE_SEARCH = 40;
+  localparam int CONFIG_MIN_RESET = 16;
 
   longint beat0_cycle = -1;
   realtime beat0_time = 0;
@@ -1531,6 +1540,44 @@ module toccoa_btu_tb;
     end
   endtask
 
+  // APB reset of four pclk cycles from just after a pclk edge
+  task automatic pulse_presetn();
+    #0.6ns presetn = 0;
+    repeat (4) @(posedge pclk);
+    #1.7ns presetn = 1;
+  endtask
+
+  task automatic write_after_apb_reset();
+    wait (presetn === 1'b1);
+    expect_write(ADDR_CONFIG, CONFIG_4_2, 0, 0, "CONFIG after the APB reset");
+  endtask
+
+  // Find the pclk edge after which presetn falls, and the length of the core reset, for one offset.
+  // The APB logic resets on the third pclk edge after presetn falls. The core logic leaves reset on
+  // the fifth clk edge after rst_n rises, and rst_n rises just after the clk edge reset_cycles edges
+  // after the one that preceded its fall.
+  task automatic time_apb_reset(input int run, input int quarters, input realtime fall_edge, output int reset_cycles,
+                                output real offset);
+    realtime period = clk_low + clk_high;
+    realtime previous = 0;
+    real span;
+    reset_cycles = 0;
+    offset = 0;
+    for (int edge_index = 0; edge_index < CONFIG_EDGE_SEARCH; edge_index++) begin
+      @(posedge pclk);
+      if (edge_index > 0) begin
+        span = ($realtime + 3 * ($realtime - previous) - fall_edge) / period;
+        reset_cycles = $rtoi(span - quarters / 4.0 + 0.5) - 5;
+        offset = span - real'(reset_cycles + 5);
+        if (reset_cycles >= CONFIG_MIN_RESET && offset - quarters / 4.0 <= 0.125 && quarters / 4.0 - offset <= 0.125)
+          return;
+      end
+      previous = $realtime;
+    end
+    bench_error($sformatf("run %0d: no pclk edge in %0d puts the APB reset %0.2f cycles from the core's", run,
+                          CONFIG_EDGE_SEARCH, quarters / 4.0));
+  endtask
+
   task automatic config_reset_run(input int run);
     int first = run * CONFIG_RUN_BEAMS;
     int late_first = first + 1;
@@ -1541,6 +1588,8 @@ module toccoa_btu_tb;
     int handoff_number;
     int pair;
     longint fall_cycle;
+    realtime fall_edge;
+    real offset;
     longint written_cycle;
     longint release_cycle;
     longint open_cycle = -1;
@@ -1594,18 +1643,29 @@ module toccoa_btu_tb;
         join
         written = CONFIG_4_2;
       end
-      // APB reset and a write inside the core reset
+      // APB reset inside the core reset, early with a write inside it or timed against its end
       default: begin
-        reset_cycles = pick(56, 60);
         expect_write(ADDR_CONFIG, CONFIG_4_29, 0, 1, "CONFIG before the resets");
         @(posedge clk);
+        fall_edge = $realtime;
         #0.29ns rst_n = 0;
         fall_cycle = cycle;
-        @(posedge pclk);
-        #0.6ns presetn = 0;
-        repeat (4) @(posedge pclk);
-        #1.7ns presetn = 1;
-        expect_write(ADDR_CONFIG, CONFIG_4_2, 0, 0, "CONFIG after the APB reset");
+        if (run < CONFIG_FIXED_RUNS) begin
+          reset_cycles = pick(56, 60);
+          @(posedge pclk);
+          pulse_presetn();
+          write_after_apb_reset();
+        end else begin
+          repeat (pick(0, 12)) @(posedge clk);
+          time_apb_reset(run, CONFIG_APB_QUARTERS[run - CONFIG_FIXED_RUNS], fall_edge, reset_cycles, offset);
+          bench_note($sformatf("run %0d: presetn falls %0d cycles into a core reset of %0d cycles, so the APB logic resets %0.2f cycles after the core logic leaves reset",
+                               run, cycle - fall_cycle, reset_cycles, offset));
+
+          // The release has to keep its time, so presetn rises beside it and 4/2 is written afterwards
+          fork
+            pulse_presetn();
+          join_none
+        end
         written = CONFIG_4_2;
       end
     endcase
@@ -1646,6 +1706,10 @@ module toccoa_btu_tb;
 
       // STATUS until the update has arrived, then CONFIG
       begin
+        if (run >= CONFIG_FIXED_RUNS) begin
+          write_after_apb_reset();
+          written_cycle = cycle;
+        end
         for (int attempt = 0; attempt < CONFIG_STATUS_READS && status_cycle < 0; attempt++) begin
           apb_read(ADDR_STATUS, data, error, waits);
           if (!error && data[1] == 1'b0) begin
@@ -1664,7 +1728,7 @@ module toccoa_btu_tb;
       end
     join
 
-    bench_note($sformatf("run %0d: %08h written last, %0d cycles into a core reset of %0d cycles, ports open %0d cycles after rst_n rose, STATUS read 0 about %0d cycles after that",
+    bench_note($sformatf("run %0d: %08h written last, %0d cycles after rst_n fell, which stayed low %0d cycles, ports open %0d cycles after rst_n rose, STATUS read 0 about %0d cycles after that",
                          run, written, written_cycle - fall_cycle, reset_low, open_cycle - release_cycle,
                          status_cycle - open_cycle));
     wait_beams_ended(late_first, late_first + CONFIG_LATE_BEAMS - 1, $sformatf("run %0d", run));
