@@ -39,3 +39,20 @@ foreach row [list $south $north] {
     create_blockage -region [list $x0 $y0 $x1 $y1] -soft
   }
 }
+
+# Channel mouths
+# The north row's channels bring the north edge's wires down into the spine. In
+# r27 placement packed the spine right below their mouths (95.7% of a 10 um bin
+# at the east one), and the router left most of its markers there. A soft
+# blockage keeps global placement out of a band below each mouth, so only
+# legalization and the repairs put cells there. A partial one is refused, since
+# the band holds taps.
+set mouth_margin 8.0
+set mouth_depth 20.0
+foreach {left right} [list [lindex $columns 0] [lindex $columns 1] [lindex $columns 1] [lindex $columns 2]] {
+  set x0 [expr {double($left + $slice_width) / $dbu - $mouth_margin}]
+  set x1 [expr {double($right) / $dbu + $mouth_margin}]
+  set y1 [expr {double($north) / $dbu}]
+  set y0 [expr {$y1 - $mouth_depth}]
+  create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+}
