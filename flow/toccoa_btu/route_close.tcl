@@ -30,7 +30,16 @@ utl::info FLW 942 "Detailed route left [route_markers $report] markers after $ca
 # unrouted, which stops the stage. The route then stays as the calls left it.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_calls.odb
 if {[route_markers $report] <= 500} {
+  # Sign-off's extraction reads the top's wires lighter than the flow's (r27:
+  # 627.5 against 673.0 pF), so short paths come out faster there, and on the same
+  # parasitics its timer found 150 pins over the slew limit at SS where the flow's
+  # found 116. The repair therefore works to 6 ps more hold uncertainty and a slew
+  # limit 15% under the library's, and the SDC's values come back after it.
+  set_clock_uncertainty -hold 14 [get_clocks {clk pclk}]
+  set_max_transition 272 [current_design]
   source $::env(ROUTE_REPAIR_TCL)
+  set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+  set_max_transition 320 [current_design]
 } else {
   utl::warn FLW 943 "No repair on extracted wires: [route_markers $report] markers."
 }
