@@ -167,6 +167,9 @@ toccoa_btu route, r23     5_2_route  stopped                                  ~2
 toccoa_btu route, r24     6_final    -34.2     -34.2     -7.5       0 (c)     0
 toccoa_btu route, r25     6_final    +12.0     0         -1.3       0 (c)     0
 toccoa_btu route, r26     6_final    +12.0     0         -1.3       0 (c)     0
+toccoa_btu route, r27     6_final    -64.7     -457.7    -8.8       0 (c)     140
+toccoa_btu route, r28     6_final    +40.7     0         -1.1       0 (c)     0
+toccoa_btu route, r29     6_final    +37.1     0         +1.5       0 (c)     0
 ========================  =========  ========  ========  =========  ========  =====  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -333,3 +336,9 @@ row gives sign-off's slack check (``top_route_r24.rst``). r25 is r24's database
 from the tree on with the clock nets of 40 um or more on M6 and M7 at global
 routing, and r26 that flow from the floorplan on at CI's thread counts; their
 rows give sign-off's slack check (``top_route_r26.rst``).
+r27 is r26's flow on the top netlist of the configuration mend (commit
+``3081cce``) from the floorplan on, on slice s12 rebuilt from commit
+``2ca31cf``; it left 140 markers below the north channels' mouths. r28 adds
+soft blockages there (commit ``b9f867e``), and r29 is r28's tree with margins
+in the routed repair (commit ``637770d``). Their rows give sign-off's slack
+check, r27's TNS its sum over the missing endpoints (``top_route_r27.rst``).
