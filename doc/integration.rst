@@ -121,20 +121,20 @@ section Clock budget). These figures are known:
      - Run
    * - insertion, ``clk`` pin to any flop or SRAM, SS
      - 650 ps
-     - 573.2 to 663.2 ps, misses by 13.2 ps
-     - r26, the flow's trunk, flat with both levels' extracted wires, no
+     - 547.1 to 665.1 ps, misses by 15.1 ps
+     - r29, the flow's trunk, flat with both levels' extracted wires, no
        derates (``make flat-timing-toccoa_btu``)
    * - skew across both levels, SS
      - 120 ps
-     - 90.0 ps
-     - r26
+     - 117.9 ps
+     - r29
    * - insertion and skew, FF
      -
-     - 388.6 to 461.2 ps, skew 72.6 ps
-     - r26
+     - 374.4 to 459.2 ps, skew 84.8 ps
+     - r29
    * - ``clk`` pin to the six slice pins, SS
      - 330 ps planned
-     - not measured on r26; 461.6 to 501.0 ps on ``top-r03``
+     - not measured on r29; 461.6 to 501.0 ps on ``top-r03``
      - ``top-r03`` (run record *Slice budgets against top-r03*)
    * - slice pin to the slice's flops, SS
      - 300 ps planned, skew 60 ps
@@ -142,9 +142,9 @@ section Clock budget). These figures are known:
      - slice s12, ``make clock-btu_slice``
 
 The flow builds its own trunk from the ``clk`` pin to each slice column and
-register group (``TOP_CLOCK_TRUNK=1``, the default). On r26, the routed top
+register group (``TOP_CLOCK_TRUNK=1``, the default). On r29, the routed top
 of the flow as it stands, the latest registers are the top's own (up to
-663.2 ps at SS), so the block misses the specification's 650 ps by 13.2 ps
+665.1 ps at SS), so the block misses the specification's 650 ps by 15.1 ps
 and meets its 120 ps of skew (``signoff/pending``, row
 ``top_clock_insertion``). Integration should count on the measured figures
 above rather than on the specification's until the insertion is met. The
@@ -493,11 +493,12 @@ estimate.
 What was not checked
 ====================
 
-- The top at the present outline (r26, on slice s12) routes with no router
-  marker, passes sign-off's routing check and setup, and misses hold by
-  1.3 ps on one endpoint; 30 pins are over the slew limit at SS
-  (``runs/top_route_r26.rst``). r24, the flow before the clock layers,
-  passed sign-off's clocks, lvs and ir checks (``runs/top_route_r24.rst``). The figures of these
+- The top at the present outline (r29, on slice s12) routes with no router
+  marker and passes sign-off's routing, slack, lvs and ir checks. 11 pins
+  are over the slew limit at SS, and one beam input register misses the
+  port skew at SS by 6.5 ps (``runs/top_route_r27.rst``,
+  ``runs/signoff/toccoa_btu_layout_r29.txt``). Its DRC has not run to its
+  end. The figures of these
   notes that name ``top-r03`` (previous outline, slice run 16) or no run are
   older or estimates, and ``top-r03`` does not sign off (setup -196.9 ps,
   hold -23.6 ps, 25 router markers, 406 DRC markers and 119 LVS shorts at

@@ -65,48 +65,51 @@ run it names.
    * - slice setup slack, func, SS
      - 0
      - from the release run
-     - +4.2 ps, slice s3 sign-off
+     - +36.0 ps, slice s12 sign-off
    * - slice hold slack, FF
      - 0
      - from the release run
-     - +6.5 ps, slice s3 sign-off
+     - +9.3 ps, slice s12 sign-off
    * - top setup slack, func, SS
      - 0
      - from the release run
-     - -196.9 ps, ``top-r03`` sign-off
+     - +37.1 ps, r29 sign-off
    * - top hold slack, FF
      - 0
      - from the release run
-     - -23.6 ps, ``top-r03`` sign-off
+     - +1.5 ps, r29 sign-off
+   * - top slew, SS
+     - 320 ps
+     - from the release run
+     - 11 pins over, worst 362.0 ps, r29 sign-off
    * - flat setup and hold across both levels
      - 0
      - from the release run
-     - -189.8 ps and -14.0 ps, ``top-r03`` with slice run 16
+     - +19.1 ps and +9.8 ps, r29 with slice s12
    * - clock insertion, ``clk`` pin to any flop or SRAM, SS
      - 650 ps
      - from the release run
-     - 813.0 ps, ``top-r03``
+     - 665.1 ps, r29
    * - skew across both levels, SS
      - 120 ps
      - from the release run
-     - 104.8 ps, ``top-r03``
+     - 117.9 ps, r29
    * - skew within a slice, SS
      - 60 ps
      - from the release run
-     - 105.8 ps, slice s3
+     - 60.1 ps, slice s12
    * - slice utilization
      - 62%
      - from the release run
-     - 63.6%, slice s3
+     - 62.8%, slice s12
    * - SLVT share of slice cells
      - 28%
      - from the release run
-     - 9.2%, slice s3
+     - 9.3%, slice s12
    * - static IR drop, top's grid
      - 2.0%
      - from the release run
-     - 5.47%, ``top-r03`` sign-off (0.76% and 1.00% estimated for the
-       present grid on that layout)
+     - 0.63% on VDD and VSS, r29 sign-off
    * - static IR drop, slice
      - 1.0%
      - from the release run
@@ -114,16 +117,16 @@ run it names.
    * - router markers, DRC, LVS of the merged top
      - none beyond a stock block's
      - from the release run
-     - 25 markers, 406 DRC markers, 119 LVS shorts, ``top-r03``
+     - no router marker, routing and LVS pass, DRC not run to its end, r29
    * - block outline
      - about 1.6:1, 380,000 um2
      - from the release run
-     - 775.872 x 484.92 um, 1.600:1, in the floorplan of this pass (p38),
-       not routed
+     - 775.872 x 484.92 um, 1.600:1, routed in r29
    * - slice budgets against their worst context
      - inside, at most 85 ps looser
      - from the release run
-     - every group misses setup against ``top-r03``, not yet rebudgeted
+     - 3,962 entries outside and 138 looser against r29, not yet
+       rebudgeted
    * - visits per 1,000 cycles in the workload
      - 1,950
      - from the release run
@@ -149,37 +152,25 @@ that wrote this note these were open:
 
    * - Item
      - Reason
-   * - top routing, setup, hold, slew, LVS and DRC
-     - no top has been routed on this pass's outline and flow. The last
-       routed top, ``top-r03``, misses them, and the cause of its LVS shorts
-       and DRC markers is fixed in the slice abstract but not yet checked on
-       a routed top.
-   * - top global and detailed routing
-     - the repair after global routing overflowed, and the first detailed
-       route without it (r07) left 1.2 million markers with the long-net hook
-       on, which is now off
-   * - clock insertion at the top
-     - the flow's tree reached 813.0 ps in ``top-r03``. The trunk that met
-       650 ps (606.6 ps in ``top-r04``) has not routed on a whole top.
-   * - static IR drop at the top
-     - the present grid is estimated at 0.76% and 1.00% on ``top-r03``'s
-       layout and has not been signed off on a routed top
-   * - slice rebudget and flat timing
-     - the slice budgets fail against ``top-r03``, and the set is
-       rebudgeted once the top routes with its column registers
+   * - top slew
+     - 11 pins over 320 ps at SS on r29, each the far end of a net that runs
+       about 210 um on M7 over a north slice, where no cell can stand
+   * - top DRC
+     - never run to its end on the present outline (about six hours)
+   * - clock insertion and port skew at the top
+     - 665.1 ps at SS on r29, 15.1 ps over, and one beam input register
+       clocked 48.8 ps after the port registers' mean against 42.35 ps
+   * - slice rebudget
+     - the slice budgets fail against r29, and the set is rebudgeted once
+       the top's ports and tree are set
    * - slice utilization and skew
-     - slice s3 fills 63.6% of its core and has 105.8 ps of skew, and why the
-       deeper pins cost that was not found
-   * - slice scan-enable slew
-     - 9 clock gates' ``SE`` pins at 334.9 ps against 320 ps at SS in slice
-       s3
+     - slice s12 fills 62.8% of its core and has 60.1 ps of skew
    * - surviving mutants
      - five mutants survive sign-off's mutant check. The two in the slice are
        proved to change no output, and the three at the top are open (run
        record *Surviving mutants, reset order and refused splits*).
-   * - CI time and the top in CI
-     - CI takes the top through global routing only, and a run through
-       detailed routing took 163 minutes against the aim of 30
+   * - CI time
+     - the last CI run took 88 minutes against the aim of 30
 
 Rows that the release run closes leave ``signoff/pending`` with it, and the
 rest stay here with the release run's figures.
