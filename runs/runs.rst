@@ -170,6 +170,7 @@ toccoa_btu route, r26     6_final    +12.0     0         -1.3       0 (c)     0
 toccoa_btu route, r27     6_final    -64.7     -457.7    -8.8       0 (c)     140
 toccoa_btu route, r28     6_final    +40.7     0         -1.1       0 (c)     0
 toccoa_btu route, r29     6_final    +37.1     0         +1.5       0 (c)     0
+toccoa_btu route, r30     6_final    +10.7     0         +8.3       0 (c)     0
 ========================  =========  ========  ========  =========  ========  =====  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -340,5 +341,7 @@ r27 is r26's flow on the top netlist of the configuration mend (commit
 ``3081cce``) from the floorplan on, on slice s12 rebuilt from commit
 ``2ca31cf``; it left 140 markers below the north channels' mouths. r28 adds
 soft blockages there (commit ``b9f867e``), and r29 is r28's tree with margins
-in the routed repair (commit ``637770d``). Their rows give sign-off's slack
-check, r27's TNS its sum over the missing endpoints (``top_route_r27.rst``).
+in the routed repair (commit ``637770d``). r30 is r29's tree with a wide rule
+on the nets across the slices, kept out of the flow. Their rows give
+sign-off's slack check, r27's TNS its sum over the missing endpoints
+(``top_route_r27.rst``).

@@ -1,4 +1,4 @@
-Top routes r27 to r29: the configuration mend and the channel mouths
+Top routes r27 to r30: the configuration mend and the channel mouths
 =====================================================================
 
 The configuration mend in ``btu_apb_regs`` (commit ``3081cce``) changes only
@@ -113,9 +113,29 @@ pins left at SS are each the far end of a 2-pin net that a BUFx4 to BUFx12f
 where no cell can stand. The worst, ``_057824_/A``, reads 362.0 ps in
 sign-off. The flow's extraction of its net is within 4% of sign-off's
 (2,997 against 3,006 ohm, 54.7 against 57.0 fF), and the flow's timer puts it
-under the 272 ps that the repair aims at. These stay open. A mend has to take
-the wire off the slice (a repeater in the channel) or make it faster (a wider
-rule on M7), and neither was tried.
+under the 272 ps that the repair aims at. These stay open.
+
+r30: wider wires across the slices
+----------------------------------
+
+r30 is r29's tree with one more change in the route stage: every signal net
+whose pins lie a slice's height apart (1,076 nets) gets a rule of twice the
+width on M6 and M7 before global routing. Global routing dropped the rule
+on 605 of them near crowded gcells (GRT-0273), the first detailed route
+closed with no marker, and the routed repair ended with 68 pins over its
+272 ps aim and 39 over the library's limit. Sign-off's slack check passed
+(+10.7 ps setup, +8.3 ps hold), but 39 pins were over the slew limit at SS,
+worst ``_059505_/A`` at 534.3 ps (``runs/signoff/toccoa_btu_r30.txt``).
+Each of the 39 nets carries the wide rule, and both extractions read it
+with about twice the resistance of r29's nets (``_059505_``'s net: 6,569
+ohm and 63.2 fF in sign-off's file), so the wider rule made these wires
+slower, not faster. The change stays out of the flow.
+
+The 11 slew pins of r29 therefore stay open after three attempts that each
+had a cause behind them: port buffers at the slices' pins (r24), margins in
+the routed repair (r29) and wider wires across the slices (r30). A mend has
+to take the wire off the slice, with a repeater in the channels, or have the
+flow time long wires as sign-off does.
 
 Not checked on r27 and r28: routing, clocks, LVS, IR drop, DRC, flat timing
 and equivalence, except r28's equivalence, which eqcheck proved. r29's other
