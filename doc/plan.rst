@@ -42,7 +42,7 @@ live in the package ``btu_pkg``.
    * - top
      - ``toccoa_btu``
      - 1
-     - 47,938 with the slices counted as one cell each (planned 35,000)
+     - 47,931 with the slices counted as one cell each (planned 35,000)
    * - slice
      - ``btu_slice``
      - ``u_slice0`` to ``u_slice5``
@@ -845,7 +845,7 @@ The 64 slots' current entries and split decisions, with the output queues
 no lane count changes them. Six lanes would also exceed the 100,000 cells that
 the slice's sign-off is planned for.
 
-The top synthesizes to 47,938 cells with the six slices counted as one cell
+The top synthesizes to 47,931 cells with the six slices counted as one cell
 each, 24,236 registers and 127 clock gates (``make synth-toccoa_btu``, planned
 35,000 cells). At freeze it was 45,728 cells with 23,049 registers and 119
 clock gates. The collector's column registers took the place of its port
