@@ -5,8 +5,8 @@ import re
 import sys
 from collections import defaultdict
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);[ \t]*\n?", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+from netlist_cells import instances
+
 PORT = re.compile(r"^\s*(?:input|output|inout)\s*(?:\[[^\]]*\])?\s*([^;]+);", re.M)
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
 COPY_NAME = re.compile(r"^(.+)_(\d+|strip)$")
@@ -18,17 +18,13 @@ GATE_PINS = {"ENA", "SE", "CLK", "GCLK"}
 
 def read_netlist(path):
     text = open(path).read()
-    head_end = text.index(");", text.index("module ")) + 2
     ports = set()
     for names in PORT.findall(text):
         ports.update(name.strip() for name in names.split(","))
     cells = {}
     spans = {}
-    for match in INSTANCE.finditer(text, head_end):
-        master, name, pins = match.groups()
-        if master in ("input", "output", "inout", "wire", "assign", "module"):
-            continue
-        cells[name.lstrip("\\")] = (master, {pin: net.strip() for pin, net in PIN.findall(pins)})
+    for match, master, name, _, connections in instances(text):
+        cells[name.lstrip("\\")] = (master, connections)
         spans[name.lstrip("\\")] = match.span()
     return text, ports, cells, spans
 
@@ -64,7 +60,7 @@ def common_sources(first, second, drivers):
 
 def check_copy(copy, original, cells, drivers, ports):
     """Reason that the copy may not be folded, or None."""
-    copy_master, copy_pins = cells[copy]
+    copy_pins = cells[copy][1]
     original_master, original_pins = cells[original]
     if not original_master.startswith("ICG"):
         return f"its original {original} is a {original_master}, not a clock gate"

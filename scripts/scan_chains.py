@@ -9,23 +9,17 @@ import re
 import sys
 from collections import defaultdict
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+from netlist_cells import instances
+
 BUS_PIN = re.compile(r"\.(scan_in|scan_out)\s*\(\s*\{(.*?)\}\s*\)", re.S)
 BUS_NET = re.compile(r"\\\S+\s|[^,\s]+")
 
 
 def read_netlist(path, partition=None):
     text = open(path).read()
-    body = text[text.index(");", text.index("module ")) + 2:]
     loads = defaultdict(list)
     cells = {}
-    for match in INSTANCE.finditer(body):
-        master, name, pins = match.groups()
-        if master in ("input", "output", "wire", "assign"):
-            continue
-        connections = {pin: net.strip() for pin, net in PIN.findall(pins)}
-
+    for _, master, name, pins, connections in instances(text):
         # A partition's scan buses are listed most significant bit first.
         if master == partition:
             for port, nets in BUS_PIN.findall(pins):
