@@ -163,7 +163,7 @@ toccoa_btu grt, r17       5_1_grt    -83.8     -717      -151.7     0 (c)
 toccoa_btu grt, r19       5_1_grt    -11.1     -11       +0.0       0 (c)
 toccoa_btu route, r20     6_final    -265.6    -17,268   -1.2       0 (c)     0
 toccoa_btu route, r21     6_final    +4.1      0         +5.3       0 (c)     0
-toccoa_btu route, r23     5_2_route  stopped                                  ~2,000
+toccoa_btu route, r23     5_2_route  stopped                                  2,000
 toccoa_btu route, r24     6_final    -34.2     -34.2     -7.5       0 (c)     0
 toccoa_btu route, r25     6_final    +12.0     0         -1.3       0 (c)     0
 toccoa_btu route, r26     6_final    +12.0     0         -1.3       0 (c)     0
@@ -332,7 +332,7 @@ equivalence check, from a fault in the scan reorder that r22 mends
 s12 is the slice with each port's buffer set at its pin (commit ``a2ce16b``);
 its slacks are the flow's final report. r23 is the flow of commit ``a3a1ac3``
 from the tree on r21's placement, stopped in its first detailed route after 84
-minutes. r24 is the flow of commit ``a2ce16b`` on s12 from synthesis on; its
+minutes with about 2,000 markers. r24 is the flow of commit ``a2ce16b`` on s12 from synthesis on; its
 row gives sign-off's slack check (``top_route_r24.rst``). r25 is r24's database
 from the tree on with the clock nets of 40 um or more on M6 and M7 at global
 routing, and r26 that flow from the floorplan on at CI's thread counts; their
