@@ -466,6 +466,28 @@ package btu_tb_case_pkg;
     return (quadrant & 2) ? {half, 32'h0} : {32'h0, half};
   endfunction
 
+  // Leaf and hand-off records as the block sends them
+  function automatic logic [159:0] leaf_record(logic [41:0] node, logic [2:0] tris, logic [63:0] mask, longint near,
+                                               int beam, logic [5:0] subtile);
+    logic [159:0] leaf = '0;
+    leaf[41:0] = node;
+    leaf[44:42] = tris;
+    leaf[LEAF_MASK +: 64] = mask;
+    leaf[LEAF_NEAR +: 16] = 16'(near);
+    leaf[LEAF_BEAM +: 16] = 16'(beam);
+    leaf[LEAF_SUBTILE +: 6] = subtile;
+    return leaf;
+  endfunction
+
+  function automatic logic [127:0] handoff_record(logic [41:0] node, int ray, longint near, int beam);
+    logic [127:0] handoff = '0;
+    handoff[41:0] = node;
+    handoff[HANDOFF_RAY +: 6] = 6'(ray);
+    handoff[HANDOFF_NEAR +: 16] = 16'(near);
+    handoff[HANDOFF_BEAM +: 16] = 16'(beam);
+    return handoff;
+  endfunction
+
   // Box and meta of child c in a node image, from the drawn geometry
   function automatic void put_child(ref logic [511:0] node, input int c, input logic [2:0] tris);
     for (int i = 0; i < 3; i++) begin
@@ -572,25 +594,12 @@ package btu_tb_case_pkg;
         for (int rank = 0; rank < survivors; rank++) begin
           int child = order[rank];
           if (geo_leaf[child]) begin
-            logic [159:0] leaf = '0;
-            leaf[41:0] = base + 42'(child);
-            leaf[44:42] = tris[child];
-            leaf[LEAF_MASK +: 64] = visit_mask;
-            leaf[LEAF_NEAR +: 16] = 16'(near[rank]);
-            leaf[LEAF_BEAM +: 16] = 16'(beam);
-            leaf[LEAF_SUBTILE +: 6] = level ? 6'(16 + quadrant) : 6'd0;
-            leaves[leaf_sum++] = leaf;
+            leaves[leaf_sum++] = leaf_record(base + 42'(child), tris[child], visit_mask, near[rank], beam,
+                                             level ? 6'(16 + quadrant) : 6'd0);
           end else begin
-            for (int ray = 0; ray < 64; ray++) begin
-              logic [127:0] handoff = '0;
-              if (!visit_mask[ray])
-                continue;
-              handoff[41:0] = base + 42'(child);
-              handoff[HANDOFF_RAY +: 6] = 6'(ray);
-              handoff[HANDOFF_NEAR +: 16] = 16'(near[rank]);
-              handoff[HANDOFF_BEAM +: 16] = 16'(beam);
-              handoffs[handoff_sum++] = handoff;
-            end
+            for (int ray = 0; ray < 64; ray++)
+              if (visit_mask[ray])
+                handoffs[handoff_sum++] = handoff_record(base + 42'(child), ray, near[rank], beam);
           end
         end
         visit_sum++;
@@ -714,34 +723,20 @@ package btu_tb_case_pkg;
     // Leaf records of the root visit
     for (int rank = 0; rank < survivors; rank++) begin
       int child = order[rank];
-      logic [159:0] leaf = '0;
-      if (!geo_leaf[child]) begin
+      if (geo_leaf[child])
+        outcome_leaves.push_back(leaf_record(base + 42'(child), 3'(child + 1), mask, near[rank], beam, subtile));
+      else
         internal.push_back(rank);
-        continue;
-      end
-      leaf[41:0] = base + 42'(child);
-      leaf[44:42] = 3'(child + 1);
-      leaf[LEAF_MASK +: 64] = mask;
-      leaf[LEAF_NEAR +: 16] = 16'(near[rank]);
-      leaf[LEAF_BEAM +: 16] = 16'(beam);
-      leaf[LEAF_SUBTILE +: 6] = subtile;
-      outcome_leaves.push_back(leaf);
     end
 
     // Internal survivors are handed off ray by ray, or visited, and each of those visits finds nothing
     outcome_visits = 1;
     if (popcount64(mask) <= ray) begin
       foreach (internal[item])
-        for (int ray_index = 0; ray_index < 64; ray_index++) begin
-          logic [127:0] handoff = '0;
-          if (!mask[ray_index])
-            continue;
-          handoff[41:0] = base + 42'(order[internal[item]]);
-          handoff[HANDOFF_RAY +: 6] = 6'(ray_index);
-          handoff[HANDOFF_NEAR +: 16] = 16'(near[internal[item]]);
-          handoff[HANDOFF_BEAM +: 16] = 16'(beam);
-          outcome_handoffs.push_back(handoff);
-        end
+        for (int ray_index = 0; ray_index < 64; ray_index++)
+          if (mask[ray_index])
+            outcome_handoffs.push_back(handoff_record(base + 42'(order[internal[item]]), ray_index,
+                                                      near[internal[item]], beam));
     end else begin
       outcome_visits += internal.size();
     end

@@ -1124,6 +1124,13 @@ module toccoa_btu_tb;
     wait_status(32'h1, 32'h0, 20, "core out of reset");
   endtask
 
+  // APB reset from just after a pclk edge
+  task automatic pulse_presetn(input int cycles);
+    #0.6ns presetn = 0;
+    repeat (cycles) @(posedge pclk);
+    #1.7ns presetn = 1;
+  endtask
+
   // APB reset in mid-traffic
   task automatic apb_reset_sequence();
     logic [31:0] data;
@@ -1139,9 +1146,7 @@ module toccoa_btu_tb;
       apb_psel = 0;
       apb_penable = 0;
     end
-    #0.6ns presetn = 0;
-    repeat (10) @(posedge pclk);
-    #1.7ns presetn = 1;
+    pulse_presetn(10);
     apb_begin(0, ADDR_ID, '0);
     apb_end(data, error, waits, 20);
     if (error || data !== ID_VALUE)
@@ -1540,12 +1545,6 @@ module toccoa_btu_tb;
     end
   endtask
 
-  // APB reset of four pclk cycles from just after a pclk edge
-  task automatic pulse_presetn();
-    #0.6ns presetn = 0;
-    repeat (4) @(posedge pclk);
-    #1.7ns presetn = 1;
-  endtask
 
   task automatic write_after_apb_reset();
     wait (presetn === 1'b1);
@@ -1597,7 +1596,6 @@ module toccoa_btu_tb;
     realtime status_time = 0;
     logic [31:0] written;
     logic [31:0] config_value = '0;
-    logic [31:0] data;
     bit error;
     int waits;
 
@@ -1653,7 +1651,7 @@ module toccoa_btu_tb;
         if (run < CONFIG_FIXED_RUNS) begin
           reset_cycles = pick(56, 60);
           @(posedge pclk);
-          pulse_presetn();
+          pulse_presetn(4);
           write_after_apb_reset();
         end else begin
           repeat (pick(0, 12)) @(posedge clk);
@@ -1663,7 +1661,7 @@ module toccoa_btu_tb;
 
           // The release has to keep its time, so presetn rises beside it and 4/2 is written afterwards
           fork
-            pulse_presetn();
+            pulse_presetn(4);
           join_none
         end
         written = CONFIG_4_2;
@@ -1710,17 +1708,9 @@ module toccoa_btu_tb;
           write_after_apb_reset();
           written_cycle = cycle;
         end
-        for (int attempt = 0; attempt < CONFIG_STATUS_READS && status_cycle < 0; attempt++) begin
-          apb_read(ADDR_STATUS, data, error, waits);
-          if (!error && data[1] == 1'b0) begin
-            status_time = apb_done_time;
-            status_cycle = cycle;
-          end
-        end
-        if (status_cycle < 0) begin
-          bench_error($sformatf("run %0d: STATUS bit 1 still 1 after %0d reads", run, CONFIG_STATUS_READS));
-          status_time = $realtime + 1us;
-        end
+        wait_status(32'h2, 32'h0, CONFIG_STATUS_READS, $sformatf("run %0d, update after the reset", run));
+        status_time = apb_done_time;
+        status_cycle = cycle;
         apb_read(ADDR_CONFIG, config_value, error, waits);
         if (error || config_value !== written)
           bench_error($sformatf("run %0d: CONFIG reads %08h (pslverr %0d) after the reset, %08h written last", run,
