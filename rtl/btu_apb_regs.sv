@@ -213,10 +213,13 @@ module btu_apb_regs (
   );
 
   // Configuration handshake
-  // A handshake starts only once the core is seen out of reset, so the value
-  // that it carries is sampled from CONFIG after the reset has ended.
+  // A handshake starts only once the core is seen out of reset and its
+  // acknowledge is seen low. The core lowers the acknowledge one clk edge after
+  // it leaves reset, so with a slow clk an older acknowledge would otherwise end
+  // a new handshake before the core has taken its value.
   assign config_write = access && is_config && pwrite_q;
-  assign config_start = config_state_q == IDLE && !core_in_reset && (config_pending_q || config_wanted_sync);
+  assign config_start = config_state_q == IDLE && !core_in_reset && !config_ack_sync &&
+                        (config_pending_q || config_wanted_sync);
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin

@@ -34,19 +34,23 @@ module toccoa_btu_tb;
   // Clocks and resets
   logic clk = 0;
   logic pclk = 0;
+  localparam int PCLK_PERIOD_PS = 5000;
   logic rst_n = 0;
   logic presetn = 0;
   real period_ns = 0.847;
   realtime clk_high;
   realtime clk_low;
 
-  initial begin
-    int period_ps;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.847;
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+  function automatic void set_clk_period(int period_ps);
+    period_ns = period_ps / 1000.0;
     clk_high = (period_ps / 2) * 1ps;
     clk_low = (period_ps - period_ps / 2) * 1ps;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.847;
+    set_clk_period($rtoi(period_ns * 1000.0 + 0.5));
     forever begin
       #(clk_low) clk = 1;
       #(clk_high) clk = 0;
@@ -55,7 +59,7 @@ module toccoa_btu_tb;
 
   initial begin
     #1.313ns;
-    forever #2.5ns pclk = ~pclk;
+    forever #((PCLK_PERIOD_PS / 2) * 1ps) pclk = ~pclk;
   end
 
   // Ports
@@ -917,7 +921,7 @@ module toccoa_btu_tb;
         case_choice = "split";
         stray_percent = 10;
       end
-      "config_reset": begin
+      "config_reset", "config_slow_clk": begin
         case_choice = "config_reset";
       end
       "slice_rate": begin
@@ -1436,7 +1440,7 @@ module toccoa_btu_tb;
     return 0;
   endfunction
 
-  task automatic wait_beams_ended(input int first, input int last, input string what);
+  task automatic wait_beams_ended(input int first, input int last, input string what, input int quiet = CONFIG_QUIET_CYCLES);
     bit ended = 0;
     for (int waited = 0; !ended && waited < CONFIG_DRAIN_CYCLES; waited++) begin
       @(posedge clk);
@@ -1447,14 +1451,16 @@ module toccoa_btu_tb;
     if (!ended)
       bench_error($sformatf("%s: beams %0d to %0d did not all send their last leaf record in %0d cycles", what, first, last,
                             CONFIG_DRAIN_CYCLES));
-    repeat (CONFIG_QUIET_CYCLES) @(posedge clk);
+    repeat (quiet) @(posedge clk);
   endtask
 
-  // Limit pair whose records the beam sent, or -1
-  function automatic int outcome_pair(int beam, output int subtile, output int handoff_number);
-    logic [159:0] beam_leaves [$];
-    logic [127:0] beam_handoffs [$];
-    bit same;
+  // Records that the bench kept for one beam, hand-offs sorted
+  logic [159:0] beam_leaves [$];
+  logic [127:0] beam_handoffs [$];
+
+  function automatic void collect_beam(int beam, output int subtile, output int handoff_number);
+    beam_leaves.delete();
+    beam_handoffs.delete();
     subtile = -1;
     foreach (kept_leaves[index])
       if (int'(kept_leaves[index][btu_tb_case_pkg::LEAF_BEAM +: 16]) == beam) begin
@@ -1467,18 +1473,27 @@ module toccoa_btu_tb;
         beam_handoffs.push_back(kept_handoffs[index]);
     handoff_number = beam_handoffs.size();
     beam_handoffs.sort();
+  endfunction
 
-    for (int pair = 0; pair < CONFIG_PAIRS; pair++) begin
-      predict_outcome(beam, CONFIG_QUAD[pair], CONFIG_RAY[pair]);
-      outcome_handoffs.sort();
-      same = beam_leaves.size() == outcome_leaves.size() && beam_handoffs.size() == outcome_handoffs.size();
-      for (int index = 0; same && index < beam_leaves.size(); index++)
-        same = beam_leaves[index] === outcome_leaves[index];
-      for (int index = 0; same && index < beam_handoffs.size(); index++)
-        same = beam_handoffs[index] === outcome_handoffs[index];
-      if (same)
+  // Whether the collected records are those that the beam gives under one pair of limits
+  function automatic bit collected_as(int beam, int quad, int ray);
+    bit same;
+    predict_outcome(beam, quad, ray);
+    outcome_handoffs.sort();
+    same = beam_leaves.size() == outcome_leaves.size() && beam_handoffs.size() == outcome_handoffs.size();
+    for (int index = 0; same && index < beam_leaves.size(); index++)
+      same = beam_leaves[index] === outcome_leaves[index];
+    for (int index = 0; same && index < beam_handoffs.size(); index++)
+      same = beam_handoffs[index] === outcome_handoffs[index];
+    return same;
+  endfunction
+
+  // Limit pair whose records the beam sent, or -1
+  function automatic int outcome_pair(int beam, output int subtile, output int handoff_number);
+    collect_beam(beam, subtile, handoff_number);
+    for (int pair = 0; pair < CONFIG_PAIRS; pair++)
+      if (collected_as(beam, CONFIG_QUAD[pair], CONFIG_RAY[pair]))
         return pair;
-    end
     return -1;
   endfunction
 
@@ -1725,7 +1740,8 @@ module toccoa_btu_tb;
     judge_config_run(run, late_first, config_value, status_time, open_cycle);
   endtask
 
-  task automatic config_reset_runs();
+  // The configuration case's beams go out one at a time, and the bench sorts their records itself
+  task automatic start_config_beams();
     taken_cycle = new[beam_count];
     taken_time = new[beam_count];
     foreach (taken_cycle[beam])
@@ -1733,9 +1749,106 @@ module toccoa_btu_tb;
     records_kept = 1;
     drive_limit = 0;
     drive_enable = 1;
+  endtask
+
+  task automatic config_reset_runs();
     for (int run = 0; run < CONFIG_RUNS; run++)
       config_reset_run(run);
-    drive_enable = 0;
+  endtask
+
+  // Configuration after a core reset with clk slower than pclk. The core holds its
+  // acknowledge high through the reset and lowers it one clk edge after it leaves, so the APB
+  // side can see the core out of reset while that acknowledge is still crossing. Each round
+  // resets the core at a new clk period, writes the other of two limit pairs just after
+  // rst_n rises, and sends one beam once STATUS reads 0. The beam must use the pair written.
+  localparam int SLOW_ROUNDS = 40;
+  localparam int SLOW_QUAD [2] = '{16, 20};
+  localparam int SLOW_RAY [2] = '{23, 3};
+  localparam int SLOW_STATUS_READS = 40;
+  localparam int SLOW_QUIET_CYCLES = 40;
+
+  int slow_lost_writes = 0;
+
+  function automatic string slow_pair_text(int pair);
+    return $sformatf("%0d/%0d", SLOW_QUAD[pair], SLOW_RAY[pair]);
+  endfunction
+
+  // The round's beam against the pair that CONFIG reads back
+  task automatic judge_slow_beam(input int round, input int beam, input int pair, input string setting);
+    int subtile;
+    int handoff_number;
+    wait_beams_ended(beam, beam, $sformatf("round %0d", round), SLOW_QUIET_CYCLES);
+    collect_beam(beam, subtile, handoff_number);
+    bench_note($sformatf("round %0d: %s, beam %0d sent sub-tile %02h and %0d hand-offs", round, setting, beam, subtile,
+                         handoff_number));
+    if (collected_as(beam, SLOW_QUAD[pair], SLOW_RAY[pair]))
+      return;
+    if (collected_as(beam, SLOW_QUAD[1 - pair], SLOW_RAY[1 - pair])) begin
+      slow_lost_writes++;
+      bench_error($sformatf("round %0d: %s, beam %0d sent after STATUS read 0 used limits %s, not CONFIG's value %s",
+                            round, setting, beam, slow_pair_text(1 - pair), slow_pair_text(pair)));
+    end else begin
+      bench_error($sformatf("round %0d: %s, the records of beam %0d match neither %s nor %s", round, setting, beam,
+                            slow_pair_text(pair), slow_pair_text(1 - pair)));
+    end
+  endtask
+
+  task automatic config_slow_clk_round(input int round, input int first);
+    int beam = first + round;
+    int pair = round % 2;
+    int period_ps = pick(0, 1) == 1 ? pick(7000, 9000) : pick(11000, 14000);
+    int reset_cycles = pick(16, 30);
+    int delay;
+    logic [31:0] written = config_word(SLOW_QUAD[pair], SLOW_RAY[pair]);
+    logic [31:0] config_value;
+    bit error;
+    int waits;
+    string setting;
+
+    // Core reset at a new clk period
+    @(posedge clk);
+    #0.29ns rst_n = 0;
+    set_clk_period(period_ps);
+    repeat (reset_cycles) @(posedge clk);
+    #0.27ns rst_n = 1;
+
+    // CONFIG write within 16 pclk cycles of the release. The core logic leaves reset on the 4th clk
+    // edge after rst_n rises and the APB side sees that up to 4 pclk cycles later, so the write is
+    // placed from that edge on, where it can meet the handshake that follows the reset.
+    delay = pick(4 * period_ps / PCLK_PERIOD_PS, 16);
+    repeat (delay) @(posedge pclk);
+    setting = $sformatf("clk %0.3f ns, rst_n low %0d cycles, %s written %0d pclk cycles after rst_n rose", period_ns,
+                        reset_cycles, slow_pair_text(pair), delay);
+    expect_write(ADDR_CONFIG, written, 0, 1, "CONFIG after the core reset");
+    wait_status(32'h2, 32'h0, SLOW_STATUS_READS, $sformatf("round %0d, update after the write", round));
+    apb_read(ADDR_CONFIG, config_value, error, waits);
+    if (error || config_value !== written)
+      bench_error($sformatf("round %0d: CONFIG reads %08h (pslverr %0d), %08h written", round, config_value, error, written));
+
+    drive_limit = beam + 1;
+    judge_slow_beam(round, beam, pair, setting);
+  endtask
+
+  // Beams from first on, after those of the reset runs
+  task automatic config_slow_clk_rounds(input int first);
+    if (first + SLOW_ROUNDS >= beam_count) begin
+      bench_error($sformatf("the configuration case has %0d beams, %0d rounds from beam %0d need more", beam_count,
+                            SLOW_ROUNDS, first));
+      return;
+    end
+    drive_enable = 1;
+
+    // The two pairs must give different records
+    write_config(SLOW_QUAD[0], SLOW_RAY[0]);
+    drive_limit = first + 1;
+    judge_slow_beam(0, first, 0, $sformatf("clk %0.3f ns before the first reset", period_ns));
+    if (collected_as(first, SLOW_QUAD[1], SLOW_RAY[1]))
+      bench_error($sformatf("limits %s and %s give beam %0d the same records", slow_pair_text(0), slow_pair_text(1),
+                            first));
+
+    for (int round = 1; round <= SLOW_ROUNDS; round++)
+      config_slow_clk_round(round, first);
+    bench_note($sformatf("%0d of %0d CONFIG writes after a core reset lost", slow_lost_writes, SLOW_ROUNDS));
   endtask
 
   // Figures
@@ -1783,7 +1896,7 @@ module toccoa_btu_tb;
       loaded = make_geometry_case(case_choice, seed, GEOMETRY_BEAMS + SPARSE_BEAMS + ROOM_SPARSE_BEAMS + ROOM_DENSE_BEAMS,
                                   GEOMETRY_BEAMS, GEOMETRY_BEAMS + SPARSE_BEAMS + ROOM_SPARSE_BEAMS);
     else if (case_choice == "config_reset")
-      loaded = make_config_case(case_choice, CONFIG_RUNS * CONFIG_RUN_BEAMS);
+      loaded = make_config_case(case_choice, CONFIG_RUNS * CONFIG_RUN_BEAMS + SLOW_ROUNDS + 1);
     else
       loaded = load_case(case_choice);
     if (!loaded)
@@ -1825,8 +1938,16 @@ module toccoa_btu_tb;
     if (config_word(quad_limit, ray_limit) != CONFIG_DEFAULT || test_name == "apb")
       write_config(quad_limit, ray_limit);
 
-    if (test_name == "config_reset") begin
-      config_reset_runs();
+    // config_slow_clk runs the slow-clock rounds alone
+    if (test_name == "config_reset" || test_name == "config_slow_clk") begin
+      start_config_beams();
+      if (test_name == "config_reset") begin
+        config_reset_runs();
+        config_slow_clk_rounds(CONFIG_RUNS * CONFIG_RUN_BEAMS);
+      end else begin
+        config_slow_clk_rounds(0);
+      end
+      drive_enable = 0;
       finish_run();
     end
 
