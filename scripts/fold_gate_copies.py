@@ -9,7 +9,7 @@ from netlist_cells import instances
 
 PORT = re.compile(r"^\s*(?:input|output|inout)\s*(?:\[[^\]]*\])?\s*([^;]+);", re.M)
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
-COPY_NAME = re.compile(r"^(.+)_(\d+|strip)$")
+COPY_NAME = re.compile(r"^(.+)_(\d+[we]?|strip)$")
 
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINV")

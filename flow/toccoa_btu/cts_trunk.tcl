@@ -70,12 +70,38 @@ proc register_group {x y} {
   return [lindex [lsort -integer -index 1 [lmap column $::column_x {list $column [expr {abs($column - $x)}]}]] 0 0]
 }
 
+# Cells placed here join the fence they land in, since legalization moves every other
+# cell out of a fence of either type. In r29 the arbiter's fence covered the centre
+# column, and its trunk end, column cell, tap and strip cells were moved 13 to 16 um out
+# of it, which clocked that column's slices and registers about 10 ps late.
+proc join_fence {inst x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        return
+      }
+    }
+  }
+}
+
 # Clock gates follow their registers
 # Synthesis gives one gate to each enable, and the response path's stage gates each
 # drive about 520 registers in both the port strip and the spine, across several
 # columns. A gated tree across the north row took about 300 ps, and the whole tree was
 # balanced to it. So a gate gets a copy, with the same enable, for each group that its
-# registers fall in, and the gate and its copies stand amid their registers.
+# registers fall in, and the gate and its copies stand amid their registers. In the
+# spine each half of a column's group counts as a group of its own here: stage 4's gates
+# drive registers at both channel mouths of the centre column, 260 um apart, and in r29
+# one gate amid them took 185 ps to its registers against about 100 ps for a compact one.
+proc gate_group {x y} {
+  set group [register_group $x $y]
+  if {$group eq "strip"} {
+    return strip
+  }
+  return $group[expr {$x < $group ? "w" : "e"}]
+}
+
 set groups [dict create]
 set copies 0
 foreach iterm $register_pins {
@@ -91,16 +117,17 @@ foreach iterm $register_pins {
   foreach load [$gated_net getITerms] {
     if {[$load isInputSignal]} {
       lassign [$load getAvgXY] found x y
-      dict lappend loads [register_group $x $y] [list $load $x $y]
+      dict lappend loads [gate_group $x $y] [list $load $x $y]
     }
   }
   set largest [lindex [lsort -integer -decreasing -index 1 [lmap {key members} $loads {list $key [llength $members]}]] 0 0]
   dict for {key members} $loads {
     set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set group [string trimright $key we]
     if {$key eq $largest} {
       $inst setLocation $x $y
-      dict lappend groups $key $iterm
+      dict lappend groups $group $iterm
       continue
     }
     set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$key"]
@@ -117,15 +144,15 @@ foreach iterm $register_pins {
     }
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    dict lappend groups $key [$copy findITerm CLK]
+    join_fence $copy $x $y
+    dict lappend groups $group [$copy findITerm CLK]
     incr copies
   }
 }
 utl::info FLW 963 "$copies clock gate copies added."
 
 # Trunk cells
-# Each trunk cell keeps its place. A cell that lands in a fence joins the fence's group
-# if the fence keeps other cells out.
+# Each trunk cell keeps its place.
 proc clock_buffer {name master x y input {trunk 1}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master]
@@ -147,14 +174,7 @@ proc clock_buffer {name master x y input {trunk 1}} {
   lappend ::clock_cell_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]
-          && [$region getRegionType] eq "EXCLUSIVE"} {
-        [lindex [$region getGroups] 0] addInst $inst
-      }
-    }
-  }
+  join_fence $inst $x $y
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
