@@ -171,6 +171,9 @@ toccoa_btu route, r27     6_final    -64.7     -457.7    -8.8       0 (c)     14
 toccoa_btu route, r28     6_final    +40.7     0         -1.1       0 (c)     0
 toccoa_btu route, r29     6_final    +37.1     0         +1.5       0 (c)     0
 toccoa_btu route, r30     6_final    +10.7     0         +8.3       0 (c)     0
+toccoa_btu route, r31     6_final    +12.8     0         +4.5       0 (c)     0
+toccoa_btu route, r32     6_final    -132.5              +6.1       0 (c)     0
+toccoa_btu route, r33     6_final    +10.3     0         +6.0       0 (c)     0
 ========================  =========  ========  ========  =========  ========  =====  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -345,3 +348,10 @@ in the routed repair (commit ``637770d``). r30 is r29's tree with a wide rule
 on the nets across the slices, kept out of the flow. Their rows give
 sign-off's slack check, r27's TNS its sum over the missing endpoints
 (``top_route_r27.rst``).
+r31 is the flow of commit ``44f4b86`` (trunk cells in their fences, gate
+copies by half column) on the top netlist of commit ``e6d076e`` from the
+floorplan on; its row gives sign-off's slack check. r32 adds twice the M7
+spacing on all nets across a slice row before global routing, and r33 on
+only the mostly coupled ones after the first detailed route; both are kept
+out of the flow, and their rows give the flow's final report, r32's WNS
+with 69 endpoints missing (``top_route_r31.rst``).
