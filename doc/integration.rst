@@ -121,31 +121,33 @@ section Clock budget). These figures are known:
      - Run
    * - insertion, ``clk`` pin to any flop or SRAM, SS
      - 650 ps
-     - 547.1 to 665.1 ps, misses by 15.1 ps
-     - r29, the flow's trunk, flat with both levels' extracted wires, no
+     - 574.1 to 656.3 ps, misses by 6.3 ps
+     - r31, the flow's trunk, flat with both levels' extracted wires, no
        derates (``make flat-timing-toccoa_btu``)
    * - skew across both levels, SS
      - 120 ps
-     - 117.9 ps
-     - r29
+     - 82.2 ps
+     - r31
    * - insertion and skew, FF
      -
-     - 374.4 to 459.2 ps, skew 84.8 ps
-     - r29
+     - 390.9 to 450.5 ps, skew 59.6 ps
+     - r31
    * - ``clk`` pin to the six slice pins, SS
      - 330 ps planned
-     - not measured on r29; 461.6 to 501.0 ps on ``top-r03``
-     - ``top-r03`` (run record *Slice budgets against top-r03*)
+     - 371.5 to 378.5 ps on r31, by the flow's timer on sign-off's SS
+       parasitics
+     - r31 (run record *Top routes r31 to r33: the centre column's clock
+       and the slices' crossings*)
    * - slice pin to the slice's flops, SS
      - 300 ps planned, skew 60 ps
      - 262.4 to 322.5 ps, skew 60.1 ps
      - slice s12, ``make clock-btu_slice``
 
 The flow builds its own trunk from the ``clk`` pin to each slice column and
-register group (``TOP_CLOCK_TRUNK=1``, the default). On r29, the routed top
-of the flow as it stands, the latest registers are the top's own (up to
-665.1 ps at SS), so the block misses the specification's 650 ps by 15.1 ps
-and meets its 120 ps of skew (``signoff/pending``, row
+register group (``TOP_CLOCK_TRUNK=1``, the default). On r31, the routed top
+of the flow as it stands, the latest registers are the flops of slices 1
+and 4 (up to 656.3 ps at SS), so the block misses the specification's
+650 ps by 6.3 ps and meets its 120 ps of skew (``signoff/pending``, row
 ``top_clock_insertion``). Integration should count on the measured figures
 above rather than on the specification's until the insertion is met. The
 Liberty views of a hand-off carry the insertion of the run they come from,
@@ -493,11 +495,11 @@ estimate.
 What was not checked
 ====================
 
-- The top at the present outline (r29, on slice s12) routes with no router
-  marker and passes sign-off's routing, slack, lvs and ir checks. 11 pins
-  are over the slew limit at SS, and one beam input register misses the
-  port skew at SS by 6.5 ps (``runs/top_route_r27.rst``,
-  ``runs/signoff/toccoa_btu_layout_r29.txt``). Its DRC has not run to its
+- The top at the present outline (r31, on slice s12) routes with no router
+  marker and passes sign-off's routing, slack, clocks, lvs and ir checks.
+  17 pins are over the slew limit at SS, and flat timing misses setup by
+  8.8 ps on the node response inputs (``runs/top_route_r31.rst``,
+  ``runs/signoff/toccoa_btu_layout_r31.txt``). Its DRC has not run to its
   end. The figures of these
   notes that name ``top-r03`` (previous outline, slice run 16) or no run are
   older or estimates, and ``top-r03`` does not sign off (setup -196.9 ps,

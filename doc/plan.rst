@@ -1123,7 +1123,9 @@ long as the others: it runs 131 um east and comes back. All six slice pins
 therefore see the same cells and the same wire, at every corner. Cells that
 fall on one place, such as the trunk's last cell and the centre column's cell,
 are set two rows apart, since legalization otherwise moved them about 15 um
-through the crowded spine centre. The script ``flow/toccoa_btu/cts_trunk.tcl``
+through the crowded spine centre. A trunk cell or gate copy that lands in a
+unit's fence joins that fence, because legalization moves every other cell out
+of it (the arbiter's fence covers the centre column's pins). The script ``flow/toccoa_btu/cts_trunk.tcl``
 finds the clock pin, the slices and their pins, the register groups and the
 fences by query, so it follows a new outline.
 The flow builds it with ``TOP_CLOCK_TRUNK=1``, and keeps the tree builder's own
@@ -1132,8 +1134,11 @@ tree from the pin until the top routes clean with the trunk.
 The top's registers are grouped by where they stand, one group for each
 column of the spine and one for the port strip. The response path's stage gates
 each drive about 520 registers in both the strip and the spine, so a gate gets
-a copy with the same enable for every group that its registers fall in (18
-copies), and each copy stands amid its registers. A gated tree across the north
+a copy with the same enable for every group that its registers fall in, and
+for each half of a column's group in the spine (68 copies in r31), and each
+copy stands amid its registers. Stage 4's registers sit at both channel mouths
+of a column, 260 um apart, and one gate between them took 185 ps to its
+registers against about 100 ps for a compact one. A gated tree across the north
 row took about 300 ps and set the latency of everything else. SRAM clock pins
 hang on the register tree.
 

@@ -73,27 +73,27 @@ run it names.
    * - top setup slack, func, SS
      - 0
      - from the release run
-     - +37.1 ps, r29 sign-off
+     - +12.8 ps, r31 sign-off
    * - top hold slack, FF
      - 0
      - from the release run
-     - +1.5 ps, r29 sign-off
+     - +4.5 ps, r31 sign-off
    * - top slew, SS
      - 320 ps
      - from the release run
-     - 11 pins over, worst 362.0 ps, r29 sign-off
+     - 17 pins over, worst 363.2 ps, r31 sign-off
    * - flat setup and hold across both levels
      - 0
      - from the release run
-     - +19.1 ps and +9.8 ps, r29 with slice s12
+     - -8.8 ps and +9.8 ps, r31 with slice s12
    * - clock insertion, ``clk`` pin to any flop or SRAM, SS
      - 650 ps
      - from the release run
-     - 665.1 ps, r29
+     - 656.3 ps, r31
    * - skew across both levels, SS
      - 120 ps
      - from the release run
-     - 117.9 ps, r29
+     - 82.2 ps, r31
    * - skew within a slice, SS
      - 60 ps
      - from the release run
@@ -109,7 +109,7 @@ run it names.
    * - static IR drop, top's grid
      - 2.0%
      - from the release run
-     - 0.63% on VDD and VSS, r29 sign-off
+     - 0.68% on VDD and 0.70% on VSS, r31 sign-off
    * - static IR drop, slice
      - 1.0%
      - from the release run
@@ -117,15 +117,15 @@ run it names.
    * - router markers, DRC, LVS of the merged top
      - none beyond a stock block's
      - from the release run
-     - no router marker, routing and LVS pass, DRC not run to its end, r29
+     - no router marker, routing and LVS pass, DRC not run to its end, r31
    * - block outline
      - about 1.6:1, 380,000 um2
      - from the release run
-     - 775.872 x 484.92 um, 1.600:1, routed in r29
+     - 775.872 x 484.92 um, 1.600:1, routed in r31
    * - slice budgets against their worst context
      - inside, at most 85 ps looser
      - from the release run
-     - 3,962 entries outside and 138 looser against r29, not yet
+     - 3,738 entries outside and 204 looser against r31, not yet
        rebudgeted
    * - visits per 1,000 cycles in the workload
      - 1,950
@@ -153,15 +153,18 @@ that wrote this note these were open:
    * - Item
      - Reason
    * - top slew
-     - 11 pins over 320 ps at SS on r29, each the far end of a net that runs
-       about 210 um on M7 over a north slice, where no cell can stand
+     - 17 pins over 320 ps at SS on r31, 15 of them the far ends of nets
+       that run about 215 um on M7 over a north slice beside other such
+       nets, where no cell can stand
    * - top DRC
      - never run to its end on the present outline (about six hours)
-   * - clock insertion and port skew at the top
-     - 665.1 ps at SS on r29, 15.1 ps over, and one beam input register
-       clocked 48.8 ps after the port registers' mean against 42.35 ps
+   * - clock insertion at the top
+     - 656.3 ps at SS on r31, 6.3 ps over, on slices 1 and 4
+   * - flat setup
+     - -8.8 ps at func SS on r31 on the node response inputs into the port
+       strip's registers, which sign-off's slack check passes
    * - slice rebudget
-     - the slice budgets fail against r29, and the set is rebudgeted once
+     - the slice budgets fail against r31, and the set is rebudgeted once
        the top's ports and tree are set
    * - slice utilization and skew
      - slice s12 fills 62.8% of its core and has 60.1 ps of skew
@@ -170,7 +173,7 @@ that wrote this note these were open:
        proved to change no output, and the three at the top are open (run
        record *Surviving mutants, reset order and refused splits*).
    * - CI time
-     - the last CI run took 88 minutes against the aim of 30
+     - the last CI run took 55 minutes against the aim of 30
 
 Rows that the release run closes leave ``signoff/pending`` with it, and the
 rest stay here with the release run's figures.
