@@ -122,3 +122,18 @@ def test_inverted_enable_fails(tmp_path):
     result, _ = fold(tmp_path, with_inverted_enables(NETLIST, False))
     assert result.returncode != 0
     assert "u_stage.u_icg_388000: ENA has 1 inversions from en" in result.stderr
+
+
+# Copies made for one half of a column's group carry w or e after the column
+def test_half_column_copy_folds(tmp_path):
+    result, folded = fold(tmp_path, NETLIST.replace("388000", "388000e"))
+    assert result.returncode == 0, result.stderr
+    assert "1 clock gate copies folded" in result.stdout
+    assert "u_icg_388000e" not in folded.read_text()
+
+
+def test_half_column_copy_is_checked(tmp_path):
+    text = NETLIST.replace(COPY, COPY.replace("en_buffered", "other")).replace("388000", "388000w")
+    result, _ = fold(tmp_path, text)
+    assert result.returncode != 0
+    assert "u_stage.u_icg_388000w: ENA (other)" in result.stderr
