@@ -136,7 +136,7 @@ section Clock budget). These figures are known:
      - 330 ps planned
      - 371.5 to 378.5 ps on r31, by the flow's timer on sign-off's SS
        parasitics
-     - r31 (run record *Top routes r31 to r33: the centre column's clock
+     - r31 (run record *Top routes r31 to r34: the centre column's clock
        and the slices' crossings*)
    * - slice pin to the slice's flops, SS
      - 300 ps planned, skew 60 ps

@@ -174,6 +174,7 @@ toccoa_btu route, r30     6_final    +10.7     0         +8.3       0 (c)     0
 toccoa_btu route, r31     6_final    +12.8     0         +4.5       0 (c)     0
 toccoa_btu route, r32     6_final    -132.5              +6.1       0 (c)     0
 toccoa_btu route, r33     6_final    +10.3     0         +6.0       0 (c)     0
+toccoa_btu grt, r34       5_1_grt    failed
 ========================  =========  ========  ========  =========  ========  =====  ===============
 
 (e) the synthesis estimate of the layout at its own aim. Runs 1 to 4 were placed
@@ -354,4 +355,5 @@ floorplan on; its row gives sign-off's slack check. r32 adds twice the M7
 spacing on all nets across a slice row before global routing, and r33 on
 only the mostly coupled ones after the first detailed route; both are kept
 out of the flow, and their rows give the flow's final report, r32's WNS
-with 69 endpoints missing (``top_route_r31.rst``).
+with 69 endpoints missing. r34, a fifth of M7's capacity over the slices in
+global routing, failed there with congestion (``top_route_r31.rst``).

@@ -1,4 +1,4 @@
-Top routes r31 to r33: the centre column's clock and the slices' crossings
+Top routes r31 to r34: the centre column's clock and the slices' crossings
 ==========================================================================
 
 The configuration handshake mend in ``btu_apb_regs`` (commit ``e6d076e``)
@@ -98,7 +98,7 @@ Net (r31)                  slew at SS  capacitance    coupled
 =========================  ==========  =============  ==========
 
 ``net346016`` couples 23.5 fF to each of two other crossing nets on the next
-tracks. Two ways of keeping crossing nets apart were tried in the route
+tracks. Three ways of keeping crossing nets apart were tried in the route
 stage and dropped:
 
 - r32: twice the M7 spacing on all 1,172 nets across a slice row before
@@ -113,12 +113,21 @@ stage and dropped:
   repair ended with 84 pins past the library's slew limit, the worst 137%
   over.
 
-Neither went to sign-off. Both stay as patches against commit ``44f4b86``,
-outside the flow and CI: ``runs/patches/r32_crossing_spacing.patch`` and
-``runs/patches/r33_crossing_respace.patch`` (``git apply``, then ``make
+- r34: no rule, but a fifth of the M7 capacity over the slices in global
+  routing, to spread the crossings into the slices' empty M7 columns (on
+  r31 up to 71 of the 156 tracks of a 10 um column were used over the
+  crossings and none over most of each slice). Global routing failed with
+  congestion (GRT-0116) and dropped the trunk's rule on many clock nets
+  first.
+
+None went to sign-off. All three stay as patches against commit
+``44f4b86``, outside the flow and CI: ``runs/patches/r32_crossing_spacing.patch``,
+``runs/patches/r33_crossing_respace.patch`` and
+``runs/patches/r34_crossing_spread.patch`` (``git apply``, then ``make
 finish-toccoa_btu``, which redoes the route stage). The slew pins stay open at 17 on r31, above r29's
-11. The five attempts so far (port buffers, repair margins, a wider rule and
-two wider spacings) each made the crossings worse or left them; what is
+11. The six attempts so far (port buffers, repair margins, a wider rule,
+two wider spacings and a spread) each made the crossings worse, left them or
+did not route; what is
 left is taking the wire off the slice or routing the crossings apart by a
 router that keeps to the rule.
 
