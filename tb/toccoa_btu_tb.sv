@@ -1429,8 +1429,12 @@ module toccoa_btu_tb;
     end
   end
 
+  function automatic string limits_text(int quad, int ray);
+    return $sformatf("%0d/%0d", quad, ray);
+  endfunction
+
   function automatic string pair_text(int pair);
-    return pair < 0 ? "none of the four" : $sformatf("%0d/%0d", CONFIG_QUAD[pair], CONFIG_RAY[pair]);
+    return pair < 0 ? "none of the four" : limits_text(CONFIG_QUAD[pair], CONFIG_RAY[pair]);
   endfunction
 
   function automatic bit beam_ended(int beam);
@@ -1770,7 +1774,7 @@ module toccoa_btu_tb;
   int slow_lost_writes = 0;
 
   function automatic string slow_pair_text(int pair);
-    return $sformatf("%0d/%0d", SLOW_QUAD[pair], SLOW_RAY[pair]);
+    return limits_text(SLOW_QUAD[pair], SLOW_RAY[pair]);
   endfunction
 
   // The round's beam against the pair that CONFIG reads back
@@ -1836,7 +1840,6 @@ module toccoa_btu_tb;
                             SLOW_ROUNDS, first));
       return;
     end
-    drive_enable = 1;
 
     // The two pairs must give different records
     write_config(SLOW_QUAD[0], SLOW_RAY[0]);
