@@ -97,9 +97,9 @@ proc join_fence {inst x y} {
 proc gate_group {x y} {
   set group [register_group $x $y]
   if {$group eq "strip"} {
-    return strip
+    return [list strip ""]
   }
-  return $group[expr {$x < $group ? "w" : "e"}]
+  return [list $group [expr {$x < $group ? "w" : "e"}]]
 }
 
 set groups [dict create]
@@ -124,14 +124,14 @@ foreach iterm $register_pins {
   dict for {key members} $loads {
     set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-    set group [string trimright $key we]
+    lassign $key group half
     if {$key eq $largest} {
       $inst setLocation $x $y
       dict lappend groups $group $iterm
       continue
     }
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$key"]
-    set net [odb::dbNet_create $block "[$gated_net getName]_$key"]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$group$half"]
+    set net [odb::dbNet_create $block "[$gated_net getName]_$group$half"]
     $net setSigType CLOCK
     foreach pin {ENA SE} {
       [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
