@@ -28,6 +28,19 @@ signoff_step() {
   grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.log" && [ "$status" -eq 0 ]
 }
 
+# One timing-heavy sign-off run at a time, whichever lane it is in: the slack
+# checks of the routed top and of the routed slice each run STA at every mode
+# and corner at once (about 3.4 GB a process), and side by side with the top's
+# routing check they reached 42.7 of the machine's 47 GB, and a landing run
+# lost its routing check to the kernel's out-of-memory kill. A step's time
+# includes its wait for the lock.
+heavy() {
+  (
+    flock 9
+    "$@"
+  ) 9> build/ci/heavy.lock
+}
+
 # Each line of a lane's output starts with the lane's name
 lane() {
   local name=$1
@@ -56,8 +69,8 @@ slice_layout() {
 }
 
 # Top through detailed routing, 8 cores, then its router markers and slack
-# against signoff/pending, in two sign-off runs side by side on 7 cores each
-# (the other lane has ended by then), and the routed netlist's equivalence proof
+# against signoff/pending, in two sign-off runs side by side on 7 cores each,
+# and the routed netlist's equivalence proof
 top_layout() {
   step synth-top make -s synth-toccoa_btu
   step place-top make -s place-toccoa_btu NUM_CORES=8
@@ -66,33 +79,34 @@ top_layout() {
   step flow-top make -s finish-toccoa_btu NUM_CORES=8
   step def-top make -s def-toccoa_btu-6_final
   step routing-top signoff_step build/ci/top_routing 7 signoff/toccoa_btu.toml --only routing &
-  step slack-top signoff_step build/ci/top_slack 7 signoff/toccoa_btu.toml --only slack &
+  step slack-top heavy signoff_step build/ci/top_slack 7 signoff/toccoa_btu.toml --only slack &
   step equivalence-top make -s equivalence-toccoa_btu &
   wait
 }
 
-# Checks of the routed slice, then of the placed top once it is there, 7 cores
+# Checks of the placed top, which is there by the time the function checks
+# end, then of the routed slice, 7 cores
 layout_checks() {
+  while [ ! -e build/ci/top_placed ]; do
+    sleep 10
+  done
+  step early-top heavy signoff_step build/ci/top_early 7 signoff/toccoa_btu.toml --early $top_results/3_place.def
+  step floorplan-top make -s check-floorplan-toccoa_btu
+
   step def-slice make -s def-btu_slice-3_place def-btu_slice-6_final
-  step early-slice signoff_step build/ci/slice_early 7 signoff/btu_slice.toml --early $slice_results/3_place.def
+  step early-slice heavy signoff_step build/ci/slice_early 7 signoff/btu_slice.toml --early $slice_results/3_place.def
   step floorplan-slice make -s check-floorplan-btu_slice
-  step layout-slice signoff_step build/ci/slice_layout 7 signoff/btu_slice.toml \
+  step layout-slice heavy signoff_step build/ci/slice_layout 7 signoff/btu_slice.toml \
     --only placement,macros,grid,routing,slack
   step equivalence-slice make -s equivalence-btu_slice
   step scan-shift-slice make -s scan-shift-btu_slice
   step reset-x-slice make -s reset-x-btu_slice
-
-  while [ ! -e build/ci/top_placed ]; do
-    sleep 10
-  done
-  step early-top signoff_step build/ci/top_early 7 signoff/toccoa_btu.toml --early $top_results/3_place.def
-  step floorplan-top make -s check-floorplan-toccoa_btu
 }
 
 # Two lanes, each starting its next part as soon as what it needs is there:
-# the function checks (11 cores) and then the routed slice's checks (7 cores),
-# beside the slice's layout (4 cores) and then the top's (8 cores). The slice's
-# checks wait for its layout, and the placed top's checks for the top's placement.
+# the function checks (11 cores) and then the layout checks (7 cores), beside
+# the slice's layout (4 cores) and then the top's (8 cores). The placed top's
+# checks wait for the top's placement, and the slice's come after them.
 rm -f build/ci/top_placed build/ci/slice_done
 lane_checks() {
   function_checks
