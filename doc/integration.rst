@@ -499,8 +499,11 @@ What was not checked
   marker and passes sign-off's routing, slack, clocks, lvs and ir checks.
   17 pins are over the slew limit at SS, and flat timing misses setup by
   8.8 ps on the node response inputs (``runs/top_route_r31.rst``,
-  ``runs/signoff/toccoa_btu_layout_r31.txt``). Its DRC has not run to its
-  end. The figures of these
+  ``runs/signoff/toccoa_btu_layout_r31.txt``). Sign-off's drc check passes
+  on it, on the 765 of 3,822 windows that it samples
+  (``runs/signoff/toccoa_btu_drc_r31.txt``), and so do its gatesim, power,
+  crossings, sdc, constrained and exceptions checks
+  (``runs/signoff/toccoa_btu_rest_r31.txt``). The figures of these
   notes that name ``top-r03`` (previous outline, slice run 16) or no run are
   older or estimates, and ``top-r03`` does not sign off (setup -196.9 ps,
   hold -23.6 ps, 25 router markers, 406 DRC markers and 119 LVS shorts at

@@ -117,7 +117,8 @@ run it names.
    * - router markers, DRC, LVS of the merged top
      - none beyond a stock block's
      - from the release run
-     - no router marker, routing and LVS pass, DRC not run to its end, r31
+     - no router marker, routing, LVS and DRC pass (DRC on the 765 of 3,822
+       windows that sign-off samples), r31
    * - block outline
      - about 1.6:1, 380,000 um2
      - from the release run
@@ -156,8 +157,10 @@ that wrote this note these were open:
      - 17 pins over 320 ps at SS on r31, 15 of them the far ends of nets
        that run about 215 um on M7 over a north slice beside other such
        nets, where no cell can stand
-   * - top DRC
-     - never run to its end on the present outline (about six hours)
+   * - top levels and record
+     - no whole run at the slice's level has judged the slice's present GDS,
+       so the top's levels check fails and its power counts the slices at
+       nothing; the recorded figures are top-r03's
    * - clock insertion at the top
      - 656.3 ps at SS on r31, 6.3 ps over, on slices 1 and 4
    * - flat setup

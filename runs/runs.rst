@@ -357,3 +357,5 @@ only the mostly coupled ones after the first detailed route; both are kept
 out of the flow, and their rows give the flow's final report, r32's WNS
 with 69 endpoints missing. r34, a fifth of M7's capacity over the slices in
 global routing, failed there with congestion (``top_route_r31.rst``).
+The DRC column counts router markers; sign-off's drc check on r31's GDS
+passes on the 765 windows that it samples (``signoff/toccoa_btu_drc_r31.txt``).

@@ -141,5 +141,20 @@ sdc, constrained, exceptions). Equivalence of the routed netlist is proved
 four-state reset run pass, and the floorplan check passes on its placement.
 The top's function check (bench, coverage and mutants, 29 of 30 and 18 of
 20 caught, survivors 11, 97 and 103 on the lines of the earlier 11, 96 and
-102) passes on commit ``e6d076e``. Not run on r31: the top's DRC and the
-whole sign-off.
+102) passes on commit ``e6d076e``.
+
+Later, on the same databases (the flow of ``c66b800``), sign-off's drc check
+passed at 14 threads in 52 minutes: 0 markers in the 765 of the die's 3,822
+windows that it samples, beside 862,442 in the 15 rules that stock blocks
+break too, which it does not judge (``runs/signoff/toccoa_btu_drc_r31.txt``).
+Every other check that these runs leave out then ran in one run of 49
+minutes (``runs/signoff/toccoa_btu_rest_r31.txt``): gatesim passes 24 of 24
+(each bench run on the synthesized and the routed netlist, from three random
+starts and all ones), and size, structure, placement, equiv, rtl, crossings,
+grid, macros, power (52.6 mW at TT on the workload for the top's own cells
+only, since the slices count at nothing without their own run), parasitics, corners, sdc, constrained and exceptions pass. levels
+fails, since no whole run at the slice's level has judged the slice's GDS as
+rebuilt at ``2ca31cf``; record fails on figures that runs/signoff.csv holds
+from top-r03 (synthesized cells, timed endpoints, and power without the
+slices); goals could not measure the bench's throughput in a run without the
+bench. No single whole sign-off has run on r31.
