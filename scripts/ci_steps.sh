@@ -28,12 +28,12 @@ signoff_step() {
   grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.log" && [ "$status" -eq 0 ]
 }
 
-# One timing-heavy sign-off run at a time, whichever lane it is in: the slack
-# checks of the routed top and of the routed slice each run STA at every mode
-# and corner at once (about 3.4 GB a process), and side by side with the top's
-# routing check they reached 42.7 of the machine's 47 GB, and a landing run
-# lost its routing check to the kernel's out-of-memory kill. A step's time
-# includes its wait for the lock.
+# One timing-heavy sign-off run at a time, whichever lane it is in: the early
+# and slack checks of either level run STA at every mode and corner at once
+# (up to about 3.4 GB a process). Two of them side by side with the top's
+# routing check reached 42.7 of the machine's 47 GB, and a landing run lost its
+# routing check to the kernel's out-of-memory kill. A step's time includes its
+# wait for the lock.
 heavy() {
   (
     flock 9
