@@ -293,17 +293,19 @@ evenly.
      - ``top-r03`` sign-off
    * - top's present grid
      - 2.0%
-     - 0.76% on ``VDD``, 1.00% on ``VSS``, an estimate
-     - ``top-r03``'s routed layout with the present grid spliced in (run
-       record *Top power grid*)
+     - 0.88% on ``VDD``, 0.70% on ``VSS``, an estimate (the slices at their
+       own run's power)
+     - r31 sign-off (``runs/signoff/toccoa_btu_ir_r31.txt``)
    * - each slice
      - 1.0%
-     - 0.79%
-     - slice run 16 sign-off
+     - 0.58% on ``VDD``, 0.46% on ``VSS``, an estimate
+     - slice s12 sign-off (``runs/signoff/btu_slice_whole_s12_rebuilt.txt``)
 
-The block draws 650 mW in the throughput workload at TT (``top-r03``
-sign-off), of which each slice takes 99.76 mW (slice run 16). That is 0.93 A
-per rail at 0.7 V. The SRAMs count 3 mW for each of the 30
+The block draws 657.87 mW in the throughput workload at TT (sign-off's
+power check on r31, ``runs/signoff/toccoa_btu_levels_r31.txt``), of which
+each slice takes 100.9 mW (the whole sign-off of slice s12,
+``runs/signoff/btu_slice_whole_s12_rebuilt.txt``). That is 0.94 A per rail
+at 0.7 V. The SRAMs count 3 mW for each of the 30
 ``fakeram7_64x256`` and 5 mW for each of the 24 ``fakeram_256x128``, 210 mW
 in all, because their views carry no power, so every power and drop figure is
 an estimate.

@@ -109,11 +109,13 @@ run it names.
    * - static IR drop, top's grid
      - 2.0%
      - from the release run
-     - 0.68% on VDD and 0.70% on VSS, r31 sign-off
+     - 0.88% on VDD and 0.70% on VSS, r31 sign-off with the slices at their
+       own run's power
    * - static IR drop, slice
      - 1.0%
      - from the release run
-     - 0.79%, slice run 16 sign-off
+     - 0.58% on VDD, 0.46% on VSS, slice s12 sign-off (SIGNOFF PASS on the
+       GDS that r31 uses)
    * - router markers, DRC, LVS of the merged top
      - none beyond a stock block's
      - from the release run
@@ -157,10 +159,9 @@ that wrote this note these were open:
      - 17 pins over 320 ps at SS on r31, 15 of them the far ends of nets
        that run about 215 um on M7 over a north slice beside other such
        nets, where no cell can stand
-   * - top levels and record
-     - no whole run at the slice's level has judged the slice's present GDS,
-       so the top's levels check fails and its power counts the slices at
-       nothing; the recorded figures are top-r03's
+   * - top record
+     - the recorded figures are top-r03's; r31's synthesized cells and timed
+       endpoints lie outside them
    * - clock insertion at the top
      - 656.3 ps at SS on r31, 6.3 ps over, on slices 1 and 4
    * - flat setup

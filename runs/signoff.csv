@@ -1,18 +1,18 @@
 name,figure,value
 btu_slice,bench_cycles,70515
 btu_slice,bench_visit_loop_cycles,15
-btu_slice,cell_area_um2,18010.5
+btu_slice,cell_area_um2,17996.2
 btu_slice,core_area_um2,50259.7
 btu_slice,die_area_um2,52224.9
 btu_slice,excepted_endpoints,0
 btu_slice,exceptions,1
-btu_slice,hold_slack_ns,0.005194
+btu_slice,hold_slack_ns,0.009348
 btu_slice,period_ns,0.847
-btu_slice,power_mw,100.813
-btu_slice,setup_slack_ns,0.014759
+btu_slice,power_mw,100.874
+btu_slice,setup_slack_ns,0.035992
 btu_slice,synth_cells,89346
 btu_slice,timed_endpoints,80238
-btu_slice,wire_length_um,1.06895e+06
+btu_slice,wire_length_um,1.0794e+06
 toccoa_btu,bench_cycles,16843
 toccoa_btu,bench_dense_leaf_per_kcycle,993
 toccoa_btu,bench_dense_leaf_per_visit_milli,2094

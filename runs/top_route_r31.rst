@@ -135,7 +135,10 @@ Checks on r31
 -------------
 
 Sign-off's routing, lvs and ir checks pass (static drop 0.68% on VDD and
-0.70% on VSS), and so does its early sign-off on the placed DEF (placement,
+0.70% on VSS, but with the slices counted at nothing, since no whole slice
+run had judged their GDS yet; with each slice at its own run's 100.9 mW, a
+later ir run reads 0.88% on VDD and 0.70% on VSS,
+``runs/signoff/toccoa_btu_ir_r31.txt``), and so does its early sign-off on the placed DEF (placement,
 sdc, constrained, exceptions). Equivalence of the routed netlist is proved
 (68 gate copies folded), scan shift through all 144 chains and the
 four-state reset run pass, and the floorplan check passes on its placement.
@@ -152,9 +155,15 @@ minutes (``runs/signoff/toccoa_btu_rest_r31.txt``): gatesim passes 24 of 24
 (each bench run on the synthesized and the routed netlist, from three random
 starts and all ones), and size, structure, placement, equiv, rtl, crossings,
 grid, macros, power (52.6 mW at TT on the workload for the top's own cells
-only, since the slices count at nothing without their own run), parasitics, corners, sdc, constrained and exceptions pass. levels
-fails, since no whole run at the slice's level has judged the slice's GDS as
-rebuilt at ``2ca31cf``; record fails on figures that runs/signoff.csv holds
-from top-r03 (synthesized cells, timed endpoints, and power without the
-slices); goals could not measure the bench's throughput in a run without the
-bench. No single whole sign-off has run on r31.
+only, since the slices count at nothing without their own run), parasitics,
+corners, sdc, constrained and exceptions pass. levels failed there, since no
+whole run at the slice's level had judged the slice's GDS as rebuilt at
+``2ca31cf``; record fails on figures that runs/signoff.csv holds from
+top-r03 (synthesized cells, timed endpoints, and power without the slices);
+goals could not measure the bench's throughput in a run without the bench.
+The slice's whole sign-off on that GDS then said SIGNOFF PASS
+(``runs/signoff/btu_slice_whole_s12_rebuilt.txt``), and the top's levels
+check passed, with power at 657.87 mW, each slice counted at its own run's
+100.9 mW, within 2% of the recorded 649.62 mW
+(``runs/signoff/toccoa_btu_levels_r31.txt``). No single whole sign-off has
+run on r31.
