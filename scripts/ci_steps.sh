@@ -106,18 +106,15 @@ layout_checks() {
 # Two lanes, each starting its next part as soon as what it needs is there:
 # the function checks (11 cores) and then the layout checks (7 cores), beside
 # the slice's layout (4 cores) and then the top's (8 cores). The placed top's
-# checks wait for the top's placement, and the slice's come after them.
-rm -f build/ci/top_placed build/ci/slice_done
+# checks wait for the top's placement, which comes after the slice's layout,
+# and the slice's checks come after them.
+rm -f build/ci/top_placed
 lane_checks() {
   function_checks
-  while [ ! -e build/ci/slice_done ]; do
-    sleep 10
-  done
   layout_checks
 }
 lane_layout() {
   slice_layout
-  touch build/ci/slice_done
   top_layout
 }
 lane function lane_checks &
